@@ -1,0 +1,506 @@
+#############################
+poseidon_engine specification
+#############################
+
+1 Design
+========
+
+The Poseidon engine hashes pairs of BN254 scalar-field elements into the nodes
+of a Merkle tree. Leaves arrive on the west edge with a 16-bit tree index and
+wait in a 256-leaf queue. The engine takes them two at a time in arrival order,
+the first as the left input and the second as the right, and sends each digest
+out on the east edge with the index of its left leaf. The round constants and
+matrices are kept in fifteen SRAM banks, which software loads over AXI4-Lite
+while the engine is stopped. The prover die carries eight engines, one for each
+commitment stream.
+
+The block is one flat level in ASAP7. It runs at 1.067 GHz (937 ps), the clock
+of the LPDDR5X controller, and digests reach memory without a clock crossing.
+It contains 20 SRAM macros and about 50,000 placed standard cells (planned). The
+ports, registers and reset behaviour are specified in the interface
+specification.
+
+2 Function and parameter set
+============================
+
+The engine computes width-three Poseidon over the BN254 scalar field with the
+parameter set that circomlib uses. This is the instance of "POSEIDON: A New Hash
+Function for Zero-Knowledge Proof Systems" for a 254-bit prime field with the
+x^5 S-box, from the section on concrete instantiations, and its round constants
+and MDS matrix come from the Grain LFSR procedure of the same paper. The partial
+rounds are computed in the sparse-matrix form of the paper's appendix on
+efficient implementation, with the constants folded as circomlib stores them.
+The parameters are given in the following table.
+
+================  ================================================================================
+Parameter         Value
+================  ================================================================================
+Field modulus p   BN254 r = 0x30644e72e131a029b85045b68181585d2833e84879b9709143e1f593f0000001
+                  (254 bits, carried in 256)
+State width       t = 3
+S-box             x^5
+Full rounds       8, four before and four after the partial rounds
+Partial rounds    57
+Constants         C[81], M[3][3], P[3][3], S[57 × 5] in the sparse form
+Initial state     [0, left, right]
+Digest            state[0] after the permutation
+================  ================================================================================
+
+A leaf of value p or more is hashed as its residue mod p. The digest is
+canonical (below p) and in plain form. As a check value, Poseidon(1, 2) is
+0x115cc0f5e7d690413df64c6b9662e9cf2a3617f2743245519e19607a4417189a, which the
+reference model reproduces.
+
+3 Schedule
+==========
+
+The round sequencer computes the permutation in the order below. The
+arrays C, M, P and S are held in Montgomery form. A mix with a matrix X
+computes new_s[i] = sum over j of X[j][i] × s[j], and output i uses column i.
+
+.. code-block:: text
+
+   state = [0, left, right]
+   state[i] += C[i]
+   for r in 0 .. 2:
+       state = pow5(state)
+       state[i] += C[(r + 1) * 3 + i]
+       state = M-mix(state)
+   state = pow5(state)
+   state[i] += C[12 + i]
+   state = P-mix(state)
+   for r in 0 .. 56:
+       x   = pow5(state[0]) + C[15 + r]
+       s0' = S[5r] * x + S[5r + 1] * s1 + S[5r + 2] * s2
+       s1' = s1 + S[5r + 3] * x
+       s2' = s2 + S[5r + 4] * x
+   for r in 0 .. 2:
+       state = pow5(state)
+       state[i] += C[72 + 3r + i]
+       state = M-mix(state)
+   state = pow5(state)
+   state = M-mix(state)
+   digest = state[0]
+
+The last full round adds no constant. A product time is the time of one
+Montgomery product, and the three lanes start the products of one product time
+together. Lane i computes S-box i and column i of M and P in the full rounds.
+The products of each step are assigned to the lanes as in the following table.
+
+==========================  ======================  ================  ================  =====
+Step                        Lane 0                  Lane 1            Lane 2            Times
+==========================  ======================  ================  ================  =====
+Leaf conversion             idle                    R^2 mod p × left  R^2 mod p ×       1
+                                                                      right
+Full round S-box            x^2, x^4, x^5 of s0     x^2, x^4, x^5 of  x^2, x^4, x^5 of  3
+                                                    s1                s2
+Full round mix              M[j][0] × s[j], j = 0   M[j][1] × s[j]    M[j][2] × s[j]    3
+                            to 2
+Partial round, first part   x^2, x^4, x^5 = x^4 ×   S[5r+1] × s1      S[5r+2] × s2      3
+                            x of s0
+Partial round, second part  S[5r] × x               S[5r+3] × x       S[5r+4] × x       1
+Digest conversion           s0 × 1                  idle              idle              1
+==========================  ======================  ================  ================  =====
+
+One compression takes 1 + 8 × 6 + 57 × 4 + 1 = 278 product times. The fourth
+full round mixes with P instead of M. Round-constant additions and the sums of
+products go to the adder of the state unit, which is pipelined and accepts one
+addition a cycle. Each partial round waits on the serial chain x^2, x^4, x^5 of
+lane 0, and this chain sets the compression time.
+
+4 Montgomery arithmetic
+=======================
+
+Each element inside the engine is kept in Montgomery form with R = 2^256 and
+lies in [0, 2p). Because 4p < 2^256, sums and products stay within 256 bits
+without a full reduction, and only the digest is made canonical, in the egress.
+
+A lane computes MontMul(A, B) = (A × B + M × p) / R by CIOS with 32-bit digits.
+It takes the eight digits b[i] of B, one per outer step, and runs over the
+digits of A within each step. Because p = 1 − 2^28 mod 2^32, the constant
+n' = −p^−1 mod 2^32 is 0xEFFFFFFF and the reduction digit is
+m = −(t0 + (t0 << 28)) mod 2^32, which needs no multiplier cycle. There is no
+final subtraction.
+
+The lane contract is A < 2p and B < 2^256 with A × B < p × R, and under it the
+result is below 2p. The running value of a step stays below A + p, which is
+why the operand bounded by 2p must be A. The operands and result bound of each use are
+given in the following table.
+
+=========================  ======================  ========================  ============================================
+Use                        Operand A               Operand B                 Result
+=========================  ======================  ========================  ============================================
+Product of stored values   value < 2p              value < 2p                < 2p, because A × B < 4p^2 < p × R
+Leaf conversion            R^2 mod p, plain, < p   leaf, any 256-bit value   < 2p, congruent to leaf × R
+Digest conversion          s0 < 2p                 1                         at most p, because (2p + R × p) / R < p + 1
+Modular addition           a < 2p                  b < 2p                    a + b, less 2p when it reaches 2p, < 2p
+=========================  ======================  ========================  ============================================
+
+R^2 mod p is 0x0216d0b17f4e44a58c49833d53bb808553fe3ab1e35c59e31bb8e645ae216da7.
+The egress subtracts p from a digest equal to p, which is the only
+non-canonical value the digest conversion can give. With the leaf as operand A
+instead, a leaf near 2^256 would carry the running value past 256 bits.
+
+5 Units and sizes
+=================
+
+The engine has six units. Their sizes in the following table are first
+estimates for three lanes and will be replaced by the trial-synthesis count.
+
+======================  ======================================  ==============================================  =========  =========
+Unit                    Module                                  Contents                                        Cells      Flops
+======================  ======================================  ==============================================  =========  =========
+Leaf ingress and queue  ``leaf_ingress``                        West input registers, queue pointers, 5 queue   3,000      1,200
+                                                                SRAMs, pair read
+Round sequencer         ``round_sequencer``                     Round and step counters, schedule, constant     3,000      300
+                                                                addresses, lane and adder issue, constant
+                                                                access path
+Multiplier lanes        ``montgomery_lane``                     Three lanes, each with a 32 × 32 multiplier,    3 × 7,000  3 × 1,400
+                                                                accumulator, operand registers and 5 constant
+                                                                SRAMs
+State unit              ``state_unit``                          s0, s1, s2, held products, two-stage 256-bit    9,000      2,000
+                                                                modular adder, operand buses
+Digest egress           ``digest_egress``                       Final reduction, two-entry buffer, east output  2,500      800
+                                                                registers
+Control and BIST        ``control_regs``, ``bist_controller``   AXI4-Lite slave, registers, constant            4,500      900
+                                                                handshake, march controller, 20 collars
+Total                                                                                                           43,000     9,400
+======================  ======================================  ==============================================  =========  =========
+
+Cell-level objects sit in wrappers: ``sram_256x32`` and ``sram_256x64``
+(macro, input register, read-data register, BIST collar), ``clock_gate``
+(``ICGx1_ASAP7_75t_R``) and ``reset_sync``. Hold repair at the 968 macro input
+pins and on the scan paths, the clock trees and setup repair are expected to
+add 8,000 to 15,000 cells. The placed count is compared with the planned 50,000
+cells at the first routed run, and the planned size in this specification is
+corrected there if the two differ by more than 10%. No logic is added or
+removed to reach a size.
+
+LANES is a package parameter set to 3, and the RTL elaborates for 3 and 4
+only. Two lanes would have ten banks, or 2,560 words, against the 3,088 words
+of the constant image. Their schedule of about 300
+product times would have met the cycle bound, and capacity is the reason they
+are ruled out. A fourth lane shortens no step, because each partial round stays
+at four product times behind the chain of lane 0, and its five banks would
+raise the macro count beyond 20.
+
+6 Multiplier lane
+=================
+
+Each lane has one 32 × 32 multiplier in two stages. Stage 1 forms the radix-4
+Booth partial products and compresses them with the running word to carry-save
+form. Stage 2 adds the carry word of the previous cycle and resolves the 64-bit
+sum. This carry feedback is the one loop of the lane that must close in a
+single cycle. Operand words are selected and registered one cycle ahead of
+stage 1. The lane starts from the asymmetric word-based Montgomery algorithm of
+"Design of a Scalable Cryptographic Processor and Supporting Platforms",
+section 4.2.1, with the multiplier narrowed to one 32-bit digit of each
+operand.
+
+An outer step issues the eight products a[j] × b[i] and then the eight
+products m × p[j], one a cycle, with no bubble. A product therefore issues for
+8 × 16 = 128 cycles, and with the select register, the two stages and the
+result flag the planned product time is 136 cycles, from start to a result that
+the next product can use. The bound of 150 cycles leaves room for one more
+multiplier stage if the placed lane needs it. Stage 2 (one 3:2 level and a 64-bit
+adder) is estimated at about 560 ps with SLVT cells, against 937 − 28 = 909 ps.
+
+7 Memories
+==========
+
+The engine contains 20 SRAM macros of the kit, listed in the following table.
+The macro index that BIST reports for each instance is given in the interface
+specification, section 10.
+
+===============  =====================  =====  ===========================  ==================================
+Role             Macro                  Count  Instances                    Contents
+===============  =====================  =====  ===========================  ==================================
+Constant banks   ``fakeram7_256x32``    15     ``u_bank_<L>_<k>``, L = 0    Constants of lane L, 8 words an
+                                               to 2, k = 0 to 4             element
+Queue data       ``fakeram_256x64``     4      ``u_queue_data_<q>``, q = 0  Bits 64q + 63 to 64q of one leaf
+                                               to 3                         an address
+Queue index      ``fakeram7_256x32``    1      ``u_queue_index``            Tree index of one leaf an address
+===============  =====================  =====  ===========================  ==================================
+
+Each macro sits in a wrapper (``sram_256x32`` or ``sram_256x64``, with the
+macro instance ``u_macro``), which contains:
+
+* an input register for chip enable, write enable, address and write data,
+  which drives the macro pins,
+* a read-data register at the macro output, with no gate in front of it in any
+  mode,
+* a BIST collar, which multiplexes in front of the input register and compares
+  after the read-data register,
+* its own clock gate, enabled by any access (sequencer read, constant load or
+  read-back, queue write, BIST), in the cycle after it, and during logic reset.
+
+A read requested in cycle 0 is in the read-data register from cycle 3. The
+macro chip enable is the registered enable AND NOT ``scan_mode``. The macros
+need 50 ps of hold at their inputs at every corner, and the input registers may
+take a delayed clock branch so that a few clock buffers meet it instead of
+about five data buffers a pin.
+
+The leaf queue is a ring of 256 entries across the four data macros and the
+index macro. A write from the west port takes the macros before a head read,
+and the read waits for the next free cycle.
+
+8 Constant image
+================
+
+The constant image holds 386 elements in 3,088 of the 3,840 bank words. Element
+e of lane L occupies the window words L × 1280 + 8e + d for d = 0 to 7, where
+digit d holds bits 32d + 31 to 32d of the element. It therefore sits in bank
+k = e / 32 of lane L at macro addresses (e mod 32) × 8 + d. Unused words are 0.
+The elements of each lane are listed in the following table.
+
+====  ========  =====  ================================================================================
+Lane  Elements  Words  Contents by element index
+====  ========  =====  ================================================================================
+0     144       1,152  0 to 80 C[0..80], 81 to 137 S[5r], 138 to 140 M[j][0], 141 to 143 P[j][0]
+1     121       968    0 to 56 S[5r+1], 57 to 113 S[5r+3], 114 to 116 M[j][1], 117 to 119 P[j][1], 120
+                       R^2 mod p
+2     121       968    0 to 56 S[5r+2], 57 to 113 S[5r+4], 114 to 116 M[j][2], 117 to 119 P[j][2], 120
+                       R^2 mod p
+====  ========  =====  ================================================================================
+
+Each C, S, M and P entry is stored as its canonical Montgomery image
+x × R mod p. R^2 mod p is stored as a plain integer, because MontMul(R^2 mod p,
+leaf) must give leaf × R mod p, and a Montgomery image of it would give
+leaf × R^2. The factor 1 of the digest conversion is a constant in logic. The
+reference model writes the image to ``tests/cases/constant_image.hex``, one
+32-bit word a line in window order.
+
+9 Clocks
+========
+
+The engine has two clocks, listed in the following table by their constraint
+names. Both come from the die's clock controller, which bypasses its divider in
+test.
+
+============  ==========================  ==========================  ========================================
+Clock         func, bist                  scan_shift, scan_capture    Domain
+============  ==========================  ==========================  ========================================
+``clk``       937 ps                      10 ns                       Everything except the AXI4-Lite slave
+                                                                      and its registers
+``ctrl_clk``  1,874 ps, clk divided by 2  10 ns, in phase with clk    AXI4-Lite slave, control registers,
+                                                                      south-edge pin registers
+============  ==========================  ==========================  ========================================
+
+The rising edges of ``ctrl_clk`` coincide with alternate rising edges of
+``clk``, and the constraints declare it as a generated clock of ``clk`` on its
+port. Its period is twice the core period, 1,874 ps, which is the 533 MHz
+control clock of the requirements. Transfers between the two domains are synchronous and timed, without
+synchronizers. A signal launched on ``clk`` and read on ``ctrl_clk`` is held
+for at least two ``clk`` cycles, and a ``ctrl_clk`` register is stable for two
+``clk`` cycles by construction. Uncertainty is 28 ps for setup and 8 ps for
+hold in each mode. The two clock pins may be skewed by up to 20 ps, and the
+constraints add this to the uncertainty of all paths between the clocks in both
+directions, giving 48 ps for setup and 28 ps for hold.
+
+Both clock trees start at the south-edge clock pins, and the SRAM clock pins
+hang on the register tree. Registers on port paths are held within 5% of the
+period of the mean clock arrival. Clock gates (``clock_gate``, with the test
+enable on ``scan_enable``) stop each lane, the held products and the egress
+buffer while they are idle, and each SRAM wrapper has a gate of its own. Gate
+enables are forced on while the logic reset of their domain is asserted, to let
+the synchronous resets act.
+
+10 Resets
+=========
+
+Each domain has one asynchronous, active-low reset pin, ``rst_n`` for ``clk``
+and ``ctrl_rst_n`` for ``ctrl_clk``. Both edges of each pin are synchronized by
+``reset_sync``, a two-stage synchronizer of plain flops without asynchronous
+clear, and each synchronizer gives two resets for its domain:
+
+* the port reset, taken from the synchronizer output, which clears the ready
+  and valid output flops (``leaf_ready``, ``digest_valid``, ``s_axi_awready``,
+  ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid``),
+* the logic reset, which is the port reset delayed by one flop and resets all
+  other logic of the domain one cycle later.
+
+Ready flops are held low while the port reset or the logic reset is asserted and
+rise only after the logic reset has released. No gate follows a ready or valid
+flop. Outputs therefore change only on a clock edge, and there is no
+combinational path from a reset pin to an output. All other flops take the
+logic reset synchronously, which lets them all become scan flops. In scan mode the
+synchronizers are bypassed and both resets of a domain follow its inverted pin.
+
+The core reset is the logic reset of ``clk`` OR the registered ``bist_mode``.
+It holds everything on ``clk`` in reset except the BIST controller, the collars
+and the BIST result registers. The reset sequence at the ports and the minimum
+reset lengths are given in the interface specification, section 9.
+
+11 Modes
+========
+
+The engine is signed off in four modes at the SS and FF corners, as listed in
+the following table.
+
+============  =========  =========  ===========  ================  ============================================
+Mode          bist_mode  scan_mode  scan_enable  Clocks            Use
+============  =========  =========  ===========  ================  ============================================
+func          0          0          0            937 ps, 1,874 ps  Hashing
+bist          1          0          0            937 ps, 1,874 ps  March test of all SRAMs at the core clock
+scan_shift    free       1          1            10 ns, 10 ns      Chain shift
+scan_capture  free       1          0            10 ns, 10 ns      Stuck-at capture
+============  =========  =========  ===========  ================  ============================================
+
+The mode pins are held constant by case analysis in each mode, and func and
+bist both close at 1.067 GHz.
+
+12 Floorplan
+============
+
+The core is a rectangle with its long edges north and south and an aspect ratio
+between 1.2 and 1.5. The first cut is about 200 × 150 um. The outline is fixed
+at RTL freeze so that the utilization, counted as (standard cells + macros) /
+core on the synthesized netlist, is 52%. The arrangement follows the data flow
+from west to east, as shown below.
+
+.. code-block:: text
+
+                                       north
+    +-------------------------------------------------------------------------------+
+    | ingress | Q0 Q1 QX   | K0.0 K0.1 K0.2 K0.3 K0.4 | K1.0 K1.1 K1.2 |            |
+    | (leaf   |            |                          |                |            |
+    |  pins)  | state unit | lane 0                   |                |  digest    |
+    |         | sequencer  |--------------------------|     lane 1     |  egress    |
+    |         |            | lane 2                   |                |  (east     |
+    |         |            |                          |                |   pins)    |
+    |         | Q2 Q3      | K2.0 K2.1 K2.2 K2.3 K2.4 | K1.3 K1.4 |  control, BIST  |
+    +-------------------------------------------------------------------------------+
+                      south: clocks, resets, s_axi_*, bist_*, scan_*
+
+Qn are the queue data macros, QX the queue index macro and KL.k the constant
+bank k of lane L. The macros sit in two rows along the north and south edges,
+flush with the core edge, in R0 or MY orientation only. They are paired face to
+face around pin channels of about 8 um, which hold the wrapper registers,
+collars and hold buffers. The middle band stays free of macros and carries the
+state buses, which take three 256-bit elements to each lane and one back from
+each, between the lanes and the state unit. The macros block M1 to M4 only, so
+signals may cross them on M5 to M7.
+
+The queue macros take the west ends of both rows, with the ingress strip (about
+15 um) between them and the west pins. The leaf input registers and the
+``leaf_ready`` register sit within about 10 um of their pins. The state unit
+and the sequencer take the middle band between the queue macros, west of the K0
+and K2 banks and next to the read side of the queue. Lane 0 takes the upper
+half of the band under its north banks and lane 2 the lower half over its south
+banks. The region between the K0 and K2 banks is about 62 × 66 um (4,100 um^2)
+and is left to lanes 0 and 2, because with the state unit and the sequencer
+added (about 26,000 cells, 4,300 um^2 in all) it would be full before hold and
+tree cells. Lane 1 sits east of lanes 0 and 2 between its split banks, and the
+egress takes the east strip. The control and BIST logic sit above the south-edge pins east
+of the south row.
+
+Placement is guided by one region per unit, and the floorplan script reports
+the cell density of each region. The scripts find macros and pins by query.
+
+13 Power grid and IR drop
+=========================
+
+Signals are routed on M1 to M7, and M8 and M9 carry power only. The grid has
+M1 and M2 rails, M5 and M6 straps at a pitch set by the drop budget, and an M8
+and M9 mesh that is denser over the two macro rows. The power pins of the block
+are on M9. Each macro gets M5 straps across its M4 supply pins.
+
+Static drop must stay within 3% on each rail. For the analysis each 256x32
+macro draws 2.5 mW and each 256x64 macro 4 mW. These powers are estimates,
+because the SRAM models are abstract. The feed is modelled as the die's bumps
+at a 50 um pitch for each rail, and each bump as the points of the M9 straps
+under its 16 um pad, listed as sources in the sign-off configuration. The drop
+is computed first on the floorplan grid with the macro powers and an estimate
+for the logic, before placement, and then by sign-off at the first routed run.
+
+SLVT cells make up at most 35% of the cells, and flops and clock buffers use
+RVT.
+
+14 Test
+=======
+
+14.1 Scan
+---------
+
+All flops except those of the two reset synchronizers are scan flops. A flow
+script swaps the flops to SDFH cells after the floorplan and stitches them by
+location after global placement, into at most 24 chains of at most 500 flops.
+Flops on ``clk`` and on ``ctrl_clk`` never share a chain. SDFH has only a QN
+output, and the chain data is inverted at each flop, which the flush test
+expects.
+
+With ``scan_mode`` high the reset synchronizers are bypassed, the chip enables
+of all macros are held low, and the read-data registers keep their scan enable
+high in capture, so no macro output enters the logic. Macro inputs are observed
+at the wrapper input registers. Capture runs at the 10 ns scan clock for
+stuck-at test. The scan ports and the chain description are given in the
+interface specification, section 11.
+
+14.2 Memory BIST
+----------------
+
+One controller on ``clk`` runs March C− on all 20 macros in parallel. The
+march has the elements up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and
+up r0, or 10 operations an address, and runs four data backgrounds
+(0x00000000, 0x55555555, 0x33333333, 0x0F0F0F0F, repeated across the 64-bit
+macros). It starts when the registered ``bist_mode`` is seen high and again on
+a start request over AXI4-Lite. The collar compares after the read-data
+register, and BIST puts no gate between a macro output and its first flop.
+
+The result gives pass or fail, the first failing macro (the lowest index in the
+first failing cycle), one fail bit for each macro and the length of the march.
+It is readable over AXI4-Lite and shown on ``bist_done`` and ``bist_fail``. The
+march overwrites the constants, which must be loaded again before the engine is
+restarted.
+
+15 Derived sizes and margins
+============================
+
+The main budgets and sizes are derived in the following table. A figure marked
+planned rests on the plan, and one marked estimate rests on the plan's cell
+estimates or on the abstract SRAM models. The measured values will replace them
+as the runs are made.
+
+========================  ==================================================  ==================  ==============  ========
+Quantity                  Derivation                                          Value               Limit           Status
+========================  ==================================================  ==================  ==============  ========
+West-edge budget          937 − 610 − 28 ps, for port buffer, wire, setup     299 ps                              derived
+                          and OCV
+East-edge enable          937 − 420 − 28 ps, from digest_ready to the hold    489 ps                              derived
+                          enable
+South-edge enable         1,874 − 940 − 28 ps, from s_axi_bready and          906 ps                              derived
+                          s_axi_rready to the hold enable
+South port on clk         937 − 940 ps, the reason south ports use ctrl_clk   −3 ps                               derived
+                          flops
+Product time              8 steps × 16 issue cycles = 128, plus select, two   136 cycles          150             planned
+                          stages and result flag
+Compression               278 × 136 = 37,808, plus 278 × 8 + 16 = 2,240 for   40,048 cycles       45,000          planned
+                          additions, constant fetches and transfers
+Compression at bound      278 × 150 = 41,700, plus 2,240                      43,940 cycles       45,000          planned
+BIST                      10 operations × 256 addresses × 4 backgrounds =     about 10,300        29,999          planned
+                          10,240, plus pipeline                               cycles
+Constant image            386 elements × 8 words                              3,088 words         3,840           derived
+Two-lane banks            2 lanes × 5 banks × 256 words                       2,560 words         3,088           derived
+Macro input pins          16 × 42 + 4 × 74                                    968                                 derived
+Placed cells              43,000 + 8,000 to 15,000                            51,000 to 58,000    50,000 planned  estimate
+Flops per chain           9,400 flops / 24 chains                             about 392           500             estimate
+Macro area                16 × 8.36 × 42 + 4 × 16.72 × 42 um^2                8,427 um^2                          derived
+Macro share               8,427 um^2 / (200 × 150 um)                         28% of the first    52% in all      derived
+                                                                              cut
+Middle band               150 − 2 × 42 um                                     66 um                               derived
+Macro power               16 × 2.5 + 4 × 4 mW                                 56 mW                               estimate
+Macro power density       56 mW / 0.030 mm^2                                  1.9 W/mm^2                          estimate
+North-row density         30.5 mW / (200 × 42 um)                             3.6 W/mm^2                          estimate
+Drop budget               3% of 630 mV                                        18.9 mV a rail                      derived
+Drop, one source a bump   Scaled from the macro power density                 3.2% macros, 4.2%   3%              estimate
+                                                                              in all
+========================  ==================================================  ==================  ==============  ========
+
+The compression allowance of 8 cycles a product time covers two pipelined
+additions, the state write, the operand bus register and the lane start, and
+the 16 cycles a compression cover the queue read and the hand-off to the
+egress. Constant fetches run under the previous product. The estimate of 4.2%
+with one source point for each bump exceeded the limit, which is why each bump
+is modelled by the strap points under its pad and the mesh is denser over the
+macro rows. The drop of the revised grid will come from the floorplan-grid
+run. Nothing in this table has yet been measured on a netlist or a layout.

@@ -45,6 +45,7 @@
   "bench": {
     "top": "poseidon_engine_tb",
     "files": [
+      "tb/tb_fault_pkg.sv",
       "tb/poseidon_engine_tb.sv"
     ],
     "inc": [],
@@ -53,7 +54,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=bist_fault",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_every_cycle +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=ready_random",
+      "+test=bist_midtraffic",
+      "+test=constants",
+      "+test=noncanonical",
+      "+test=queue_full"
     ]
   },
   "spec": "doc/specification.rst",

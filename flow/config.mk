@@ -1,0 +1,84 @@
+# ============================================================================
+# config.mk
+# ORFS settings of poseidon_engine, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME              = poseidon_engine
+export DESIGN_NICKNAME          = poseidon_engine
+export PLATFORM                 = asap7
+
+RTL_DIR                        ?= rtl
+export VERILOG_FILES            = $(RTL_DIR)/poseidon_pkg.sv \
+                                  $(filter-out $(RTL_DIR)/poseidon_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SYNTH_HDL_FRONTEND       = slang
+
+export SDC_FILE                 = constraints/func.sdc
+export FLOW_SDC                 = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS   = 937
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+# The first Vt gives the flops and clock buffers.
+export ASAP7_USE_VT             = RVT LVT SLVT
+export CORNER                   = WC
+
+MACRO_NAMES                     = fakeram7_256x32 fakeram_256x64
+export ADDITIONAL_LEFS          = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS          = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export CORNERS                  = slow fast
+export SLOW_LIB_FILES           = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES           = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The stock adder map (FAx1, HAxp5) builds slow ripple adders at this clock.
+export ADDER_MAP_FILE           =
+export SYNTH_ARGS               = -noabc
+export SYNTH_HIERARCHICAL       = 1
+export SYNTH_MINIMUM_KEEP_SIZE  = 1000000000
+export SYNTH_CANONICALIZE_TCL   = flow/synth_units.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core first cut of 200 x 151.2 um. Its lower edge and height are multiples of
+# 2.16 um, which keeps both macro rows on the M4 track grid of their pins.
+export DIE_AREA                ?= 0 0 204.336 155.52
+export CORE_AREA               ?= 2.16 2.16 202.176 153.36
+
+export FOOTPRINT_TCL            = flow/pins.tcl
+export MACRO_PLACEMENT_TCL      = flow/floorplan.tcl
+export MACRO_ROWS_HALO_X        = 1.08
+export MACRO_ROWS_HALO_Y        = 1.08
+export PDN_TCL                  = flow/pdn.tcl
+export POST_FLOORPLAN_TCL       = flow/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY            = 0.62
+export POST_GLOBAL_PLACE_TCL    = flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL     = flow/detail_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export PRE_CTS_TCL              = flow/clock.tcl
+export POST_CTS_TCL             = flow/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING   = 1
+export HOLD_SLACK_MARGIN        = 10
+export SETUP_SLACK_MARGIN       = 0
+
+# ----------------------------------------------------------------------------
+# Routing and reports
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER        = M2
+export MAX_ROUTING_LAYER        = M7
+export PRE_FINAL_REPORT_TCL     = flow/setup.tcl
+export SKIP_REPORT_METRICS      = 1

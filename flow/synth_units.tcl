@@ -1,0 +1,13 @@
+# ============================================================================
+# synth_units.tcl
+# Keep the unit modules as hierarchy through synthesis
+# ============================================================================
+
+# read_slang gives each instance its own module, named after its path
+# (montgomery_lane$poseidon_engine.u_lane_0), so the units are matched by
+# the module name before the '$'.
+foreach unit {leaf_ingress round_sequencer montgomery_lane state_unit digest_egress control_regs bist_controller} {
+  foreach module [tee -q -s result.string select -list-mod "$unit\$*"] {
+    setattr -mod -set keep_hierarchy 1 $module
+  }
+}

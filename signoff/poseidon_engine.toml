@@ -1,0 +1,61 @@
+# ============================================================================
+# poseidon_engine.toml
+# Sign-off configuration of the flat engine
+# ============================================================================
+
+include = "signoff/poseidon_engine.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/poseidon_engine/base/1_synth.v"
+odb   = "build/flow/results/asap7/poseidon_engine/base/6_final.odb"
+gds   = "build/flow/results/asap7/poseidon_engine/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc  = ["constraints/scan_capture.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ============================================================================
+# Scan, added after synthesis
+# ============================================================================
+[[inserted]]
+hold   = { scan_mode = 0, scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into chains after placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ctrl_rst_n"]
+modes  = ["func", "bist"]
+reason = "reset pins, synchronized on both edges by reset_sync"

@@ -26,7 +26,7 @@ OPENROAD      = openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL           = $(wildcard $(RTL_DIR)/*.sv)
 SDC           = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final drop check regions paths counts early eco step clean
+.PHONY: all synth floorplan place cts route final drop check regions paths counts early eco step clean ci
 
 all: final
 
@@ -102,3 +102,9 @@ clean:
 # Single ORFS steps, for trials: make step STEP="do-2_4_floorplan_pdn do-2_floorplan"
 step:
 	$(ORFS) $(STEP)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	bash scripts/ci.sh

@@ -61,6 +61,34 @@ module poseidon_engine_tb;
 
   localparam logic [3:0] PARTIAL_STROBES [6] = '{4'h0, 4'h1, 4'h7, 4'h8, 4'hC, 4'hE};
 
+  // Lane product time, from start to a result the next product can use
+  localparam int PRODUCT_CYCLES = 131;
+
+  // Cycles outside PERF_COMPRESSION in a digest interval and in the first
+  // latency from the RUN write (15 and 20 in this design)
+  localparam int NEXT_START_MIN = 12;
+  localparam int NEXT_START_MAX = 18;
+  localparam int RUN_START_MIN  = 16;
+  localparam int RUN_START_MAX  = 24;
+
+  // Adder corner pairs, appended to the vector file
+  // Found with the reference model so that one addition of each pair lands
+  // just below 2p. In pair 0 it is lane 1 adding its third mix product in
+  // the first round (less than 2^81 short), in pair 1 the first S-box
+  // addition of lane 2 (less than 2^207 short). Pair 1 also reduces a sum
+  // in partial round 38 whose difference carries through bits 54 to 69.
+  localparam int CORNER_PAIRS = 2;
+  localparam logic [271:0] CORNER_LEAVES [2 * CORNER_PAIRS] = '{
+    {16'hA000, 256'h0000000000000000000000000000000000000000000000000000000000000005},
+    {16'hA001, 256'h08638b551099c8751760aeea3c511c4d71c9ee1b7c33869689717407fc4d38da},
+    {16'hA002, 256'ha7bb3668881b9b4997f5d452f5fffd57bf7e8a1a4c89626a83509e13deee53a3},
+    {16'hA003, 256'h66408327fd45588df503d7b111ad77d11c76198ddceced51f1742b51f7efccb7}
+  };
+  localparam logic [271:0] CORNER_DIGESTS [CORNER_PAIRS] = '{
+    {16'hA000, 256'h2a84489f5380ab0b2325c0ad6f2c36663ec9801ebfc8ca44e196ff59075a1816},
+    {16'hA002, 256'h09ed851fdbb7858acd046ecf0e7f91a53e761efa0bfaed1752d1089cbd228a4a}
+  };
+
   // ==========================================================================
   // Ports of the design
   // ==========================================================================
@@ -265,6 +293,7 @@ module poseidon_engine_tb;
   logic [271:0] digest_table [MAX_LEAVES / 2];
   int           leaf_total;
   int           pair_total;
+  int           file_pairs;
 
   function automatic int count_lines(string path);
     int    handle;
@@ -296,7 +325,7 @@ module poseidon_engine_tb;
     leaf_total   = count_lines({folder, "/leaves.hex"});
     digest_lines = count_lines({folder, "/digests.hex"});
     if (image_lines != CONST_WORDS || leaf_total < 2 || leaf_total % 2 != 0
-        || leaf_total > MAX_LEAVES || digest_lines != leaf_total / 2) begin
+        || leaf_total > MAX_LEAVES - 2 * CORNER_PAIRS || digest_lines != leaf_total / 2) begin
       $display("BENCH FAIL: test inputs in %s missing or malformed (%0d image words, %0d leaves, %0d digests)",
                folder, image_lines, leaf_total, digest_lines);
       $finish;
@@ -305,6 +334,13 @@ module poseidon_engine_tb;
     $readmemh({folder, "/constant_image.hex"}, image);
     $readmemh({folder, "/leaves.hex"}, leaf_table, 0, leaf_total - 1);
     $readmemh({folder, "/digests.hex"}, digest_table, 0, pair_total - 1);
+
+    file_pairs = pair_total;
+    for (int pair = 0; pair < CORNER_PAIRS; pair++) begin
+      leaf_table[leaf_total++]   = CORNER_LEAVES[2 * pair];
+      leaf_table[leaf_total++]   = CORNER_LEAVES[2 * pair + 1];
+      digest_table[pair_total++] = CORNER_DIGESTS[pair];
+    end
   endtask
 
   // ==========================================================================
@@ -376,6 +412,10 @@ module poseidon_engine_tb;
       READY_ALTERNATE: begin
         s_axi_bready <= #(DRIVE_NS) !s_axi_bready;
         s_axi_rready <= #(DRIVE_NS) !s_axi_rready;
+      end
+      READY_LOW: begin
+        s_axi_bready <= #(DRIVE_NS) 1'b0;
+        s_axi_rready <= #(DRIVE_NS) 1'b0;
       end
       default: begin
         s_axi_bready <= #(DRIVE_NS) 1'b1;
@@ -554,8 +594,11 @@ module poseidon_engine_tb;
       if (held && digest_valid_s) begin
         fail("digest_valid high while the core is held in reset or BIST");
       end
-      if (scan_out_s != '0) begin
+      if (scan_out_s != '0 && !scan_mode) begin
         fail($sformatf("scan_out %h outside test", scan_out_s));
+      end
+      if (digest_valid_s && digest_data_s >= FIELD_P) begin
+        fail($sformatf("digest %h offered is not canonical", digest_data_s));
       end
       if (digest_waiting && rst_n && !bist_mode
           && (!digest_valid_s || {digest_index_s, digest_data_s} != digest_held)) begin
@@ -599,9 +642,32 @@ module poseidon_engine_tb;
     read_response_waiting  = 1'b0;
   endfunction
 
+  bit address_ready_last;
+
   always @(posedge ctrl_clk) begin
     ctrl_reset_edges = ctrl_rst_n ? 0 : ctrl_reset_edges + 1;
     if (monitors_on) begin
+      // Ready pulses and response codes
+      if (s_axi_awready_s != s_axi_wready_s) begin
+        fail("s_axi_awready and s_axi_wready not raised together");
+      end
+      if (address_ready_last && (s_axi_awready_s || s_axi_arready_s)) begin
+        fail("address ready held for more than one cycle");
+      end
+      if ((s_axi_awready_s || s_axi_arready_s) && (s_axi_bvalid_s || s_axi_rvalid_s)) begin
+        fail("address taken while a response waits");
+      end
+      if (s_axi_bvalid_s && s_axi_bresp_s != OKAY && s_axi_bresp_s != SLVERR) begin
+        fail($sformatf("write response code %b", s_axi_bresp_s));
+      end
+      if (s_axi_rvalid_s && s_axi_rresp_s != OKAY && s_axi_rresp_s != SLVERR) begin
+        fail($sformatf("read response code %b", s_axi_rresp_s));
+      end
+      if (s_axi_rvalid_s && s_axi_rresp_s == SLVERR && s_axi_rdata_s != 0) begin
+        fail($sformatf("SLVERR read response with data %h", s_axi_rdata_s));
+      end
+      address_ready_last = s_axi_awready_s || s_axi_arready_s;
+
       if (ctrl_reset_edges >= 4
           && (s_axi_awready_s || s_axi_wready_s || s_axi_arready_s || s_axi_bvalid_s || s_axi_rvalid_s)) begin
         fail("AXI ready or response valid high while ctrl_rst_n holds the slave in reset");
@@ -690,6 +756,8 @@ module poseidon_engine_tb;
   // ctrl_rst_n low drops its valids and ends unanswered, as a master reset
   // with the slave would.
   longint write_taken_cycle;
+  longint read_taken_cycle;
+  longint response_cycles;
 
   task automatic align_ctrl();
     if ($realtime != ctrl_edge_time) begin
@@ -743,8 +811,9 @@ module poseidon_engine_tb;
     forever begin
       @(posedge ctrl_clk);
       if (s_axi_bvalid_s && s_axi_bready) begin
-        response = s_axi_bresp_s;
-        answered = 1'b1;
+        response        = s_axi_bresp_s;
+        answered        = 1'b1;
+        response_cycles = cycle - write_taken_cycle;
         return;
       end
       if (!ctrl_rst_n) begin
@@ -772,6 +841,7 @@ module poseidon_engine_tb;
       @(posedge ctrl_clk);
       if (s_axi_arvalid && s_axi_arready_s) begin
         s_axi_arvalid <= #(DRIVE_NS) 1'b0;
+        read_taken_cycle = cycle;
         break;
       end
       if (!ctrl_rst_n) begin
@@ -788,9 +858,10 @@ module poseidon_engine_tb;
     forever begin
       @(posedge ctrl_clk);
       if (s_axi_rvalid_s && s_axi_rready) begin
-        data     = s_axi_rdata_s;
-        response = s_axi_rresp_s;
-        answered = 1'b1;
+        data            = s_axi_rdata_s;
+        response        = s_axi_rresp_s;
+        answered        = 1'b1;
+        response_cycles = cycle - read_taken_cycle;
         return;
       end
       if (!ctrl_rst_n) begin
@@ -995,9 +1066,13 @@ module poseidon_engine_tb;
     longint      first_latency;
     logic [31:0] product_cycles;
     logic [31:0] compression_register;
+    longint      last_interval;
 
     pairs = 3;
     void'($value$plusargs("pairs=%d", pairs));
+    if (pairs < 2) begin
+      pairs = 2;
+    end
     read_check(REG_ID, ENGINE_ID, '1, OKAY, "ID");
     load_constants();
 
@@ -1038,20 +1113,28 @@ module poseidon_engine_tb;
     read_check(REG_DIGEST_COUNT, pairs, '1, OKAY, "DIGEST_COUNT");
 
     // Performance counters
-    // PERF_COMPRESSION runs from the pop to the egress, so it lies a few
-    // cycles inside the first latency. The 64-cycle margin covers the RUN
-    // write crossing and the egress registers.
+    // Every compression takes the same time, so PERF_COMPRESSION (pop of the
+    // left leaf to the push into the egress) must match the digest interval
+    // at the east port less the restart and R^2 fetch of the next one, and
+    // the first latency less the RUN crossing and the same fetch.
     read_register(REG_PERF_COMPRESSION, compression_register);
-    if (compression_register > first_latency || compression_register + 64 < first_latency) begin
+    last_interval = digest_cycles[pairs - 1] - digest_cycles[pairs - 2];
+    $display("PERF_COMPRESSION %0d, last interval %0d, first latency %0d", compression_register, last_interval,
+             first_latency);
+    if (last_interval - compression_register < NEXT_START_MIN
+        || last_interval - compression_register > NEXT_START_MAX) begin
+      fail($sformatf("PERF_COMPRESSION %0d against a digest interval of %0d cycles", compression_register,
+                     last_interval));
+    end
+    if (first_latency - compression_register < RUN_START_MIN
+        || first_latency - compression_register > RUN_START_MAX) begin
       fail($sformatf("PERF_COMPRESSION %0d against %0d cycles from RUN to the first digest",
                      compression_register, first_latency));
     end
 
-    // The partial rounds alone chain 228 dependent products
     read_register(REG_PERF_PRODUCT, product_cycles);
-    if (product_cycles == 0 || 200 * product_cycles > compression_register) begin
-      fail($sformatf("PERF_PRODUCT %0d against a compression of %0d cycles", product_cycles,
-                     compression_register));
+    if (product_cycles != PRODUCT_CYCLES) begin
+      fail($sformatf("PERF_PRODUCT %0d, the lanes take %0d cycles", product_cycles, PRODUCT_CYCLES));
     end
 
     check_all_hashed();
@@ -1097,11 +1180,26 @@ module poseidon_engine_tb;
     $display("BIST_CYCLES %0d", counted);
     $display("FIGURE bist_cycles %0d", cycles);
 
+    // ctrl_rst_n alone keeps the result and starts no march
+    pulse_ctrl_reset(CTRL_RESET_CYCLES, 0.3);
+    read_check(REG_BIST_STATUS, BIST_DONE, BIST_FIELDS, OKAY, "BIST_STATUS after ctrl_rst_n");
+    read_check(REG_BIST_CYCLES, counted, '1, OKAY, "BIST_CYCLES after ctrl_rst_n");
+    repeat (8) @(posedge clk);
+    if (!bist_done_s || bist_fail_s) begin
+      fail($sformatf("pins after ctrl_rst_n: bist_done %b, bist_fail %b", bist_done_s, bist_fail_s));
+    end
+
     leave_bist();
     wait_stream(200);
     repeat (16) @(posedge clk);
     read_check(REG_CTRL, 0, 1, OKAY, "CTRL after BIST");
     check_queue(0, "after BIST");
+
+    // BIST_CTRL.START with bist_mode low has no effect
+    write_register(REG_BIST_CTRL, 1);
+    repeat (16) @(posedge clk);
+    read_check(REG_BIST_STATUS, BIST_DONE, BIST_FIELDS, OKAY, "BIST_STATUS after START without bist_mode");
+    read_check(REG_BIST_CYCLES, counted, '1, OKAY, "BIST_CYCLES after START without bist_mode");
   endtask
 
   // ==========================================================================
@@ -1128,10 +1226,57 @@ module poseidon_engine_tb;
     read_check(REG_BIST_CTRL, 0, '1, OKAY, {what, ": BIST_CTRL"});
   endtask
 
-  task automatic run_bist_fault();
-    longint cycles;
+  // Wrapper of each macro index
+  function automatic string macro_name(int index);
+    if (index < 15) begin
+      return $sformatf("u_bank_%0d_%0d", index / 5, index % 5);
+    end
+    if (index < 19) begin
+      return $sformatf("u_queue_data_%0d", index - 15);
+    end
+    return "u_queue_index";
+  endfunction
+
+  // Polls BIST_STATUS until FAIL is set and every bit of the map is seen
+  task automatic wait_march_fail(input logic [31:0] fail_map, input int timeout_cycles, input string what,
+                                 output logic [31:0] status, output logic [31:0] map);
     longint start;
 
+    start = cycle;
+    forever begin
+      read_register(REG_BIST_STATUS, status);
+      if ((status & BIST_FAILED) != 0) begin
+        read_register(REG_BIST_FAIL_MAP, map);
+        if ((map & fail_map) == fail_map) begin
+          return;
+        end
+      end
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("%s: no fail seen within %0d cycles (BIST_STATUS %h)", what, timeout_cycles, status));
+        return;
+      end
+    end
+  endtask
+
+  // A core reset with bist_mode held clears the results and starts the march
+  // again when it ends.
+  task automatic relaunch_by_core_reset(input string what);
+    pulse_core_reset(CORE_RESET_CYCLES, 0.5);
+    repeat (8) @(posedge clk);
+    read_check(REG_BIST_STATUS, BIST_RUNNING, BIST_FIELDS, OKAY, {what, ": BIST_STATUS after rst_n"});
+    read_check(REG_BIST_FAIL_MAP, 0, 32'hFFFFF, OKAY, {what, ": BIST_FAIL_MAP after rst_n"});
+  endtask
+
+  task automatic run_bist_fault();
+    longint      cycles;
+    longint      start;
+    logic [31:0] status;
+    logic [31:0] map;
+    int          width;
+    int          fault_bit;
+    string       what;
+
+    // A whole march entered with bist_mode
     tb_fault_pkg::clear_faults();
     tb_fault_pkg::set_fault(0, "u_bank_1_2", 55, 5, 1'b1);
     enter_bist();
@@ -1140,11 +1285,47 @@ module poseidon_engine_tb;
     wait_bist_done(start, cycles);
     check_bist_result(7, 32'h1 << 7, "stuck bit in u_bank_1_2");
 
-    tb_fault_pkg::clear_faults();
-    tb_fault_pkg::set_fault(0, "u_queue_data_2", -1, 40, 1'b0);
-    restart_bist("second march");
-    wait_bist_done(cycle, cycles);
-    check_bist_result(17, 32'h1 << 17, "stuck bit in u_queue_data_2");
+    // One macro at a time, judged while the march runs
+    // A bit stuck at 1 in address 0 fails the first read of the second
+    // element, and a bit stuck at 0 in every address the first read of the
+    // third, so each march is cut short by a core reset once it has failed.
+    // The first is started by BIST_CTRL.START after the march above.
+    for (int index = 0; index < 20; index++) begin
+      width     = (index >= 15 && index < 19) ? 64 : 32;
+      fault_bit = (7 * index + 3) % width;
+      what      = $sformatf("stuck bit %0d in %s", fault_bit, macro_name(index));
+      tb_fault_pkg::clear_faults();
+      if (index % 5 == 2) begin
+        tb_fault_pkg::set_fault(0, macro_name(index), -1, fault_bit, 1'b0);
+      end
+      else begin
+        tb_fault_pkg::set_fault(0, macro_name(index), 0, fault_bit, 1'b1);
+      end
+      if (index == 0) begin
+        restart_bist(what);
+      end
+      else begin
+        relaunch_by_core_reset(what);
+      end
+      wait_march_fail(32'h1 << index, 2000, what, status, map);
+      if ((status & BIST_FIELDS) != (BIST_RUNNING | BIST_FAILED | (32'(index) << 8))) begin
+        fail($sformatf("%s: BIST_STATUS %h", what, status));
+      end
+      if ((map & 32'hFFFFF) != (32'h1 << index)) begin
+        fail($sformatf("%s: BIST_FAIL_MAP %h", what, map));
+      end
+      repeat (4) @(posedge clk);
+      if (!bist_fail_s || bist_done_s) begin
+        fail($sformatf("%s: pins bist_fail %b, bist_done %b while the march runs", what, bist_fail_s,
+                       bist_done_s));
+      end
+
+      // BIST_CTRL.START while a march runs has no effect
+      if (index == 10) begin
+        write_register(REG_BIST_CTRL, 1);
+        read_check(REG_BIST_STATUS, status, BIST_FIELDS, OKAY, {what, ": BIST_STATUS after START in a march"});
+      end
+    end
 
     // Address 0 is read before address 200 in every ascending element, so
     // macros 14 and 19 fail in the first failing cycle and macro 1 later.
@@ -1152,12 +1333,16 @@ module poseidon_engine_tb;
     tb_fault_pkg::set_fault(0, "u_queue_index", 0, 3, 1'b1);
     tb_fault_pkg::set_fault(1, "u_bank_0_1", 200, 3, 1'b1);
     tb_fault_pkg::set_fault(2, "u_bank_2_4", 0, 3, 1'b1);
-    restart_bist("third march");
-    wait_bist_done(cycle, cycles);
-    check_bist_result(14, (32'h1 << 19) | (32'h1 << 14) | (32'h1 << 1), "stuck bits in three macros");
+    relaunch_by_core_reset("three macros");
+    wait_march_fail((32'h1 << 19) | (32'h1 << 14) | (32'h1 << 1), 2000, "three macros", status, map);
+    read_check(REG_BIST_STATUS, BIST_RUNNING | BIST_FAILED | (32'd14 << 8), BIST_FIELDS, OKAY,
+               "stuck bits in three macros: BIST_STATUS");
+    read_check(REG_BIST_FAIL_MAP, (32'h1 << 19) | (32'h1 << 14) | (32'h1 << 1), 32'hFFFFF, OKAY,
+               "stuck bits in three macros: BIST_FAIL_MAP");
 
+    // A whole march without faults
     tb_fault_pkg::clear_faults();
-    restart_bist("march without faults");
+    relaunch_by_core_reset("march without faults");
     wait_bist_done(cycle, cycles);
     check_bist_result(0, 0, "march without faults");
     leave_bist();
@@ -1216,6 +1401,10 @@ module poseidon_engine_tb;
   endtask
 
   task automatic run_resets();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          answered;
+
     edge_check_on = 1'b1;
 
     // Access in the first cycle after the initial reset
@@ -1344,6 +1533,67 @@ module poseidon_engine_tb;
     check_queue(4, "end of resets");
     read_check(REG_DIGEST_COUNT, 2, '1, OKAY, "DIGEST_COUNT at the end");
     check_all_hashed();
+
+    // Scan mode bypasses the synchronizers
+    // Each reset pin then acts at the next edge of its clock, where the
+    // synchronized reset would need three.
+    @(posedge clk);
+    #(0.3 * period_ns);
+    scan_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    if (!leaf_ready_s) begin
+      fail("leaf_ready low before rst_n in scan mode");
+    end
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    if (leaf_ready_s) begin
+      fail("leaf_ready high after the first edge of rst_n in scan mode");
+    end
+    repeat (4) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    flush_core_model();
+    repeat (2) @(posedge clk);
+    if (!leaf_ready_s) begin
+      fail("leaf_ready low after the first edge after rst_n in scan mode");
+    end
+
+    axi_ready_mode = READY_LOW;
+    @(posedge ctrl_clk);
+    fork
+      axi_read(REG_ID, data, response, answered);
+      begin
+        while (!s_axi_rvalid_s) begin
+          @(posedge ctrl_clk);
+        end
+        #(0.3 * period_ns);
+        ctrl_rst_n = 1'b0;
+        repeat (2) @(posedge ctrl_clk);
+        if (s_axi_rvalid_s) begin
+          fail("s_axi_rvalid high after the first edge of ctrl_rst_n in scan mode");
+        end
+        repeat (4) @(posedge ctrl_clk);
+        axi_ready_mode = READY_HIGH;
+        #(0.3 * period_ns);
+        ctrl_rst_n = 1'b1;
+        flush_axi_model();
+      end
+    join
+    if (answered) begin
+      fail("read answered across ctrl_rst_n in scan mode");
+    end
+    read_check(REG_ID, ENGINE_ID, '1, OKAY, "ID after ctrl_rst_n in scan mode");
+
+    // Back to functional mode through both resets
+    @(posedge clk);
+    #(0.3 * period_ns);
+    scan_mode = 1'b0;
+    fork
+      pulse_core_reset(CORE_RESET_CYCLES, 0.3);
+      pulse_ctrl_reset(CTRL_RESET_CYCLES, 0.3);
+    join
+    check_core_reset_state("after scan mode");
   endtask
 
   // ==========================================================================
@@ -1499,6 +1749,8 @@ module poseidon_engine_tb;
     bit          read_answered;
     int          word;
     logic [31:0] value;
+    longint      start;
+    logic [31:0] compression;
 
     axi_ready_mode    = READY_ALTERNATE;
     digest_ready_mode = READY_RANDOM;
@@ -1526,22 +1778,31 @@ module poseidon_engine_tb;
       shadow_known[word] = 1'b1;
     end
 
-    // Two digests held back, then taken under random DIGEST_READY
+    // Four digests held back, then taken under random DIGEST_READY
+    // The output register and the two-entry buffer take three, and the
+    // fourth compression waits with BUSY high until there is space. The
+    // last two pairs are the adder corner pairs.
     digest_ready_mode = READY_LOW;
     stream_gaps       = 1'b1;
-    stream_pairs(0, 2);
-    wait_stream(200);
+    stream_pairs(file_pairs - 2, 4);
+    wait_stream(400);
     write_register(REG_CTRL, 1);
-    wait_status(BUSY | QUEUE_EMPTY | DIGEST_PENDING, QUEUE_EMPTY | DIGEST_PENDING, 2 * COMPRESSION_TIMEOUT, 1000,
-                "two digests held");
+    start       = cycle;
+    compression = 0;
+    while (compression == 0 && cycle - start < COMPRESSION_TIMEOUT) begin
+      repeat (1000) @(posedge clk);
+      read_register(REG_PERF_COMPRESSION, compression);
+    end
+    repeat (3 * (compression + 200)) @(posedge clk);
+    read_check(REG_STATUS, BUSY | QUEUE_EMPTY | DIGEST_PENDING, STATUS_BITS, OKAY, "fourth digest waiting");
+    read_check(REG_DIGEST_COUNT, 0, '1, OKAY, "DIGEST_COUNT with DIGEST_READY low");
     if (digests_seen != 0) begin
       fail("digest taken while DIGEST_READY was low");
     end
-    repeat (100) @(posedge clk);
     digest_ready_mode = READY_RANDOM;
-    wait_digests(2, 400);
+    wait_digests(4, COMPRESSION_TIMEOUT);
     repeat (200) @(posedge clk);
-    read_check(REG_DIGEST_COUNT, 2, '1, OKAY, "DIGEST_COUNT");
+    read_check(REG_DIGEST_COUNT, 4, '1, OKAY, "DIGEST_COUNT");
     read_check(REG_STATUS, QUEUE_EMPTY, STATUS_BITS, OKAY, "STATUS after random DIGEST_READY");
     check_all_hashed();
   endtask
@@ -1604,6 +1865,8 @@ module poseidon_engine_tb;
     longint      start;
     longint      cycles;
     logic [31:0] status;
+    longint      read_cycles;
+    longint      write_cycles;
 
     // Register map
     read_check(REG_ID, ENGINE_ID, '1, OKAY, "ID");
@@ -1616,10 +1879,30 @@ module poseidon_engine_tb;
     read_check(REG_CTRL, 0, '1, OKAY, "CTRL after a write without byte 0");
     read_check(16'h0030, 0, '1, SLVERR, "unmapped 0x0030");
     read_check(16'h3FFC, 0, '1, SLVERR, "unmapped 0x3FFC");
-    read_check(16'h7C00, 0, '1, SLVERR, "unmapped 0x7C00");
     read_check(16'hFFFC, 0, '1, SLVERR, "unmapped 0xFFFC");
     write_check(16'h0030, 32'h1, 4'hF, SLVERR, "unmapped write 0x0030");
-    write_check(16'h7C00, 32'h1, 4'hF, SLVERR, "unmapped write 0x7C00");
+
+    // Words 3840 to 4095 above the window
+    // Only window accesses cross to the core, so these are answered by the
+    // slave alone, as fast as a register access.
+    read_check(REG_ID, ENGINE_ID, '1, OKAY, "ID");
+    read_cycles = response_cycles;
+    write_check(REG_ID, 32'h0, 4'hF, OKAY, "write to ID");
+    write_cycles = response_cycles;
+    for (int step = 0; step < 10; step++) begin
+      word = CONST_WORDS + (step == 0 ? 0 : step == 9 ? 255 : 1 << (step - 1));
+      read_check(word_address(word), 0, '1, SLVERR, $sformatf("read above the window at %h", word_address(word)));
+      if (response_cycles != read_cycles) begin
+        fail($sformatf("read of %h answered after %0d cycles, a register read after %0d", word_address(word),
+                       response_cycles, read_cycles));
+      end
+      write_check(word_address(word), 32'hFFFFFFFF, 4'hF, SLVERR,
+                  $sformatf("write above the window at %h", word_address(word)));
+      if (response_cycles != write_cycles) begin
+        fail($sformatf("write to %h answered after %0d cycles, a register write after %0d", word_address(word),
+                       response_cycles, write_cycles));
+      end
+    end
 
     // Load and read-back with the engine stopped
     load_constants();
@@ -1697,7 +1980,7 @@ module poseidon_engine_tb;
         write_check(word_address(used_word), ~image[used_word], 4'hF, SLVERR, "constant write in core reset");
         read_check(word_address(used_word), 0, '1, SLVERR, "constant read in core reset");
         read_check(REG_QUEUE_LEVEL, 0, '1, SLVERR, "QUEUE_LEVEL in core reset");
-        read_check(REG_STATUS, CORE_RESET, CORE_RESET, OKAY, "STATUS in core reset");
+        read_check(REG_STATUS, CORE_RESET | QUEUE_EMPTY, STATUS_BITS, OKAY, "STATUS in core reset");
       end
     join
     repeat (16) @(posedge clk);
@@ -1839,6 +2122,7 @@ module poseidon_engine_tb;
     digest_waiting     = 1'b0;
     digest_held        = '0;
     write_taken_cycle  = 0;
+    address_ready_last = 1'b0;
     reader_on          = 1'b0;
     reader_errors_seen = 0;
     for (int word = 0; word < CONST_WORDS; word++) begin

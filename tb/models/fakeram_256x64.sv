@@ -24,10 +24,14 @@ module fakeram_256x64 (
   end
 
   // Read before write, whole-word write
-  // With ce_in low the read register keeps its value. The kit model makes it
-  // unknown there, so the design must not rely on either.
+  // An edge with ce_in low leaves rd_out unknown in the kit model. Random
+  // data stands in for it, so a read-data register that captures at such an
+  // edge shows up as wrong data.
   always @(posedge clk) begin
-    if (ce_in) begin
+    if (!ce_in) begin
+      rd_out <= {$urandom, $urandom};
+    end
+    else begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end

@@ -1,0 +1,34 @@
+####
+Runs
+####
+
+1 Run table
+===========
+
+Every implementation run that decided something is listed in the following
+table. Slack is the worst setup slack on ``clk`` at the SS corner in the
+``func`` mode, with scan flops, clock gates, 5% derates and 28 ps
+uncertainty, from ideal clocks before the clock tree and propagated clocks
+after it. Area is the standard-cell area without macros, taps or end caps,
+and n/r marks a figure that was not read.
+
+============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
+Run                           RTL         Stage      WNS ps  TNS ps  Hold ps   Ovfl   DRC      Cells        Area um2
+============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
+first_cut (record below)      working     place      +41.6   0       not run   n/a    n/a      68,131       9,632
+                              copy
+first_cut                     working     cts        +2.7    n/r     +7.1      n/a    n/a      78,115       10,752
+                              copy
+============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
+
+The first cut was built from a working copy of the RTL taken before commit
+681de91. It differs from that commit in the round sequencer, the state unit
+and the modular adder only, and its figures are a trial of the flow, not of
+the committed RTL. The clock-tree figures are the flow's own report over both
+corners; an SS-only report on the same database read -9.4 ps at the queue's
+write-data registers.
+
+2 Records
+=========
+
+* ``first_cut.rst``: first synthesis and placement, core 200.0 x 151.2 um.

@@ -18,7 +18,7 @@ listed in the following table. A run marked planned has not been made yet.
 |      | writer takes digest D at edge k, the     |          | of their output register directly,   | digest_ready, s_axi_bready and   |
 |      | egress learns of it at k + 1 and offers  |          | within 489 ps on the east edge and   | s_axi_rready random and toggling |
 |      | D again, and D is taken twice. If ready  |          | 906 ps on the south edge.            | every cycle, each digest and     |
-|      | falls after one high cycle, a digest the |          |                                      | response checked once (planned)  |
+|      | falls after one high cycle, a digest the |          |                                      | response checked once (passes)   |
 |      | writer never took is dropped.            |          |                                      |                                  |
 |      | s_axi_bready and s_axi_rready give a     |          |                                      |                                  |
 |      | second or a missing B or R beat in the   |          |                                      |                                  |
@@ -36,7 +36,7 @@ listed in the following table. A run marked planned has not been made yet.
 |      | synchronized reset asserts at once, but  |          | before the logic behind them and     | reset_every_cycle, each reset    |
 |      | leaf_ready clears only at the next edge, |          | rise only after it leaves reset,     | asserted in every cycle of a     |
 |      | where the sender counts a leaf that the  |          | with no gate after the flop. This    | leaf transfer and of an AXI      |
-|      | cleared input register loses. AWREADY    |          | replaces the AND gate first planned, | write and read (planned)         |
+|      | cleared input register loses. AWREADY    |          | replaces the AND gate first planned, | write and read (passes)          |
 |      | and ARREADY do the same under            |          | as review case 1 below.              |                                  |
 |      | ctrl_rst_n, and the master waits for a   |          |                                      |                                  |
 |      | response forever.                        |          |                                      |                                  |
@@ -44,7 +44,7 @@ listed in the following table. A run marked planned has not been made yet.
 | R4   | With leaves queued and a compression     | high     | bist_mode holds all but the BIST     | Bench run bist_midtraffic, with  |
 |      | running, bist_mode rises. Leaves are     |          | controller, the collars, the result  | no digest until the constants    |
 |      | still accepted and then lost, the        |          | registers and the AXI4-Lite slave in | are loaded again and the engine  |
-|      | compression reads march data as          |          | synchronous reset, clears RUN and    | restarted (planned)              |
+|      | compression reads march data as          |          | synchronous reset, clears RUN and    | restarted (passes)               |
 |      | constants and sends a wrong digest, and  |          | empties the queue. Constants are     |                                  |
 |      | after bist_mode falls the engine pops    |          | loaded again after a march.          |                                  |
 |      | march data as leaves.                    |          |                                      |                                  |
@@ -55,12 +55,12 @@ listed in the following table. A run marked planned has not been made yet.
 |      | answer OKAY without reaching the macros, |          |                                      | against the model), bist (a      |
 |      | BIST reports 15 false failures, and the  |          |                                      | passing march) and bist_fault    |
 |      | idle lane 0 cannot deliver round         |          |                                      | (an injected fault found)        |
-|      | constants during a compression.          |          |                                      | (planned)                        |
+|      | constants during a compression.          |          |                                      | (passes)                         |
 +------+------------------------------------------+----------+--------------------------------------+----------------------------------+
 | R6   | Every constant was stored as its         | medium   | R^2 mod p and the factor 1 of the    | Reference model tests, with      |
 |      | Montgomery image, R^2 mod p included,    |          | digest conversion are plain          | Poseidon(1, 2) against its known |
 |      | and the image held R^3 mod p. A leaf of  |          | integers. The Poseidon constants are | value (made, pass). Bench run    |
-|      | value 1 converted to R^2 mod p and every |          | Montgomery images.                   | workload (planned)               |
+|      | value 1 converted to R^2 mod p and every |          | Montgomery images.                   | workload (passes)                |
 |      | digest was wrong.                        |          |                                      |                                  |
 +------+------------------------------------------+----------+--------------------------------------+----------------------------------+
 | R7   | Two lanes were ruled out at about 375    | medium   | Capacity is given as the reason, and | Reference model schedule report  |
@@ -71,7 +71,7 @@ listed in the following table. A run marked planned has not been made yet.
 |      | image needs 3,088.                       |          |                                      |                                  |
 +------+------------------------------------------+----------+--------------------------------------+----------------------------------+
 | R8   | The macros alone draw 56 mW, or 1.9      | high     | Each bump is modelled as the M9      | Drop run on the floorplan grid   |
-|      | W/mm^2 over the core and 3.6 W/mm^2      |          | strap points under its 16 um pad,    | (planned), then the sign-off IR  |
+|      | W/mm^2 over the core and 3.6 W/mm^2      |          | strap points under its 16 um pad,    | (made)   , then the sign-off IR  |
 |      | along the north row. With one source     |          | the M8 and M9 mesh is denser over    | check at the first routed run    |
 |      | point for each bump at a 50 um pitch,    |          | the macro rows, and the drop is      | (planned)                        |
 |      | the estimated drop is about 3.2% from    |          | computed on the floorplan grid with  |                                  |
@@ -80,7 +80,7 @@ listed in the following table. A run marked planned has not been made yet.
 +------+------------------------------------------+----------+--------------------------------------+----------------------------------+
 | R9   | Lanes 0 and 2, the state unit and the    | medium   | The state unit and the sequencer     | Region densities and global-     |
 |      | sequencer (about 26,000 cells, 4,300     |          | move to the middle band west of the  | route overflow at the first      |
-|      | um^2) were stacked in a region of 62 ×   |          | K0 and K2 banks, next to the read    | placement (planned)              |
+|      | um^2) were stacked in a region of 62 ×   |          | K0 and K2 banks, next to the read    | placement (made)                 |
 |      | 66 um (4,100 um^2) between the K0 and K2 |          | side of the queue. The floorplan     |                                  |
 |      | banks, about 100% full before hold and   |          | script reports the density of each   |                                  |
 |      | tree cells, while the rest of the core   |          | region.                              |                                  |
@@ -114,17 +114,17 @@ fixed before the RTL was written. They are listed in the following table.
 |      | ANDed with it. A reset pin then reached    | are cleared by the port reset one edge   | reset lengths, alone and together, |
 |      | the outputs through a combinational path,  | before the logic reset, rise only after  | and the four-state simulation with |
 |      | and a ready could fall between clock       | the logic has left reset, and drive      | no control output unknown after    |
-|      | edges, too late for the setup of the       | their pins with no gate.                 | reset (planned)                    |
+|      | edges, too late for the setup of the       | their pins with no gate.                 | reset (passes)                     |
 |      | neighbour that samples it.                 |                                          |                                    |
 +------+--------------------------------------------+------------------------------------------+------------------------------------+
 | 2    | With the leaf as operand A of the          | The conversion takes A = R^2 mod p and B | Reference model contract and       |
 |      | conversion, the running value of a CIOS    | = leaf, under the lane contract A < 2p,  | conversion tests (made, pass).     |
 |      | step, bounded by A + p, passes 256 bits    | B < 2^256 and A × B < p × R.             | Bench run noncanonical, with       |
-|      | for a leaf near 2^256.                     |                                          | leaves of p and above (planned)    |
+|      | for a leaf near 2^256.                     |                                          | leaves of p and above (passes)     |
 +------+--------------------------------------------+------------------------------------------+------------------------------------+
 | 3    | Clearing RUN during a compression left the | The compression finishes and its digest  | Bench run constants, with window   |
 |      | outcome of that compression unspecified,   | leaves. STATUS.BUSY shows it, window     | accesses while running and while   |
-|      | and a window write accepted because RUN    | accesses answer SLVERR while RUN or BUSY | busy (planned)                     |
+|      | and a window write accepted because RUN    | accesses answer SLVERR while RUN or BUSY | busy (passes)                      |
 |      | was 0 could change the banks under the     | is 1, and a compression starts only when |                                    |
 |      | compression still running.                 | no window access is in flight.           |                                    |
 +------+--------------------------------------------+------------------------------------------+------------------------------------+
@@ -135,11 +135,11 @@ fixed before the RTL was written. They are listed in the following table.
 |      |                                            | both directions (48 ps and 28 ps).       |                                    |
 +------+--------------------------------------------+------------------------------------------+------------------------------------+
 | 5    | A window access with bist_mode high        | Window accesses answer SLVERR with no    | Bench runs constants and           |
-|      | reached banks under test, and one passed   | effect while bist_mode is high, and the  | bist_midtraffic (planned)          |
+|      | reached banks under test, and one passed   | effect while bist_mode is high, and the  | bist_midtraffic (passes)           |
 |      | to the core just before bist_mode rose     | control side ends an access already      |                                    |
 |      | waited for an acknowledge that the held    | passed to the core with SLVERR when it   |                                    |
 |      | core never gave, so the slave hung.        | sees bist_mode or a core reset.          |                                    |
 +------+--------------------------------------------+------------------------------------------+------------------------------------+
 
 The bench run queue_full, which fills the queue to 256 leaves with RUN cleared,
-covers the queue back-pressure that no finding touched. It is planned.
+covers the queue back-pressure that no finding touched. It passes.

@@ -176,6 +176,15 @@ cells at the first routed run, and the planned size in this specification is
 corrected there if the two differ by more than 10%. No logic is added or
 removed to reach a size.
 
+The first synthesis counted 68,724 cells with 10,797 flops, macros included
+(first-cut run, on a working copy of the RTL). The state unit alone has 23,615
+cells and 3,336 flops, because it holds the three state elements, three
+accumulators, three lane constants, the round constant and the adder
+pipeline, each 256 bits wide, with their operand muxes. Each lane has 10,028
+cells and 1,183 flops. The placed count is therefore expected well above
+50,000 before hold and tree cells, and the correction is made at the first
+routed run.
+
 LANES is a package parameter set to 3, and the RTL elaborates for 3 and 4
 only. Two lanes would have ten banks, or 2,560 words, against the 3,088 words
 of the constant image. Their schedule of about 300
@@ -474,11 +483,14 @@ South port on clk         937 − 940 ps, the reason south ports use ctrl_clk   
                           flops
 Product time              8 steps × 16 issue cycles = 128, plus select, two   136 cycles          150             planned
                           stages and result flag
+Product time, measured    PERF_PRODUCT in the bench's workload run            131 cycles          150             measured
 Compression               278 × 136 = 37,808, plus 278 × 8 + 16 = 2,240 for   40,048 cycles       45,000          planned
                           additions, constant fetches and transfers
 Compression at bound      278 × 150 = 41,700, plus 2,240                      43,940 cycles       45,000          planned
+Compression, measured     First digest after RUN in the bench's workload run  38,376 cycles       45,000          measured
 BIST                      10 operations × 256 addresses × 4 backgrounds =     about 10,300        29,999          planned
                           10,240, plus pipeline                               cycles
+BIST, measured            From bist_mode seen to done in the bench's bist     10,252 cycles       29,999          measured
 Constant image            386 elements × 8 words                              3,088 words         3,840           derived
 Two-lane banks            2 lanes × 5 banks × 256 words                       2,560 words         3,088           derived
 Macro input pins          16 × 42 + 4 × 74                                    968                                 derived
@@ -503,4 +515,5 @@ egress. Constant fetches run under the previous product. The estimate of 4.2%
 with one source point for each bump exceeded the limit, which is why each bump
 is modelled by the strap points under its pad and the mesh is denser over the
 macro rows. The drop of the revised grid will come from the floorplan-grid
-run. Nothing in this table has yet been measured on a netlist or a layout.
+run. The rows marked measured come from the RTL testbench; the others have
+not been measured on a netlist or a layout.

@@ -26,44 +26,55 @@ OPENROAD      = openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL           = $(wildcard $(RTL_DIR)/*.sv)
 SDC           = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final drop check regions paths counts early eco step clean ci
+.PHONY: all synth floorplan place cts route final drop check regions paths counts early eco step clean ci FORCE
 
 all: final
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-# Each stamp depends on the scripts of its own stage, so an edited script
-# reruns the flow from that stage and keeps the databases before it.
-$(STAMPS)/synth: $(RTL) $(SDC) $(CONFIG) flow/synth_units.tcl
-	$(ORFS) clean_synth
-	$(ORFS) synth
-	@mkdir -p $(@D) && touch $@
+# Each stamp holds a hash of the contents of its stage's inputs, the stamp of
+# the stage before included, and a stage runs again only when that hash
+# changes or its database is missing. File dates are not used, because a
+# fresh checkout dates every file anew while build/ keeps its databases.
+# A stage reads the flow settings up to the section of the stage after it.
+SYNTH_INPUTS     = $(sort $(RTL)) $(sort $(SDC)) flow/synth_units.tcl
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/setup.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl flow/detail_place.tcl
+CTS_INPUTS       = $(STAMPS)/place flow/clock.tcl flow/clock_repair.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts
+FINAL_INPUTS     = $(STAMPS)/route
 
-$(STAMPS)/floorplan: $(STAMPS)/synth flow/setup.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
-	@touch $@
+# $(call stage,CLEAN TARGET,ORFS TARGET,DATABASE,INPUTS,NEXT SECTION OF THE SETTINGS)
+define stage
+@mkdir -p $(@D)
+@hash=$$( { echo '$(DONT_USE) $(ORFS_ARGS)'; sed '/^# $(5)$$/,$$d' $(CONFIG); sha256sum $(4); } | sha256sum | cut -c1-64 ); \
+if [ -f $(RESULTS)/$(3) ] && [ "$$(cat $@ 2>/dev/null)" = "$$hash" ]; then \
+  echo "$(@F): inputs unchanged since $(3)"; \
+else \
+  rm -f $@ && $(ORFS) $(1) && $(ORFS) $(2) && echo "$$hash" > $@; \
+fi
+endef
 
-$(STAMPS)/place: $(STAMPS)/floorplan flow/scan_stitch.tcl flow/detail_place.tcl
-	$(ORFS) clean_place
-	$(ORFS) place
-	@touch $@
+$(STAMPS)/synth: FORCE
+	$(call stage,clean_synth,synth,1_synth.odb,$(SYNTH_INPUTS),Floorplan)
 
-$(STAMPS)/cts: $(STAMPS)/place flow/clock.tcl flow/clock_repair.tcl
-	$(ORFS) clean_cts
-	$(ORFS) cts
-	@touch $@
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	$(call stage,clean_floorplan,floorplan,2_floorplan.odb,$(FLOORPLAN_INPUTS),Placement)
 
-$(STAMPS)/route: $(STAMPS)/cts
-	$(ORFS) clean_route
-	$(ORFS) route
-	@touch $@
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	$(call stage,clean_place,place,3_place.odb,$(PLACE_INPUTS),Clock tree)
 
-$(STAMPS)/final: $(STAMPS)/route
-	$(ORFS) clean_finish
-	$(ORFS) finish
-	@touch $@
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call stage,clean_cts,cts,4_cts.odb,$(CTS_INPUTS),Routing and reports)
+
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	$(call stage,clean_route,route,5_route.odb,$(ROUTE_INPUTS),End of settings)
+
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	$(call stage,clean_finish,finish,6_final.gds,$(FINAL_INPUTS),End of settings)
+
+FORCE:
 
 synth floorplan place cts route final: %: $(STAMPS)/%
 
@@ -87,7 +98,7 @@ counts: $(STAMPS)/synth
 	python3 scripts/cell_count.py $(REPORTS)/synth_stat.txt
 
 check: $(STAMPS)/place
-	RESULTS=$(RESULTS) $(OPENROAD) scripts/check_floorplan.tcl
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) $(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(STAMPS)/place
 	signoff run signoff/poseidon_engine.toml --early $(RESULTS)/3_place.odb

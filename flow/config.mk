@@ -47,10 +47,11 @@ export SYNTH_CANONICALIZE_TCL   = flow/synth_units.tcl
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core first cut of 200 x 151.2 um. Its lower edge and height are multiples of
-# 2.16 um, which keeps both macro rows on the M4 track grid of their pins.
-export DIE_AREA                ?= 0 0 204.336 155.52
-export CORE_AREA               ?= 2.16 2.16 202.176 153.36
+# Core of 212.706 x 162.0 um, 52 % utilization of the synthesized netlist
+# after the scan swap. Its lower edge and height are multiples of 2.16 um,
+# which keeps both macro rows on the M4 track grid of their pins.
+export DIE_AREA                ?= 0 0 217.026 166.32
+export CORE_AREA               ?= 2.16 2.16 214.866 164.16
 
 export FOOTPRINT_TCL            = flow/pins.tcl
 export MACRO_PLACEMENT_TCL      = flow/floorplan.tcl
@@ -63,7 +64,15 @@ export POST_FLOORPLAN_TCL       = flow/scan_swap.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY            = 0.62
+# The flow's timing-driven mode strips the synthesis buffers and buffers
+# again during global placement. Those buffers join no unit group and land
+# on their nets inside the unit regions, which shut them out, so the top
+# level stalls and diverges (GPL-0305). The synthesis buffers are kept here
+# instead, and timing only weights the nets (resizer changes undone).
+export GPL_TIMING_DRIVEN        = 0
+export GLOBAL_PLACEMENT_ARGS    = -timing_driven -keep_resize_below_overflow 0
 export POST_GLOBAL_PLACE_TCL    = flow/scan_stitch.tcl
+export POST_RESIZE_TCL          = flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL     = flow/detail_place.tcl
 
 # ----------------------------------------------------------------------------

@@ -14,3 +14,7 @@ foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }
 puts "Regions: $released cells released from their unit groups"
+
+# Buffers from the repair after global placement have no supply pins on a
+# net yet.
+global_connect

@@ -81,6 +81,45 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $macros] == 20 && ![llength $bad]}] macros \
   "[llength $macros] macros, [llength $bad] not R0/MY, fixed and flush[expr {[llength $bad] ? ": [lrange $bad 0 2]" : ""}]"
 
+# Legal macros: inside the core, clear of other macros and of placement
+# blockages, left edge on a site and south or north edge on a row boundary
+set units [$block getDbUnitsPerMicron]
+set rows [$block getRows]
+set site_width [[[lindex $rows 0] getSite] getWidth]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
+set illegal {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set name [$macro getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "$name outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set other_box [$other getBBox]
+    if {[$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax] &&
+        [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {
+      lappend illegal "$name overlaps [$other getName]"
+    }
+  }
+  foreach blockage $blockages {
+    if {[$box xMax] > [$blockage xMin] && [$box xMin] < [$blockage xMax] &&
+        [$box yMax] > [$blockage yMin] && [$box yMin] < [$blockage yMax]} {
+      lappend illegal "$name overlaps a blockage"
+    }
+  }
+  set on_site [expr {([$box xMin] - [$core xMin]) % $site_width == 0}]
+  set on_row [expr {([$box yMin] - [$core yMin]) % $row_height == 0 || ([$box yMax] - [$core yMin]) % $row_height == 0}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  if {!$on_site || !$on_row || !$on_grid} {
+    lappend illegal "$name off the placement grid at ([expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}])"
+  }
+}
+verdict [expr {[llength $macros] && ![llength $illegal]}] macro_legality \
+  "[llength $illegal] faults in [llength $macros] macros[expr {[llength $illegal] ? ": [lrange $illegal 0 2]" : ""}]"
+
 # Keep-out: no logic cell within the keep-out of a macro
 set intruders {}
 set halo [expr {round($keepout * [$block getDbUnitsPerMicron])}]
@@ -144,6 +183,36 @@ foreach net [$block getNets] {
   }
 }
 verdict [expr {![llength $misused]}] supply_layers "[llength [lsort -unique $misused]] nets break the M8/M9 rule"
+
+# Supplies: every supply pin on a net of its own kind, and each supply net
+# one connected piece from the M9 pins down to the last pin it serves
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict [expr {![llength $unconnected]}] supply_pins \
+  "[llength $unconnected] supply pins off the VDD and VSS nets[expr {[llength $unconnected] ? ": [lrange $unconnected 0 2]" : ""}]"
+
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    verdict 0 supply_$name "no net $name"
+    continue
+  }
+  # check_power_grid fails with an error on a net in several pieces, so the
+  # error counts as a failed check rather than an aborted script.
+  set error_file [file join [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "."}] power_grid_$name.rpt]
+  set failed [catch {check_power_grid -net $name -error_file $error_file} connected]
+  verdict [expr {!$failed && $connected}] supply_$name \
+    [expr {!$failed && $connected ? "$name is one connected grid" : "$name is not one connected grid ($error_file)"}]
+}
 
 # Vt mix
 set cells 0

@@ -60,6 +60,17 @@ minutes on 15 cores.
 Unit benches of the lane, the core and the periphery are in `tests/unit/`,
 each with its own script; they are not part of `make ci`.
 
+The project's own checks, for what the sign-off command does not measure, are
+`scripts/check_scan_flush.py` (flush of every chain through the netlist of a
+database, with the chain description), `scripts/check_reset_x.py` (four-state
+Icarus run: no control output unknown after reset), `scripts/check_counts.py`
+(cells by class against the planned 50,000, SLVT share, utilization) and
+`scripts/check_clocks.tcl` (skew and insertion delay per mode and corner,
+port registers against the mean arrival, clock-pin slew). On the first-cut
+databases the flush, reset and count checks pass; the clock check fails on
+71 clock pins over 60 ps at TT, all on the clock-gate subtree of
+`u_queue_data_0`, whose buffers sit in one column far from the macro.
+
 ## Tools
 
 Required: the `signoff` command (the project's sign-off), OpenROAD and

@@ -19,6 +19,7 @@ first_cut (record below)      working     place      +41.6   0       not run   n
                               copy
 first_cut                     working     cts        +2.7    n/r     +7.1      n/a    n/a      78,115       10,752
                               copy
+place_52 (record below)       084cd12     place      +9.7    0       not run   n/a    n/a      69,634       9,968
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -32,3 +33,4 @@ write-data registers.
 =========
 
 * ``first_cut.rst``: first synthesis and placement, core 200.0 x 151.2 um.
+* ``place_52.rst``: placement at the 52% outline, core 212.7 x 162.0 um.

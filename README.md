@@ -12,25 +12,26 @@ and every flop but the reset synchronizers is on one of 24 scan chains.
 The design is **not signed off**. It has been synthesized and placed; it has
 not been routed, and no whole sign-off run has been made.
 
-![Placed first cut, cells coloured by unit](runs/place_first_cut.png)
+![Placed design at the 52% outline, cells coloured by unit](runs/place_52.png)
 
-Placed first cut: state unit blue, lanes red, olive and orange, egress
-purple, ingress green, control brown, BIST pink, SRAM wrappers grey, macros
-hatched (`runs/first_cut.rst`).
+Placed design at the 52% outline (217.0 x 166.3 um die): state unit blue,
+lanes red, olive and orange, egress purple, ingress green, control brown,
+BIST pink, SRAM wrappers and repair grey, macros hatched
+(`runs/place_52.rst`).
 
 ## Targets and results
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock, func and bist | 0.937 ns at SS, hold at FF | placed WNS +41.6 ps on clk at SS (ideal clocks); not routed | first-cut run, working copy before 681de91 |
+| Clock, func and bist | 0.937 ns at SS, hold at FF | placed WNS +9.7 ps on clk at SS in func and bist (ideal clocks); not routed | place_52 run, commit 3cbd6e6 |
 | Compression | at most 45,000 cycles | 38,376 cycles | bench workload, commit e64cd00 |
 | Product time | at most 150 cycles | 131 cycles | bench workload (PERF_PRODUCT) |
 | Memory BIST | under 30,000 cycles | 10,252 cycles | bench bist |
-| Placed cells | about 50,000 | 68,131 placed, 78,115 after the clock tree | first-cut run |
-| Utilization | 52% at the start | 59.7% on the first cut; the 52% outline is being placed | first-cut run |
-| Static IR drop | within 3% per rail | 2.00% on the floorplan grid (estimate) | first-cut run, `make drop` |
-| SLVT share | at most 35% | 15.2% placed | first-cut run |
-| Scan | at most 24 chains of 500 | 24 chains, longest 465 flops; flush not simulated | first-cut run |
+| Placed cells | about 50,000 | 69,634 placed (1.39 x); 78,115 after the clock tree on the first cut | place_52 and first-cut runs |
+| Utilization | 52% at the start | 52.0% after synthesis, 53.4% placed (core 212.7 x 162.0 um) | place_52 run |
+| Static IR drop | within 3% per rail | 1.25% on the floorplan grid (estimate: macro powers and 50 mW of logic) | place_52 floorplan, `flow/drop.tcl` |
+| SLVT share | at most 35% | 20.8% placed | place_52 run |
+| Scan | at most 24 chains of 500 | 24 chains, longest 465 flops; flush passes on the first-cut placed netlist | first-cut run, `check_scan_flush.py` |
 | Routing layers | M1 to M7, M8 and M9 power | flow set to M2 to M7; not routed | `flow/config.mk` |
 | Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches | `signoff run --only coverage` |
@@ -43,10 +44,8 @@ the sign-off configuration with the four modes, the constraints, the flow
 through placement, `signoff run --early` on the placed database, and the
 mutant and coverage bars.
 
-Open, each listed in `signoff/pending`: the 52% outline, clock tree and
-routing, GDS, and every layout, timing and deck check of a whole sign-off
-run; the scan flush simulation, the four-state simulation, the measured
-skew and insertion delay, and RTL freeze.
+Open, each listed in `signoff/pending`: clock tree and routing, GDS, and every layout, timing and deck check of a whole sign-off
+run; the scan flush and clock checks on a final netlist, and RTL freeze.
 
 ## Tests
 

@@ -26,7 +26,7 @@ OPENROAD      = openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL           = $(wildcard $(RTL_DIR)/*.sv)
 SDC           = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final drop check regions paths counts early eco step clean ci FORCE
+.PHONY: all synth floorplan place cts route final drop check regions paths counts early eco step clean ci FORCE check-reset check-counts check-clocks check-scan
 
 all: final
 
@@ -119,3 +119,18 @@ step:
 # ----------------------------------------------------------------------------
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Project checks beside sign-off
+# ----------------------------------------------------------------------------
+check-reset:
+	python3 scripts/check_reset_x.py
+
+check-counts: $(STAMPS)/cts
+	python3 scripts/check_counts.py $(RESULTS)/4_cts.odb
+
+check-clocks: $(STAMPS)/cts
+	CHECK_DB=$(RESULTS)/4_cts.odb openroad -no_init -no_splash -exit -threads 1 scripts/check_clocks.tcl
+
+check-scan: $(STAMPS)/final
+	python3 scripts/check_scan_flush.py $(RESULTS)/6_final.odb --description $(RESULTS)/6_final_scan_chains.txt

@@ -11,7 +11,7 @@ after the scan swap. The core is 212.7 x 162.0 um and the die 217.0 x
 166.3 um (aspect 1.31, long edges north and south); the lower edge and the
 height stay on multiples of 2.16 um, so both macro rows keep their pins on
 the M4 track grid. The run used the RTL of commit 084cd12 and the flow of
-commit 3cbd6e6, on 8 threads.
+commit f1f235e, on 8 threads.
 
 2 Divergence of global placement and its fix
 =============================================
@@ -22,15 +22,24 @@ placement::
     [ERROR GPL-0305] RePlAce diverged during gradient descent calculation,
     resulting in an invalid step length (Inf or NaN).
 
-The overflow stayed near 1.0 while the density penalty grew to 6.6e32.
-Timing-driven placement removes the synthesis buffers and buffers the nets
-again during global placement. The new buffers join no unit group, land on
-their nets inside the unit regions, and are shut out of those regions, so
-they could not settle. The flow now undoes the repairs of timing-driven
-placement and keeps only its net weights (``GPL_KEEP_OVERFLOW = 0``), and
-buffering waits for the repair after global placement. The repair buffers
-then get their supply pins connected before detailed placement, where the
-unit groups are released.
+The top-level overflow held at 0.35 from iteration 1,100 while the density
+penalty grew to about 1e32. The flow's timing-driven mode strips the 5,643
+synthesis buffers and inserts its own during global placement. Its 5,293
+buffers belong to no unit group, and 4,514 of them landed inside unit
+regions, which shut out every cell that is not a member, so they could not
+settle. The 59.7% first cut had the same stall and was saved only by the
+placer's return to an earlier snapshot (GPL-0324).
+
+Undoing only the timing-driven buffering was tried first and rejected: the
+repair after placement then chained 23 buffers in series on one net and
+left -240 ps. The flow now keeps the synthesis buffers in their groups
+(``GPL_TIMING_DRIVEN = 0``), lets timing weight the nets without adding
+buffers (``-timing_driven -keep_resize_below_overflow 0``), and runs one
+setup repair after the placement buffering (``flow/place_repair.tcl``),
+which took the reset fan-out from -169 ps to +4.5 ps. The repair buffers
+get their supply pins connected before legalization, where the unit groups
+are released; the new supply check found 10,068 buffer supply pins on no
+net without that step.
 
 3 Results
 =========

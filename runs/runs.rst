@@ -20,6 +20,8 @@ first_cut (record below)      working     place      +41.6   0       not run   n
 first_cut                     working     cts        +2.7    n/r     +7.1      n/a    n/a      78,115       10,752
                               copy
 place_52 (record below)       084cd12     place      +9.7    0       not run   n/a    n/a      69,634       9,968
+place_52                      084cd12     cts        -34.5   n/r     +7.0      n/a    n/a      79,037       n/r
+place_52                      084cd12     grt        n/r     n/r     n/r       >0     n/a      79,037       n/r
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -34,3 +36,11 @@ write-data registers.
 
 * ``first_cut.rst``: first synthesis and placement, core 200.0 x 151.2 um.
 * ``place_52.rst``: placement at the 52% outline, core 212.7 x 162.0 um.
+
+The clock-tree row of place_52 is from a fresh timing session at SS (setup)
+and FF (hold) on estimated parasitics; the flow's own report at the end of
+the step read +0.49 ps setup and +1.85 ps hold, and the difference is not
+resolved. Global routing of place_52 needed overflow-removal iterations
+(about 2.5 minutes each) and was stopped after 25 minutes at iteration 9
+of 30, so no overflow figure was reached and detailed routing was not
+started.

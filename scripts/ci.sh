@@ -13,6 +13,9 @@ mkdir -p "$out"
 # Reference model
 python3 -m pytest -q model
 
+# Four-state reset check of the RTL
+python3 scripts/check_reset_x.py
+
 # Bench and mutants, beside the flow
 function_status=0
 signoff run signoff/poseidon_engine.toml --only lock,design,bench,mutants -j 6 \

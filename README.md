@@ -9,8 +9,11 @@ digest with its tree index out of the east edge. Constants sit in fifteen
 256x32 SRAMs loaded over AXI4-Lite; a March C- controller tests all 20 SRAMs,
 and every flop but the reset synchronizers is on one of 24 scan chains.
 
-The design is **not signed off**. It has been synthesized and placed; it has
-not been routed, and no whole sign-off run has been made.
+The design is **not signed off**. It has been synthesized, placed at the
+specification's 52% starting utilization and taken through the clock tree;
+global routing needed overflow-removal iterations and was stopped, so there
+is no routed database, no GDS and no whole sign-off run yet
+(`runs/runs.rst`).
 
 ![Placed design at the 52% outline, cells coloured by unit](runs/place_52.png)
 
@@ -23,7 +26,7 @@ BIST pink, SRAM wrappers and repair grey, macros hatched
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock, func and bist | 0.937 ns at SS, hold at FF | placed WNS +9.7 ps on clk at SS in func and bist (ideal clocks); not routed | place_52 run, commit 3cbd6e6 |
+| Clock, func and bist | 0.937 ns at SS, hold at FF | placed WNS +9.7 ps on clk at SS in func and bist (ideal clocks); not routed | place_52 run, commit f1f235e |
 | Compression | at most 45,000 cycles | 38,376 cycles | bench workload, commit e64cd00 |
 | Product time | at most 150 cycles | 131 cycles | bench workload (PERF_PRODUCT) |
 | Memory BIST | under 30,000 cycles | 10,252 cycles | bench bist |
@@ -51,7 +54,8 @@ run; the scan flush and clock checks on a final netlist, and RTL freeze.
 
 The test command is `make ci` (run by `.ci/run`). It runs the model's
 pytest suite, `signoff run signoff/poseidon_engine.toml --only
-lock,design,bench,mutants`, the flow through placement (`make place`),
+lock,design,bench,mutants`, the four-state reset check, the flow through
+placement (`make place`),
 `signoff run --early` on the placed database and `make check`, which holds
 the placed design to the floorplan and scan targets. It takes about 40
 minutes on 15 cores.
@@ -65,7 +69,8 @@ database, with the chain description), `scripts/check_reset_x.py` (four-state
 Icarus run: no control output unknown after reset), `scripts/check_counts.py`
 (cells by class against the planned 50,000, SLVT share, utilization) and
 `scripts/check_clocks.tcl` (skew and insertion delay per mode and corner,
-port registers against the mean arrival, clock-pin slew). On the first-cut
+port registers against the mean arrival, clock-pin slew), run by `make
+check-scan`, `check-reset`, `check-counts` and `check-clocks`. On the first-cut
 databases the flush, reset and count checks pass; the clock check fails on
 71 clock pins over 60 ps at TT, all on the clock-gate subtree of
 `u_queue_data_0`, whose buffers sit in one column far from the macro.

@@ -1,6 +1,9 @@
 #!/bin/sh
-# Build and run the periphery unit testbenches with Verilator.
-# Usage: run.sh [bench ...]   (default: all benches)
+# ============================================================================
+# run.sh
+# Periphery unit benches under Verilator
+# ============================================================================
+# run.sh [bench ...] runs the named benches, all of them by default.
 set -e
 cd "$(dirname "$0")/../../.."
 out=build/periphery/sim

@@ -28,6 +28,12 @@ digests.hex
     One line per pair, {index of the left leaf[15:0], digest[255:0]}, the
     canonical circomlib-compatible Poseidon digest of the two residues.
 
+corner_leaves.hex, corner_digests.hex
+    The adder corner pairs in CORNERS with indices 0xa000 to 0xa003, in the
+    formats of leaves.hex and digests.hex. Each pair brings one addition of
+    the first full round just below 2p, and the generator raises if a pair
+    no longer does.
+
 montmul.hex
     200 lines of 192 digits, {a[255:0], b[255:0], t[255:0]} with
     t = (a*b + m*p) / R from the word-level CIOS product, no final
@@ -40,9 +46,9 @@ All random values come from random.Random(SEED).getrandbits.
 import random
 from pathlib import Path
 
-from model.montgomery import TWO_P, mont_mul
+from model.montgomery import TWO_P, Engine, mont_mul
 from model.poseidon import hash_plain
-from model.poseidon_params import P, R, R2, optimized, to_montgomery
+from model.poseidon_params import P, R, R2, WIDTH, optimized, to_montgomery
 
 SEED = 20254
 LANE_WORDS = 1280
@@ -62,6 +68,25 @@ SPECIAL_LEAVES = (
     1,
     2,
 )
+
+# Lane 1 adds its third mix product of the first round less than 2^81 below 2p
+MIX_CORNER_PAIR = (
+    0x5,
+    0x08638B551099C8751760AEEA3C511C4D71C9EE1B7C33869689717407FC4D38DA,
+)
+
+# The first S-box addition of lane 2 lands less than 2^207 below 2p
+SBOX_CORNER_PAIR = (
+    0xA7BB3668881B9B4997F5D452F5FFFD57BF7E8A1A4C89626A83509E13DEEE53A3,
+    0x66408327FD45588DF503D7B111AD77D11C76198DDCECED51F1742B51F7EFCCB7,
+)
+
+# Pair, lane, addition of the lane in the first full round, bound on 2p - sum
+CORNERS = (
+    (MIX_CORNER_PAIR, 1, 2, 1 << 81),
+    (SBOX_CORNER_PAIR, 2, 0, 1 << 207),
+)
+CORNER_FIRST_INDEX = 0xA000
 
 
 # ============================================================================
@@ -203,27 +228,65 @@ def montmul_cases(rng, count=200):
 
 
 # ============================================================================
+# Adder corners
+# ============================================================================
+
+def first_round_sums(left, right):
+    """Unreduced sums of the first full round, per lane in issue order."""
+    engine = Engine()
+    engine.compress(left, right)
+    sums = [[] for _ in range(WIDTH)]
+    for lane, a, b, _ in engine.additions[WIDTH:WIDTH + WIDTH * WIDTH]:
+        sums[lane].append(a + b)
+    return sums
+
+
+def corner_gap(pair, lane, addition):
+    return TWO_P - first_round_sums(*pair)[lane][addition]
+
+
+def check_corners():
+    for pair, lane, addition, bound in CORNERS:
+        gap = corner_gap(pair, lane, addition)
+        if not 0 < gap < bound:
+            raise ValueError(
+                f"pair ({pair[0]:#x}, {pair[1]:#x}) misses its corner on lane {lane}: 2p - sum = {gap:#x}"
+            )
+
+
+# ============================================================================
 # Files
 # ============================================================================
 
-def render():
-    rng = random.Random(SEED)
-    pairs = leaf_pairs(rng)
-    indices = leaf_indices(rng, 2 * len(pairs))
-    montmul = montmul_cases(rng)
-
+def pair_lines(pairs, indices):
     leaves = []
     digests = []
     for k, (left, right) in enumerate(pairs):
         leaves.append(f"{indices[2 * k]:04x}{left:064x}")
         leaves.append(f"{indices[2 * k + 1]:04x}{right:064x}")
         digests.append(f"{indices[2 * k]:04x}{hash_plain(left, right):064x}")
+    return leaves, digests
+
+
+def render():
+    rng = random.Random(SEED)
+    pairs = leaf_pairs(rng)
+    indices = leaf_indices(rng, 2 * len(pairs))
+    montmul = montmul_cases(rng)
+    leaves, digests = pair_lines(pairs, indices)
+
+    check_corners()
+    corner_pairs = [pair for pair, *_ in CORNERS]
+    corner_indices = [CORNER_FIRST_INDEX + i for i in range(2 * len(corner_pairs))]
+    corner_leaves, corner_digests = pair_lines(corner_pairs, corner_indices)
 
     return {
         "constant_image.hex": [f"{w:08x}" for w in image_words()],
         "leaves.hex": leaves,
         "digests.hex": digests,
         "montmul.hex": [f"{a:064x}{b:064x}{t:064x}" for a, b, t in montmul],
+        "corner_leaves.hex": corner_leaves,
+        "corner_digests.hex": corner_digests,
     }
 
 

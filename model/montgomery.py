@@ -118,10 +118,16 @@ class Engine:
         self.c, self.m, self.pre_sparse, self.s = constants
         self.r2 = r2
         self.trace = []
+        self.additions = []
 
     def product(self, lane, a, b):
         result = mont_mul(a, b)
         self.trace.append((lane, a, b, result))
+        return result
+
+    def add(self, lane, a, b):
+        result = mod_add(a, b)
+        self.additions.append((lane, a, b, result))
         return result
 
     def pow5(self, lane, x):
@@ -133,22 +139,23 @@ class Engine:
         out = []
         for lane in range(WIDTH):
             terms = [self.product(lane, matrix[j][lane], state[j]) for j in range(WIDTH)]
-            out.append(mod_add(mod_add(terms[0], terms[1]), terms[2]))
+            out.append(self.add(lane, self.add(lane, terms[0], terms[1]), terms[2]))
         return out
 
     def full_round(self, state, constants, matrix):
         state = [self.pow5(lane, x) for lane, x in enumerate(state)]
         if constants is not None:
-            state = [mod_add(x, k) for x, k in zip(state, constants)]
+            state = [self.add(lane, x, k) for lane, (x, k) in enumerate(zip(state, constants))]
         return self.mix(matrix, state)
 
     def compress(self, left, right):
         self.trace = []
+        self.additions = []
         c, m, s = self.c, self.m, self.s
 
         # Leaf conversion on lanes 1 and 2
         state = [0, self.product(1, self.r2, left), self.product(2, self.r2, right)]
-        state = [mod_add(x, c[i]) for i, x in enumerate(state)]
+        state = [self.add(i, x, c[i]) for i, x in enumerate(state)]
 
         for r in range(HALF_FULL - 1):
             state = self.full_round(state, c[(r + 1) * WIDTH:(r + 2) * WIDTH], m)
@@ -162,10 +169,10 @@ class Engine:
             side1 = self.product(1, row[1], state[1])
             fourth = self.product(0, square, square)
             side2 = self.product(2, row[2], state[2])
-            x = mod_add(self.product(0, fourth, state[0]), c[base + r])
-            s0 = mod_add(mod_add(self.product(0, row[0], x), side1), side2)
-            s1 = mod_add(state[1], self.product(1, row[3], x))
-            s2 = mod_add(state[2], self.product(2, row[4], x))
+            x = self.add(0, self.product(0, fourth, state[0]), c[base + r])
+            s0 = self.add(0, self.add(0, self.product(0, row[0], x), side1), side2)
+            s1 = self.add(1, state[1], self.product(1, row[3], x))
+            s2 = self.add(2, state[2], self.product(2, row[4], x))
             state = [s0, s1, s2]
 
         base += PARTIAL_ROUNDS

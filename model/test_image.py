@@ -5,7 +5,7 @@
 
 from pathlib import Path
 
-from model.image import SPECIAL_LEAVES, write
+from model.image import CORNERS, SPECIAL_LEAVES, corner_gap, write
 
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
 FORMATS = {
@@ -13,6 +13,8 @@ FORMATS = {
     "leaves.hex": (None, 68),
     "digests.hex": (None, 68),
     "montmul.hex": (200, 192),
+    "corner_leaves.hex": (4, 68),
+    "corner_digests.hex": (2, 68),
 }
 
 
@@ -48,3 +50,8 @@ def test_unused_image_words_zero():
     used = {0: 144, 1: 121, 2: 121}
     for lane, elements in used.items():
         assert not any(words[lane * 1280 + 8 * elements:(lane + 1) * 1280])
+
+
+def test_adder_corners():
+    for pair, lane, addition, bound in CORNERS:
+        assert 0 < corner_gap(pair, lane, addition) < bound

@@ -71,23 +71,10 @@ module poseidon_engine_tb;
   localparam int RUN_START_MIN  = 16;
   localparam int RUN_START_MAX  = 24;
 
-  // Adder corner pairs, appended to the vector file
-  // Found with the reference model so that one addition of each pair lands
-  // just below 2p. In pair 0 it is lane 1 adding its third mix product in
-  // the first round (less than 2^81 short), in pair 1 the first S-box
-  // addition of lane 2 (less than 2^207 short). Pair 1 also reduces a sum
-  // in partial round 38 whose difference carries through bits 54 to 69.
+  // Adder corner pairs of corner_leaves.hex
+  // Each brings one addition of the first round just below 2p. They follow
+  // the pairs of leaves.hex in the leaf and digest tables.
   localparam int CORNER_PAIRS = 2;
-  localparam logic [271:0] CORNER_LEAVES [2 * CORNER_PAIRS] = '{
-    {16'hA000, 256'h0000000000000000000000000000000000000000000000000000000000000005},
-    {16'hA001, 256'h08638b551099c8751760aeea3c511c4d71c9ee1b7c33869689717407fc4d38da},
-    {16'hA002, 256'ha7bb3668881b9b4997f5d452f5fffd57bf7e8a1a4c89626a83509e13deee53a3},
-    {16'hA003, 256'h66408327fd45588df503d7b111ad77d11c76198ddceced51f1742b51f7efccb7}
-  };
-  localparam logic [271:0] CORNER_DIGESTS [CORNER_PAIRS] = '{
-    {16'hA000, 256'h2a84489f5380ab0b2325c0ad6f2c36663ec9801ebfc8ca44e196ff59075a1816},
-    {16'hA002, 256'h09ed851fdbb7858acd046ecf0e7f91a53e761efa0bfaed1752d1089cbd228a4a}
-  };
 
   // ==========================================================================
   // Ports of the design
@@ -318,16 +305,21 @@ module poseidon_engine_tb;
     string folder;
     int    image_lines;
     int    digest_lines;
+    int    corner_leaves;
+    int    corner_digests;
 
     folder = "tests/cases";
     void'($value$plusargs("cases=%s", folder));
-    image_lines  = count_lines({folder, "/constant_image.hex"});
-    leaf_total   = count_lines({folder, "/leaves.hex"});
-    digest_lines = count_lines({folder, "/digests.hex"});
+    image_lines    = count_lines({folder, "/constant_image.hex"});
+    leaf_total     = count_lines({folder, "/leaves.hex"});
+    digest_lines   = count_lines({folder, "/digests.hex"});
+    corner_leaves  = count_lines({folder, "/corner_leaves.hex"});
+    corner_digests = count_lines({folder, "/corner_digests.hex"});
     if (image_lines != CONST_WORDS || leaf_total < 2 || leaf_total % 2 != 0
-        || leaf_total > MAX_LEAVES - 2 * CORNER_PAIRS || digest_lines != leaf_total / 2) begin
-      $display("BENCH FAIL: test inputs in %s missing or malformed (%0d image words, %0d leaves, %0d digests)",
-               folder, image_lines, leaf_total, digest_lines);
+        || leaf_total > MAX_LEAVES - 2 * CORNER_PAIRS || digest_lines != leaf_total / 2
+        || corner_leaves != 2 * CORNER_PAIRS || corner_digests != CORNER_PAIRS) begin
+      $display("BENCH FAIL: test inputs in %s missing or malformed (%0d image words, %0d + %0d leaves, %0d + %0d digests)",
+               folder, image_lines, leaf_total, corner_leaves, digest_lines, corner_digests);
       $finish;
     end
     pair_total = leaf_total / 2;
@@ -336,11 +328,10 @@ module poseidon_engine_tb;
     $readmemh({folder, "/digests.hex"}, digest_table, 0, pair_total - 1);
 
     file_pairs = pair_total;
-    for (int pair = 0; pair < CORNER_PAIRS; pair++) begin
-      leaf_table[leaf_total++]   = CORNER_LEAVES[2 * pair];
-      leaf_table[leaf_total++]   = CORNER_LEAVES[2 * pair + 1];
-      digest_table[pair_total++] = CORNER_DIGESTS[pair];
-    end
+    $readmemh({folder, "/corner_leaves.hex"}, leaf_table, leaf_total, leaf_total + 2 * CORNER_PAIRS - 1);
+    $readmemh({folder, "/corner_digests.hex"}, digest_table, pair_total, pair_total + CORNER_PAIRS - 1);
+    leaf_total += 2 * CORNER_PAIRS;
+    pair_total += CORNER_PAIRS;
   endtask
 
   // ==========================================================================

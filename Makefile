@@ -26,7 +26,7 @@ OPENROAD      = openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL           = $(wildcard $(RTL_DIR)/*.sv)
 SDC           = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final drop check regions paths counts early eco step clean ci FORCE check-reset check-counts check-clocks check-scan
+.PHONY: all synth floorplan place cts route final drop bumps check regions paths counts early eco step clean ci signoff FORCE check-reset check-counts check-clocks check-scan check-final
 
 all: final
 
@@ -42,7 +42,7 @@ SYNTH_INPUTS     = $(sort $(RTL)) $(sort $(SDC)) flow/synth_units.tcl
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/setup.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl flow/detail_place.tcl
 CTS_INPUTS       = $(STAMPS)/place flow/clock.tcl flow/clock_repair.tcl
-ROUTE_INPUTS     = $(STAMPS)/cts
+ROUTE_INPUTS     = $(STAMPS)/cts flow/route.tcl
 FINAL_INPUTS     = $(STAMPS)/route
 
 # $(call stage,CLEAN TARGET,ORFS TARGET,DATABASE,INPUTS,NEXT SECTION OF THE SETTINGS)
@@ -81,9 +81,13 @@ synth floorplan place cts route final: %: $(STAMPS)/%
 # ----------------------------------------------------------------------------
 # Analysis
 # ----------------------------------------------------------------------------
-# Static drop on the floorplan grid, before any cell is placed
+# Static drop on the floorplan grid, before any cell is placed, and the bump
+# feed points that sign-off includes (make bumps renews the committed copy)
 drop: $(STAMPS)/floorplan
 	RESULTS=$(RESULTS) REPORTS=$(REPORTS) $(OPENROAD) flow/drop.tcl
+
+bumps: drop
+	cp $(REPORTS)/bump_sources.toml signoff/bump_sources.toml
 
 # Region densities and worst paths per group at placement
 regions: $(STAMPS)/place
@@ -134,3 +138,31 @@ check-clocks: $(STAMPS)/cts
 
 check-scan: $(STAMPS)/final
 	python3 scripts/check_scan_flush.py $(RESULTS)/6_final.odb --description $(RESULTS)/6_final_scan_chains.txt
+
+# The same checks on the routed database, clocks with sign-off's extracted
+# parasitics of each corner
+SIGNOFF_OUT = build/signoff/poseidon_engine
+
+check-final: $(STAMPS)/final
+	@status=0; \
+	python3 scripts/check_counts.py $(RESULTS)/6_final.odb --out build/checks/counts_final || status=1; \
+	if [ -d $(SIGNOFF_OUT)/parasitics ]; then \
+	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECK_MODES="func bist scan_shift scan_capture" \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/check_clocks.tcl || status=1; \
+	else \
+	  echo "FAIL check_clocks: no extracted parasitics in $(SIGNOFF_OUT)/parasitics"; status=1; \
+	fi; \
+	python3 scripts/check_scan_flush.py $(RESULTS)/6_final.odb --description $(RESULTS)/6_final_scan_chains.txt || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# From a clean checkout: the flow to GDS, the whole sign-off, then the
+# project's own checks. Every part runs; the target fails if any does.
+signoff: $(STAMPS)/final
+	@status=0; \
+	signoff run signoff/poseidon_engine.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-reset || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	exit $$status

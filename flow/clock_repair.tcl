@@ -8,10 +8,58 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
-dict for {macro peer} $::sram_clock_peers {
-  set net [[[$block findInst $peer] findITerm CLK] getNet]
-  [[$block findInst $macro] findITerm clk] connect $net
+# Each SRAM clock pin (25 fF) is driven by a buffer of its own beside the
+# pin, and that buffer hangs on the net one level above the leaf nearest to
+# the pin, among the leaves of the registers that share the SRAM's clock.
+# The SRAM is then clocked at the depth of its registers, and no leaf wire
+# carries the pin's load to the far end of a macro.
+proc nearest_leaf {block macro peers} {
+  set pin_box [[[$block findInst $macro] findITerm clk] getBBox]
+  set best ""
+  set best_distance 1e30
+  foreach peer $peers {
+    set net [[[$block findInst $peer] findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {abs([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax])
+                          + abs([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax])}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $iterm
+      }
+    }
+  }
+  if {$best eq ""} { error "no driven leaf net for $macro" }
+  return $best
 }
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  error "[$inst getName] has no input net"
+}
+set units [$block getDbUnitsPerMicron]
+set count 0
+dict for {macro peers} $::sram_clock_peers {
+  set leaf_driver [nearest_leaf $block $macro $peers]
+  set parent [input_net [$leaf_driver getInst]]
+  set macro_inst [$block findInst $macro]
+  set clock_pin [$macro_inst findITerm clk]
+  $clock_pin connect $parent
+  set pin_box [$clock_pin getBBox]
+  set macro_box [$macro_inst getBBox]
+  set side [expr {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax] ? -1 : 1}]
+  set edge [expr {$side < 0 ? [$macro_box xMin] : [$macro_box xMax]}]
+  set x [expr {($edge + $side * (($::plan_keepout + 1.0) * $units)) / double($units)}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$parent getName] -load_pins [get_pins $macro/clk] \
+    -location [list $x $y] -buffer_name sram_clock_buffer_$count -net_name sram_clock_$count
+  puts [format "Clock: %s under %s at (%.1f %.1f)" $macro [$parent getName] $x $y]
+  incr count
+}
+global_connect
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree

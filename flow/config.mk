@@ -15,7 +15,7 @@ export VERILOG_FILES            = $(RTL_DIR)/poseidon_pkg.sv \
                                   $(filter-out $(RTL_DIR)/poseidon_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export SYNTH_HDL_FRONTEND       = slang
 
-export SDC_FILE                 = constraints/func.sdc
+export SDC_FILE                 = constraints/flow.sdc
 export FLOW_SDC                 = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS   = 937
 
@@ -89,5 +89,6 @@ export SETUP_SLACK_MARGIN       = 0
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER        = M2
 export MAX_ROUTING_LAYER        = M7
+export PRE_GLOBAL_ROUTE_TCL     = flow/route.tcl
 export PRE_FINAL_REPORT_TCL     = flow/setup.tcl
 export SKIP_REPORT_METRICS      = 1

@@ -130,8 +130,14 @@ set sources [dict create \
   VDD [strap_points [$block findNet VDD] [bump_centers 0 0]] \
   VSS [strap_points [$block findNet VSS] [bump_centers $half $half]]]
 
-# Points in the form of the sign-off configuration
+# Points in the form of the sign-off configuration, which includes them
 set toml [open $reports/bump_sources.toml w]
+puts $toml "# ============================================================================"
+puts $toml "# bump_sources.toml"
+puts $toml "# Bump feed points of the supplies, written by flow/drop.tcl"
+puts $toml "# ============================================================================"
+puts $toml ""
+puts $toml "\[power\]"
 dict for {net points} $sources {
   puts $toml "sources.$net = \["
   foreach point $points {

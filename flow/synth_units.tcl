@@ -3,10 +3,14 @@
 # Keep the unit modules as hierarchy through synthesis
 # ============================================================================
 
+# The SRAM wrappers are kept too: flat, synthesis merged the equal collar
+# registers of the banks of a lane into one register for the whole row,
+# whose wires and gated clock then spanned both macro rows.
+#
 # read_slang gives each instance its own module, named after its path
 # (montgomery_lane$poseidon_engine.u_lane_0), so the units are matched by
 # the module name before the '$'.
-foreach unit {leaf_ingress round_sequencer montgomery_lane state_unit digest_egress control_regs bist_controller} {
+foreach unit {leaf_ingress round_sequencer montgomery_lane state_unit digest_egress control_regs bist_controller sram_256x32 sram_256x64} {
   foreach module [tee -q -s result.string select -list-mod "$unit\$*"] {
     setattr -mod -set keep_hierarchy 1 $module
   }

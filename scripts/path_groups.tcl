@@ -27,7 +27,7 @@ estimate_parasitics -placement
 set lanes       [get_cells u_lane_*/*]
 set adder       [get_cells u_state_unit/u_adder*]
 set state       [get_cells u_state_unit/*]
-set macros      [get_cells *u_macro]
+set macros      [get_cells -hierarchical *u_macro]
 set macro_pins  [get_pins -of_objects $macros -filter "direction == input"]
 set groups [list \
   lane_loop      [list -from $lanes -to $lanes] \

@@ -3,12 +3,12 @@
 # Sign-off configuration of the flat engine
 # ============================================================================
 
-include = "signoff/poseidon_engine.limits.toml"
+include = ["signoff/poseidon_engine.limits.toml", "signoff/bump_sources.toml"]
 design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/poseidon_engine/base/1_synth.v"
+synth = "build/flow/results/asap7/poseidon_engine/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/poseidon_engine/base/6_final.odb"
 gds   = "build/flow/results/asap7/poseidon_engine/base/6_final.gds"
 
@@ -59,3 +59,9 @@ scheme = "reset"
 from   = ["rst_n", "ctrl_rst_n"]
 modes  = ["func", "bist"]
 reason = "reset pins, synchronized on both edges by reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ctrl_rst_n"]
+modes  = ["scan_shift", "scan_capture"]
+reason = "scan_mode = 1 bypasses the reset synchronizers so that the tester drives every register's reset from the pins, held still while either clock pulses"

@@ -40,7 +40,7 @@ proc input_net {inst} {
   error "[$inst getName] has no input net"
 }
 set units [$block getDbUnitsPerMicron]
-set count 0
+set buffers {}
 dict for {macro peers} $::sram_clock_peers {
   set leaf_driver [nearest_leaf $block $macro $peers]
   set parent [input_net [$leaf_driver getInst]]
@@ -53,9 +53,18 @@ dict for {macro peers} $::sram_clock_peers {
   set edge [expr {$side < 0 ? [$macro_box xMin] : [$macro_box xMax]}]
   set x [expr {($edge + $side * (($::plan_keepout + 1.0) * $units)) / double($units)}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$parent getName] -load_pins [get_pins $macro/clk] \
+  lappend buffers [list $macro [$parent getName] $x $y]
+}
+
+# The connections above are database edits, which the estimated parasitics
+# must see before the resizer inserts the buffers.
+estimate_parasitics -placement
+set count 0
+foreach entry $buffers {
+  lassign $entry macro parent x y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $macro/clk] \
     -location [list $x $y] -buffer_name sram_clock_buffer_$count -net_name sram_clock_$count
-  puts [format "Clock: %s under %s at (%.1f %.1f)" $macro [$parent getName] $x $y]
+  puts [format "Clock: %s under %s at (%.1f %.1f)" $macro $parent $x $y]
   incr count
 }
 global_connect

@@ -43,7 +43,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/setup.tcl flow/pins.tcl flow/floorplan.t
 PLACE_INPUTS     = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl flow/detail_place.tcl
 CTS_INPUTS       = $(STAMPS)/place flow/clock.tcl flow/clock_repair.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts flow/route.tcl
-FINAL_INPUTS     = $(STAMPS)/route
+FINAL_INPUTS     = $(STAMPS)/route flow/final.tcl flow/setup.tcl
 
 # $(call stage,CLEAN TARGET,ORFS TARGET,DATABASE,INPUTS,NEXT SECTION OF THE SETTINGS)
 define stage
@@ -69,7 +69,7 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call stage,clean_cts,cts,4_cts.odb,$(CTS_INPUTS),Routing and reports)
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	$(call stage,clean_route,route,5_route.odb,$(ROUTE_INPUTS),End of settings)
+	$(call stage,clean_route,route,5_route.odb,$(ROUTE_INPUTS),Final)
 
 $(STAMPS)/final: $(STAMPS)/route FORCE
 	$(call stage,clean_finish,finish,6_final.gds,$(FINAL_INPUTS),End of settings)

@@ -90,5 +90,9 @@ export SETUP_SLACK_MARGIN       = 0
 export MIN_ROUTING_LAYER        = M2
 export MAX_ROUTING_LAYER        = M7
 export PRE_GLOBAL_ROUTE_TCL     = flow/route.tcl
-export PRE_FINAL_REPORT_TCL     = flow/setup.tcl
 export SKIP_REPORT_METRICS      = 1
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL     = flow/final.tcl

@@ -7,10 +7,14 @@ include = ["signoff/poseidon_engine.limits.toml", "signoff/bump_sources.toml"]
 design  = "design.json"
 patience = 4
 
+# Flow folder; -D work=FOLDER judges another build of the same sources
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/poseidon_engine/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/poseidon_engine/base/6_final.odb"
-gds   = "build/flow/results/asap7/poseidon_engine/base/6_final.gds"
+synth = "$work/results/asap7/poseidon_engine/base/1_2_yosys.v"
+odb   = "$work/results/asap7/poseidon_engine/base/6_final.odb"
+gds   = "$work/results/asap7/poseidon_engine/base/6_final.gds"
 
 # ============================================================================
 # Modes

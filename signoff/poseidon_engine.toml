@@ -7,6 +7,11 @@ include = ["signoff/poseidon_engine.limits.toml", "signoff/bump_sources.toml"]
 design  = "design.json"
 patience = 4
 
+# ctrl_clk is clk divided by two in the die's clock controller, and in the
+# test modes both pins carry the tester's scan clock, so the two keep one
+# phase in every mode.
+related_clocks = [["clk", "ctrl_clk"]]
+
 # Flow folder; -D work=FOLDER judges another build of the same sources
 [vars]
 work = "build/flow"
@@ -69,3 +74,16 @@ scheme = "other"
 from   = ["rst_n", "ctrl_rst_n"]
 modes  = ["scan_shift", "scan_capture"]
 reason = "scan_mode = 1 bypasses the reset synchronizers so that the tester drives every register's reset from the pins, held still while either clock pulses"
+
+# ============================================================================
+# Netlist structure
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of every response is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words at byte offsets that are multiples of 4, and the slave decodes address bits 15:2"

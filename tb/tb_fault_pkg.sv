@@ -10,7 +10,9 @@ package tb_fault_pkg;
   // Fault slots
   // The instance is given as the wrapper name (u_bank_1_2). Paths are
   // compared as dot-separated names, so a flattened or escaped netlist name
-  // (u_bank_1_2/u_macro) matches as well as the RTL hierarchy.
+  // (u_bank_1_2/u_macro) matches as well as the RTL hierarchy. A flattened
+  // netlist may also prefix the wrapper name (u_u_bank_1_2.u_macro), so a
+  // name that ends in _u_bank_1_2 just above u_macro matches too.
   bit    fault_any                  = 1'b0;
   int    fault_generation           = 0;
   bit    fault_enable [FAULT_SLOTS] = '{default: 1'b0};
@@ -39,13 +41,18 @@ package tb_fault_pkg;
   endfunction
 
   function automatic bit path_matches(string path, string instance_name);
-    string part;
+    string whole;
+    string tail;
     bit    found;
 
-    part  = {".", instance_name, "."};
+    whole = {".", instance_name, "."};
+    tail  = {"_", instance_name, "."};
     found = 1'b0;
-    for (int i = 0; i + part.len() <= path.len(); i++) begin
-      found |= path.substr(i, i + part.len() - 1) == part;
+    for (int i = 0; i + whole.len() <= path.len(); i++) begin
+      found |= path.substr(i, i + whole.len() - 1) == whole;
+    end
+    for (int i = 0; i + tail.len() <= path.len(); i++) begin
+      found |= path.substr(i, i + tail.len() - 1) == tail && path.substr(i + tail.len() - 1, i + tail.len() + 7) == ".u_macro.";
     end
     return found && path.len() >= 9 && path.substr(path.len() - 9, path.len() - 1) == ".u_macro.";
   endfunction

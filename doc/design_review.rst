@@ -88,10 +88,10 @@ listed in the following table. A run marked planned has not been made yet.
 +------+------------------------------------------+----------+--------------------------------------+----------------------------------+
 | R10  | The unit table totals 43,000 cells,      | medium   | The estimate carries 8,000 to 15,000 | Cell counts of logic, hold and   |
 |      | while hold repair at the 968 macro       |          | cells for hold, tree and repair, the | tree cells at the first          |
-|      | inputs (about five buffers each) and on  |          | macro input registers may take a     | placement and the first routed   |
-|      | about 9,400 scan flops adds about 7,400  |          | delayed clock branch, and the placed | run (planned)                    |
-|      | cells before the clock tree and setup    |          | count is compared with 50,000 at the |                                  |
-|      | repair.                                  |          | first routed run.                    |                                  |
+|      | inputs (about five buffers each) and on  |          | macro input registers may take a     | placement (made) and after       |
+|      | about 9,400 scan flops adds about 7,400  |          | delayed clock branch, and the placed | global routing of route_1        |
+|      | cells before the clock tree and setup    |          | count is compared with 50,000 at the | (made, 80,779; the planned size  |
+|      | repair.                                  |          | first routed run.                    | is now about 81,000)             |
 +------+------------------------------------------+----------+--------------------------------------+----------------------------------+
 
 The review also confirmed n' = 0xEFFFFFFF, the [0, 2p) bound through CIOS with

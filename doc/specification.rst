@@ -16,7 +16,7 @@ commitment stream.
 
 The block is one flat level in ASAP7. It runs at 1.067 GHz (937 ps), the clock
 of the LPDDR5X controller, and digests reach memory without a clock crossing.
-It contains 20 SRAM macros and about 50,000 placed standard cells (planned). The
+It contains 20 SRAM macros and about 81,000 placed standard cells. The
 ports, registers and reset behaviour are specified in the interface
 specification.
 
@@ -170,20 +170,23 @@ Total                                                                           
 Cell-level objects sit in wrappers: ``sram_256x32`` and ``sram_256x64``
 (macro, input register, read-data register, BIST collar), ``clock_gate``
 (``ICGx1_ASAP7_75t_R``) and ``reset_sync``. Hold repair at the 968 macro input
-pins and on the scan paths, the clock trees and setup repair are expected to
-add 8,000 to 15,000 cells. The placed count is compared with the planned 50,000
-cells at the first routed run, and the planned size in this specification is
-corrected there if the two differ by more than 10%. No logic is added or
-removed to reach a size.
+pins and on the scan paths, the clock trees and repair add about 12,300 cells
+(run route_1). No logic is added or removed to reach a size.
 
 The first synthesis counted 68,724 cells with 10,797 flops, macros included
 (first-cut run, on a working copy of the RTL). The state unit alone has 23,615
 cells and 3,336 flops, because it holds the three state elements, three
 accumulators, three lane constants, the round constant and the adder
 pipeline, each 256 bits wide, with their operand muxes. Each lane has 10,028
-cells and 1,183 flops. The placed count is therefore expected well above
-50,000 before hold and tree cells, and the correction is made at the first
-routed run.
+cells and 1,183 flops.
+
+The planned size is corrected to about 81,000 placed standard cells. The
+first routing run (route_1) counted 80,779 standard cells after global
+routing, 1.62 times the 50,000 first planned: 57,583 logic cells, 10,822
+flops, 86 clock gates, 6,859 hold buffers, 3,806 repair buffers and 1,623
+clock-tree cells, besides 6,090 taps. Its detailed routing did not finish,
+so the count is taken from the global-routed database; detailed routing
+adds no cells.
 
 LANES is a package parameter set to 3, and the RTL elaborates for 3 and 4
 only. Two lanes would have ten banks, or 2,560 words, against the 3,088 words
@@ -494,7 +497,7 @@ BIST, measured            From bist_mode seen to done in the bench's bist     10
 Constant image            386 elements × 8 words                              3,088 words         3,840           derived
 Two-lane banks            2 lanes × 5 banks × 256 words                       2,560 words         3,088           derived
 Macro input pins          16 × 42 + 4 × 74                                    968                                 derived
-Placed cells              43,000 + 8,000 to 15,000                            51,000 to 58,000    50,000 planned  estimate
+Placed cells              Global-routed count of run route_1                  80,779              about 81,000    measured
 Flops per chain           9,400 flops / 24 chains                             about 392           500             estimate
 Macro area                16 × 8.36 × 42 + 4 × 16.72 × 42 um^2                8,427 um^2                          derived
 Macro share               8,427 um^2 / (200 × 150 um)                         28% of the first    52% in all      derived

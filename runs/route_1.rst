@@ -1,0 +1,162 @@
+####################################
+First routing run at the 52% outline
+####################################
+
+1 Setup
+=======
+
+The run took the RTL of commit 681de91 (``rtl/`` unchanged since) through
+the flow of commit 6e3e7e3 on 8 threads, from synthesis to detailed routing,
+on the 52% outline of the placement record (die 217.0 x 166.3 um, core
+212.7 x 162.0 um). It differs from that record in five points:
+
+* The flow is timed with ``constraints/flow.sdc``, which leaves the mode pins
+  free, so ``scan_enable`` (10,905 sinks, unbuffered before) and the other
+  mode nets are buffered, and the paths of every mode are timed at the
+  functional clocks. Mode pins, ``scan_in`` and ``scan_out`` are false paths
+  there only.
+* Synthesis keeps the SRAM wrappers as hierarchy. Flat, it had merged the
+  equal collar registers of a lane's banks into one register for a whole
+  macro row, whose wires and gated clock leaf spanned both rows (189 ps of
+  clock-pin slew at SS on ``u_queue_data_1.addr_q[7]``).
+* Each SRAM clock pin (25 fF) has its own ``BUFx12f`` beside the pin, hung
+  one level above the nearest leaf of its registers.
+* Global routing derates M2 by 25%, M3 by 15% and M4 to M7 by 10%.
+* A sweep before the final database removes the tie and port buffer that
+  the RTL's ``scan_out`` tie leaves behind once the stitch moves the port
+  to its AND gate (``flow/final.tcl``).
+
+2 Stages
+========
+
+The figures of each stage are the flow's own, over the slow and fast
+corners together, with the flow's 10 ps hold margin. They are given in the
+following table.
+
+===========  ===========  ===========  ======================================  ========
+Stage        Setup WNS    Hold WNS     Cells and repair                        Minutes
+===========  ===========  ===========  ======================================  ========
+synthesis                              68,409 cells, 10,822 flops              4
+floorplan                              52.4% of the core (cells, taps,         2
+                                       macros)
+placement    +0.93 ps     not read     timing-driven, then one setup repair    25
+clock tree   +0.19 ps     +10.00 ps    5,501 hold buffers, ctrl_clk balanced   14
+                                       to clk by 10 buffers at its pin
+global       +0.13 ps     -18.5 ps     no overflow after 11 extra iterations;  43
+route                                  575 slew buffers, 24 hold buffers
+                                       (RSZ-0064 left one endpoint)
+detailed     not reached  not reached  52,158 violations after the first       51 +
+route                                  pass, stopped in the second
+===========  ===========  ===========  ======================================  ========
+
+The clock-tree database holds 78,838 standard cells (57,581 logic, 10,822
+flops, 86 clock gates, 5,501 hold buffers, 3,225 repair buffers and 1,623
+clock-tree cells), 6,090 taps and 20 macros: 1.58 times the planned 50,000
+(``scripts/check_counts.py``). SLVT cells are 19.7% of the standard cells.
+
+The endpoint that global-route hold repair could not mend is the scan shift
+path from ``u_queue_index/bist_fail`` to the SI pin of
+``u_bank_0_0/rdata[28]``, where the flop's QN also drives a functional
+load.
+
+3 Congestion
+============
+
+At the fifth extra iteration of global routing, 70 cells of the grid
+overflowed by 90 tracks in all, every one of them horizontal, against 3,134
+on the placement record's run with the stock 25% on every layer. The tenth
+iteration left 9, and the eleventh none. The final use of each layer,
+against its derated capacity, is given in the following table.
+
+=====  ==========  ========
+Layer  Direction   Use
+=====  ==========  ========
+M2     horizontal  41.4%
+M3     vertical    41.4%
+M4     horizontal  39.1%
+M5     vertical    23.2%
+M6     horizontal  43.3%
+M7     vertical    5.5%
+=====  ==========  ========
+
+.. image:: route_1_congestion.png
+
+The map (``scripts/congestion_map.py`` on ``5_1_grt.odb``) shows the
+demand of the route guides in 4.32 um tiles, horizontal on the left and
+vertical on the right, from blue (idle) to red (at the derated capacity of
+all layers of that direction). The middle band, where the state unit meets
+the lanes, is at horizontal capacity across its whole height, while
+vertical demand stays below two thirds of capacity almost everywhere.
+
+The first pass of detailed routing found the violations given in the
+following table, by layer, most of them on M2.
+
+=====================  ======  =====  =====  =====  =====  ====
+Kind                   M2      M3     M4     M5     M6     M7
+=====================  ======  =====  =====  =====  =====  ====
+End-of-line keep-out   11,031  3,423  3,719  378    96     3
+Short                  5,156   2,075  2,109  432    449    9
+Recheck                4,976   3,519  1,411  678    179    21
+Metal spacing          1,293   3,184  1,342  275    81     3
+End of line            2,385   1,046  711    79     22     1
+=====================  ======  =====  =====  =====  =====  ====
+
+Cut spacing added 1,468 more on V3 to V6, and M1 and the first vias about
+460. The pass took 51 minutes on 8 threads and 29 GB. The second pass had
+reached 30% of the design with 41,570 violations after 19 minutes when the
+run was stopped, so no routed database, GDS or whole sign-off run exists.
+The global-routing derates were changed afterwards to move wiring off M2
+and M3 (``flow/route.tcl``), since M5 and M7 carried a quarter and a
+twentieth of their capacity.
+
+.. image:: route_1.png
+
+The layout picture is of the global-routed database, coloured by unit as in
+the placement record.
+
+4 Sign-off checks on the global-routed netlist
+==============================================
+
+The logic checks need only the final netlist, which detailed routing does
+not change. They were run on the global-routed database with the
+final-stage sweep applied (``signoff run ... -D work=build/flow_pre --only
+gatesim,equiv,rtl,structure,crossings``). This is not a sign-off run of a
+routed design, and its results are listed in the following table.
+
+==========  ============  ==================================================
+Check       Items passed  Result
+==========  ============  ==================================================
+equiv       6 of 6        The final netlist is proved equal to the
+                          synthesized one (with scan_mode and scan_enable
+                          held at 0).
+gatesim     18 of 20      Every run passes on both netlists but bist_fault,
+                          whose fault slots did not match the flattened
+                          macro name ``u_u_bank_1_2.u_macro``. The bench's
+                          match was mended, and bist_fault then passed on
+                          the synthesized netlist from seed 1.
+structure   4 of 6        Two constant outputs (``s_axi_bresp[0]``,
+                          ``s_axi_rresp[0]``) and four unread address bits,
+                          all by design, now listed under ``[[allow]]``.
+crossings   7 of 8        In scan_capture, 1,122 crossings between clk and
+                          ctrl_clk had no entry. Both pins carry the scan
+                          clock in phase there, and the configuration now
+                          names the two clocks as related.
+rtl         4 of 6        ``s_axi_awready`` and 1,314 of 10,784 registers
+                          differ from the RTL over random cycles. Not yet
+                          explained.
+==========  ============  ==================================================
+
+The scan flush (``scripts/check_scan_flush.py``) on the global-routed
+netlist failed on all 24 chains before the sweep (``scan_out`` read unknown
+whenever the last flop of a chain held 1, because the leftover port buffer
+drove a net that the written netlist named after the port) and passed on
+all 24 after it: 23 chains of 464 to 466 clk flops and one of 102 ctrl_clk
+flops.
+
+The clock check (``scripts/check_clocks.tcl``, func mode, placement
+estimates of the clock-tree database) found a skew of 72.9 ps over 10,718
+clk flops at TT (93.9 ps at SS), every port register within 46.9 ps of the
+mean arrival (worst +36.9 ps at SS, on the digest outputs), and 16 pins of
+the clock network over 60 ps of slew at TT. All 16 are inputs of tree
+buffers (worst 104.3 ps, ``clkbuf_leaf_26_clk_regs/A``) or the root net
+from the ``clk`` pin; no register clock pin is among them.

@@ -10,45 +10,65 @@ digest with its tree index out of the east edge. Constants sit in fifteen
 and every flop but the reset synchronizers is on one of 24 scan chains.
 
 The design is **not signed off**. It has been synthesized, placed at the
-specification's 52% starting utilization and taken through the clock tree;
-global routing needed overflow-removal iterations and was stopped, so there
+specification's 52% starting utilization, taken through the clock tree and
+routed globally with no overflow (run route_1, RTL of commit 681de91, flow
+of commit 6e3e7e3). Detailed routing of that run left 52,158 violations
+after its first pass, mostly on M2, and was stopped in its second, so there
 is no routed database, no GDS and no whole sign-off run yet
-(`runs/runs.rst`).
+(`runs/route_1.rst`).
 
-![Placed design at the 52% outline, cells coloured by unit](runs/place_52.png)
+![Global-routed design at the 52% outline, cells coloured by unit](runs/route_1.png)
 
-Placed design at the 52% outline (217.0 x 166.3 um die): state unit blue,
-lanes red, olive and orange, egress purple, ingress green, control brown,
-BIST pink, SRAM wrappers and repair grey, macros hatched
-(`runs/place_52.rst`).
+Global-routed design of run route_1 (217.0 x 166.3 um die): state unit
+blue, lanes red, olive and orange, egress purple, ingress green, control
+brown, BIST pink, SRAM wrappers and repair grey, macros hatched.
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 681de91; `rtl/` has not changed since. Later
+RTL changes need a reason from a report, a review or a failing test.
+
+Synthesis of the frozen RTL (run route_1) gives 68,409 cells with 10,822
+flops and 20 SRAM macros. With the scan flops swapped in, the standard
+cells cover 9,614 um2 and the macros 8,427 um2 (their LEF outlines), 18,041
+um2 in all. At the specification's 52% starting utilization that gives a
+core of 212.706 x 162.0 um (34,458 um2; 52.4% with the taps) and a die of
+217.026 x 166.32 um (36,096 um2), with an aspect of 1.31 and the west and
+east edges the short ones. The die area of 36,096 um2 is the figure for a
+goal on die_area_um2.
 
 ## Targets and results
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock, func and bist | 0.937 ns at SS, hold at FF | placed WNS +9.7 ps on clk at SS in func and bist (ideal clocks); not routed | place_52 run, commit f1f235e |
-| Compression | at most 45,000 cycles | 38,376 cycles | bench workload, commit e64cd00 |
+| Clock, func and bist | 0.937 ns at SS, hold at FF | global route: setup WNS +0.13 ps, hold -18.5 ps with the 10 ps margin (flow's view, slow and fast corners); not detail-routed | route_1 run, commit 6e3e7e3 |
+| Compression | at most 45,000 cycles | 38,376 cycles | bench workload |
 | Product time | at most 150 cycles | 131 cycles | bench workload (PERF_PRODUCT) |
 | Memory BIST | under 30,000 cycles | 10,252 cycles | bench bist |
-| Placed cells | about 50,000 | 69,634 placed (1.39 x); 78,115 after the clock tree on the first cut | place_52 and first-cut runs |
-| Utilization | 52% at the start | 52.0% after synthesis, 53.4% placed (core 212.7 x 162.0 um) | place_52 run |
-| Static IR drop | within 3% per rail | 1.25% on the floorplan grid (estimate: macro powers and 50 mW of logic) | place_52 floorplan, `flow/drop.tcl` |
-| SLVT share | at most 35% | 20.8% placed | place_52 run |
-| Scan | at most 24 chains of 500 | 24 chains, longest 465 flops; flush passes on the first-cut placed netlist | first-cut run, `check_scan_flush.py` |
-| Routing layers | M1 to M7, M8 and M9 power | flow set to M2 to M7; not routed | `flow/config.mk` |
+| Placed cells | about 50,000 planned, corrected to about 81,000 | 80,779 standard cells after global routing (1.62 x 50,000) | route_1 run, `check_counts.py` |
+| Utilization | 52% at the start | 52.4% at the floorplan, 57.5% after global routing | route_1 run, `check_counts.py` |
+| Static IR drop | within 3% per rail | 1.25% on the floorplan grid (estimate: macro powers and 50 mW of logic); sign-off's drop with the bump sources not run | `flow/drop.tcl` |
+| SLVT share | at most 35% | 19.4% after global routing | route_1 run |
+| Scan | at most 24 chains of 500 | 24 chains (23 of 464 to 466 clk flops, one of 102 ctrl_clk flops); flush passes on the global-routed netlist | route_1 run, `check_scan_flush.py` |
+| Routing layers | M1 to M7, M8 and M9 power | signal routing M2 to M7; not detail-routed | `flow/config.mk` |
 | Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches | `signoff run --only coverage` |
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model (`model/`), the
-full RTL (`rtl/`), the top-level testbench (`tb/`, 10 runs, all passing),
-the sign-off configuration with the four modes, the constraints, the flow
-through placement, `signoff run --early` on the placed database, and the
-mutant and coverage bars.
+full RTL (`rtl/`, frozen), the top-level testbench (`tb/`, 10 runs, all
+passing), the sign-off configuration with the four modes, the constraints,
+the flow through global routing, `signoff run --early` on the placed
+database, the mutant and coverage bars, and the size check (68,409
+synthesized cells).
 
-Open, each listed in `signoff/pending`: clock tree and routing, GDS, and every layout, timing and deck check of a whole sign-off
-run; the scan flush and clock checks on a final netlist, and RTL freeze.
+Open, each listed in `signoff/pending`: detailed routing, GDS, and every
+layout, timing and deck check of a whole sign-off run. On the global-routed
+netlist, equiv passes, gatesim, structure and crossings failed only on
+items since mended, and rtl reports 1,314 registers and `s_axi_awready`
+differing from the RTL over random cycles, not yet explained
+(`runs/route_1.rst`).
 
 ## Tests
 
@@ -70,10 +90,16 @@ Icarus run: no control output unknown after reset), `scripts/check_counts.py`
 (cells by class against the planned 50,000, SLVT share, utilization) and
 `scripts/check_clocks.tcl` (skew and insertion delay per mode and corner,
 port registers against the mean arrival, clock-pin slew), run by `make
-check-scan`, `check-reset`, `check-counts` and `check-clocks`. On the first-cut
-databases the flush, reset and count checks pass; the clock check fails on
-71 clock pins over 60 ps at TT, all on the clock-gate subtree of
-`u_queue_data_0`, whose buffers sit in one column far from the macro.
+check-scan`, `check-reset`, `check-counts` and `check-clocks`, and on the
+final database by `make check-final`. `scripts/congestion_map.py` draws the
+global-route demand, and `scripts/signoff_summary.py` tabulates a sign-off
+report for the run records. On the route_1 databases the flush, reset and
+count checks pass; the clock check fails on 16 clock-network pins over 60 ps
+at TT, all of them tree-buffer inputs or the root net from the `clk` pin.
+
+`make signoff` builds from a clean checkout to GDS, runs the whole sign-off
+and then the project's checks on the final database. It has not yet
+completed, since detailed routing has not.
 
 ## Tools
 
@@ -99,4 +125,4 @@ packages in `model/requirements.txt`.
 | `runs/` | run table, run records and pictures |
 
 `make place` (or `synth`, `floorplan`, `cts`, `route`, `final`) builds into
-`build/`; each stage reruns when its own scripts change.
+`build/`; each stage reruns when the content of its inputs changes.

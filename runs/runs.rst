@@ -22,6 +22,10 @@ first_cut                     working     cts        +2.7    n/r     +7.1      n
 place_52 (record below)       084cd12     place      +9.7    0       not run   n/a    n/a      69,634       9,968
 place_52                      084cd12     cts        -34.5   n/r     +7.0      n/a    n/a      79,037       n/r
 place_52                      084cd12     grt        n/r     n/r     n/r       >0     n/a      79,037       n/r
+route_1 (record below)        681de91     place      +0.9    n/r     not run   n/a    n/a      n/r          n/r
+route_1                       681de91     cts        +0.2    n/r     +10.0     n/a    n/a      78,838       n/r
+route_1                       681de91     grt        +0.1    n/r     -18.5     0      n/a      80,779       n/r
+route_1                       681de91     drt        n/r     n/r     n/r       0      52,158   80,779       n/r
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -36,6 +40,8 @@ write-data registers.
 
 * ``first_cut.rst``: first synthesis and placement, core 200.0 x 151.2 um.
 * ``place_52.rst``: placement at the 52% outline, core 212.7 x 162.0 um.
+* ``route_1.rst``: first routing run, through global routing, with the flow
+  constraints of every mode and the kept SRAM wrappers.
 
 The clock-tree row of place_52 is from a fresh timing session at SS (setup)
 and FF (hold) on estimated parasitics; the flow's own report at the end of
@@ -44,3 +50,8 @@ resolved. Global routing of place_52 needed overflow-removal iterations
 (about 2.5 minutes each) and was stopped after 25 minutes at iteration 9
 of 30, so no overflow figure was reached and detailed routing was not
 started.
+
+The route_1 rows are the flow's own reports over the slow and fast corners,
+hold with its 10 ps margin (so -18.5 ps is about -8.5 ps of slack). The DRC
+column of its drt row is the count of detailed-routing violations after the
+first of the router's passes; the run was stopped in the second.

@@ -87,3 +87,11 @@ reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of every res
 what   = "unread_input"
 names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are 32-bit words at byte offsets that are multiples of 4, and the slave decodes address bits 15:2"
+
+# ============================================================================
+# Registers merged in synthesis
+# ============================================================================
+[[retimed]]
+registers = ["s_axi_awready", "bist_active", "bist_wdata*", "queue_full", "add_dest_index*",
+             "u_bist_controller.read_stage*", "u_lane_*.negative_q*"]
+reason    = "synthesis merges registers whose next state equals another's: s_axi_awready with s_axi_wready, bist_active with running, the repeating bytes of the BIST background, the BIST read pipeline stages, queue_full with the level's top bit, and one sign bit of each lane with its select"

@@ -141,9 +141,18 @@ crossings   7 of 8        In scan_capture, 1,122 crossings between clk and
                           ctrl_clk had no entry. Both pins carry the scan
                           clock in phase there, and the configuration now
                           names the two clocks as related.
-rtl         4 of 6        ``s_axi_awready`` and 1,314 of 10,784 registers
-                          differ from the RTL over random cycles. Not yet
-                          explained.
+rtl         4 of 6        The induction step failed on ``s_axi_awready``
+                          and 1,314 of 10,784 registers, and the random
+                          runs were not reached. 71 RTL registers that
+                          synthesis merged with equal ones (such as
+                          ``s_axi_awready`` with ``s_axi_wready``, and
+                          ``bist_active`` with ``running``) had no partner,
+                          which left 1,293 points unmatched. They are now
+                          listed under ``[[retimed]]``. The 20
+                          ``bist_fail`` registers showed no difference in a
+                          gate-level simulation of the BIST against the
+                          RTL (a stuck bit, and 300,000 cycles of aborts
+                          and restarts), and 6 lane bits were undecided.
 ==========  ============  ==================================================
 
 The scan flush (``scripts/check_scan_flush.py``) on the global-routed

@@ -66,8 +66,9 @@ synthesized cells).
 Open, each listed in `signoff/pending`: detailed routing, GDS, and every
 layout, timing and deck check of a whole sign-off run. On the global-routed
 netlist, equiv passes, gatesim, structure and crossings failed only on
-items since mended, and rtl reports 1,314 registers and `s_axi_awready`
-differing from the RTL over random cycles, not yet explained
+items since mended, and rtl failed at its induction step on 1,314 registers
+and `s_axi_awready`, mostly behind 71 registers that synthesis merged with
+equal ones (now listed as such), with 26 points unsettled
 (`runs/route_1.rst`).
 
 ## Tests

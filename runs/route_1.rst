@@ -160,7 +160,10 @@ netlist failed on all 24 chains before the sweep (``scan_out`` read unknown
 whenever the last flop of a chain held 1, because the leftover port buffer
 drove a net that the written netlist named after the port) and passed on
 all 24 after it: 23 chains of 464 to 466 clk flops and one of 102 ctrl_clk
-flops.
+flops, each upright at its scan_out. The chain description for the die
+(chain, clock, length, ports, polarity, and every flop in order from
+scan_in) is ``route_1_scan_chains.txt``, written by the same script from
+that database. Detailed routing does not change the chains.
 
 The clock check (``scripts/check_clocks.tcl``, func mode, placement
 estimates of the clock-tree database) found a skew of 72.9 ps over 10,718

@@ -398,9 +398,15 @@ for port in unused:
 # ----------------------------------------------------------------------------
 traced = [chain for chain in chains if chain["problem"] is None and len(chain["clocks"]) == 1]
 with open(description_path, "w") as stream:
+    stream.write(f"# Scan chains of {options.database}, written by scripts/check_scan_flush.py\n"
+                 "# chain INDEX CLOCK LENGTH SCAN_IN SCAN_OUT POLARITY, then POSITION FLOP IN OUT\n"
+                 "# from scan_in to scan_out. Every flop is an SDFH, which takes SI and drives QN\n"
+                 "# inverted; POLARITY tells whether scan_out shows the bit shifted in upright or\n"
+                 "# inverted after LENGTH shifts. scan_mode and scan_enable are held at 1.\n")
     for chain in traced:
+        polarity = "inverted" if chain["parity"] else "upright"
         stream.write(f"chain {chain['index']} {chain['clocks'][0]} {len(chain['flops'])} "
-                     f"scan_in[{chain['index']}] scan_out[{chain['index']}]\n")
+                     f"scan_in[{chain['index']}] scan_out[{chain['index']}] {polarity}\n")
         for position, name in enumerate(chain["flops"], start=1):
             stream.write(f"{position} {name} SI QN\n")
 verdict(len(traced) == len(chains), "description", f"{len(traced)} chains written to {description_path}")

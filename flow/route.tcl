@@ -3,17 +3,12 @@
 # Global-routing capacity by layer
 # ============================================================================
 
-# With the stock 25 % on every layer, global routing left horizontal
-# overflow along the state unit and lane boundary and in the macro rows.
-# With 25 % on M2, 15 % on M3 and 10 % above, it reached no overflow, but
-# detailed routing then found 52,158 violations after its first pass, half
-# of them on M2 (end-of-line keep-out, shorts) and a quarter on M3, while
-# M5 and M7 carried 23 % and 5 % of their capacity. M2 and M3, which also
-# serve pin access, are derated more and the upper layers less, so that
-# the long wires move up.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.12
-set_global_routing_layer_adjustment M5 0.08
-set_global_routing_layer_adjustment M6 0.12
-set_global_routing_layer_adjustment M7 0.05
+# The platform derates every layer by 25 %. On the 52 % outline that left
+# horizontal overflow of one or two tracks a cell along the state unit and
+# lane boundary and in the macro rows, where M6 is the only horizontal
+# layer above the SRAMs' M1 to M4 blockage. M2 keeps the stock derate for
+# pin access; M3 and the layers above, which carry the long buses and hold
+# no pins, are derated less.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4-M7 0.10

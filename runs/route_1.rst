@@ -102,12 +102,33 @@ End of line            2,385   1,046  711    79     22     1
 =====================  ======  =====  =====  =====  =====  ====
 
 Cut spacing added 1,468 more on V3 to V6, and M1 and the first vias about
-460. The pass took 51 minutes on 8 threads and 29 GB. The second pass had
-reached 30% of the design with 41,570 violations after 19 minutes when the
-run was stopped, so no routed database, GDS or whole sign-off run exists.
-The global-routing derates were changed afterwards to move wiring off M2
-and M3 (``flow/route.tcl``), since M5 and M7 carried a quarter and a
-twentieth of their capacity.
+460. The pass took 51 minutes on 8 threads and 29 GB. The second pass took
+65 minutes and left 17,373 violations, given in the following table.
+
+=====================  =====  =====  =====  ====  ====  ====
+Kind                   M2     M3     M4     M5    M6    M7
+=====================  =====  =====  =====  ====  ====  ====
+End-of-line keep-out   3,543  1,373  2,479  330   84    6
+Short                  1,210  802    1,050  88    54    6
+Metal spacing          448    1,717  695    90    26    2
+End of line            876    410    490    74    16    2
+Recheck                271    206    29     1     0     0
+=====================  =====  =====  =====  ====  ====  ====
+
+Cut spacing added 855 on V3 to V6. The run was stopped there, because the
+remaining passes would not end in the time left for a sign-off run, so no
+routed database, GDS or whole sign-off run exists. The databases up to
+global routing are kept (``5_1_grt.odb``).
+
+Since half of the first pass's violations lay on M2 while M5 and M7
+carried a quarter and a twentieth of their capacity, global routing was
+tried again from the clock-tree database with more derating on the pin
+layers and less above (M2 45%, M3 30%, M4 and M6 12%, M5 8%, M7 5%). It
+overflowed by 1,399 tracks at the fifth extra iteration, 674 at the tenth,
+346 at the fifteenth and 1,079 at the twentieth, all but a few horizontal,
+and was stopped there. The horizontal layers lack the capacity for those
+derates in the middle band, so the flow keeps the route_1 derates, and
+detailed routing of the route_1 global route is the next step.
 
 .. image:: route_1.png
 

@@ -13,9 +13,9 @@ The design is **not signed off**. It has been synthesized, placed at the
 specification's 52% starting utilization, taken through the clock tree and
 routed globally with no overflow (run route_1, RTL of commit 681de91, flow
 of commit 6e3e7e3). Detailed routing of that run left 52,158 violations
-after its first pass, mostly on M2, and was stopped in its second, so there
-is no routed database, no GDS and no whole sign-off run yet
-(`runs/route_1.rst`).
+after its first pass and 17,373 after its second, most of them on M2 to M4,
+and was stopped there, so there is no routed database, no GDS and no whole
+sign-off run yet (`runs/route_1.rst`).
 
 ![Global-routed design at the 52% outline, cells coloured by unit](runs/route_1.png)
 

@@ -360,6 +360,7 @@ module poseidon_engine_tb;
   // Drive state
   // ==========================================================================
   bit     monitors_on;
+  bit     core_reset_done;
   bit     edge_check_on;
   int     axi_ready_mode;
   int     digest_ready_mode;
@@ -2157,11 +2158,19 @@ module poseidon_engine_tb;
     join_none
 
     // Both resets at minimum length from the random start state
+    // The core reset runs in a spawned thread rather than a fork-join,
+    // because Verilator's coverage build splits this block between the
+    // join's declaration and its use and does not compile.
     #(0.4 * period_ns);
+    core_reset_done = 1'b0;
     fork
-      hold_core_reset(CORE_RESET_CYCLES);
-      hold_ctrl_reset(CTRL_RESET_CYCLES);
-    join
+      begin
+        hold_core_reset(CORE_RESET_CYCLES);
+        core_reset_done = 1'b1;
+      end
+    join_none
+    hold_ctrl_reset(CTRL_RESET_CYCLES);
+    wait (core_reset_done);
     monitors_on = 1'b1;
 
     case (test_name)

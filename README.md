@@ -42,17 +42,17 @@ goal on die_area_um2.
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Clock, func and bist | 0.937 ns at SS, hold at FF | global route: setup WNS +0.13 ps, hold -18.5 ps with the 10 ps margin (flow's view, slow and fast corners); not detail-routed | route_1 run, commit 6e3e7e3 |
-| Compression | at most 45,000 cycles | 38,376 cycles | bench workload |
-| Product time | at most 150 cycles | 131 cycles | bench workload (PERF_PRODUCT) |
-| Memory BIST | under 30,000 cycles | 10,252 cycles | bench bist |
+| Compression | at most 45,000 cycles | 38,376 cycles | bench workload, commit 7aec9ca |
+| Product time | at most 150 cycles | 131 cycles | bench workload (PERF_PRODUCT), commit 7aec9ca |
+| Memory BIST | under 30,000 cycles | 10,252 cycles | bench bist, commit 7aec9ca |
 | Placed cells | about 50,000 planned, corrected to about 81,000 | 80,779 standard cells after global routing (1.62 x 50,000) | route_1 run, `check_counts.py` |
 | Utilization | 52% at the start | 52.4% at the floorplan, 57.5% after global routing | route_1 run, `check_counts.py` |
 | Static IR drop | within 3% per rail | 1.25% on the floorplan grid (estimate: macro powers and 50 mW of logic); sign-off's drop with the bump sources not run | `flow/drop.tcl` |
 | SLVT share | at most 35% | 19.4% after global routing | route_1 run |
 | Scan | at most 24 chains of 500 | 24 chains (23 of 464 to 466 clk flops, one of 102 ctrl_clk flops); flush passes on the global-routed netlist | route_1 run, `check_scan_flush.py` |
 | Routing layers | M1 to M7, M8 and M9 power | signal routing M2 to M7; not detail-routed | `flow/config.mk` |
-| Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches | `signoff run --only coverage` |
+| Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff run --only mutants`, commit 7aec9ca |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches, no exclusion | `signoff run --only coverage`, commit 7aec9ca |
 
 ## Status
 

@@ -60,8 +60,9 @@ Closed: the specification (`doc/`), the reference model (`model/`), the
 full RTL (`rtl/`, frozen), the top-level testbench (`tb/`, 10 runs, all
 passing), the sign-off configuration with the four modes, the constraints,
 the flow through global routing, `signoff run --early` on the placed
-database, the mutant and coverage bars, and the size check (68,409
-synthesized cells).
+database, the mutant and coverage bars, the size check (68,409
+synthesized cells), and the scan chain description for the die
+(`runs/route_1_scan_chains.txt`, 24 chains, each upright at its scan_out).
 
 Open, each listed in `signoff/pending`: detailed routing, GDS, and every
 layout, timing and deck check of a whole sign-off run. On the global-routed

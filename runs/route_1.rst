@@ -186,10 +186,30 @@ flops, each upright at its scan_out. The chain description for the die
 scan_in) is ``route_1_scan_chains.txt``, written by the same script from
 that database. Detailed routing does not change the chains.
 
-The clock check (``scripts/check_clocks.tcl``, func mode, placement
-estimates of the clock-tree database) found a skew of 72.9 ps over 10,718
-clk flops at TT (93.9 ps at SS), every port register within 46.9 ps of the
-mean arrival (worst +36.9 ps at SS, on the digest outputs), and 16 pins of
-the clock network over 60 ps of slew at TT. All 16 are inputs of tree
-buffers (worst 104.3 ps, ``clkbuf_leaf_26_clk_regs/A``) or the root net
-from the ``clk`` pin; no register clock pin is among them.
+The clock check (``scripts/check_clocks.tcl``) was run on the global-routed
+database in all four modes at SS, TT and FF, with placement estimates of the
+wires (clock wires on M5), since no extracted parasitics exist. Its figures
+for func, which bist and scan_capture repeat, are given in the following
+table.
+
+======  ==============  ============  ===================  ====================
+Corner  clk insertion   clk skew      ctrl_clk insertion   Worst port register
+        (mean)          (10,718                            from its mean
+                        flops)
+======  ==============  ============  ===================  ====================
+SS      427.5 ps        93.9 ps       463.8 ps             +36.9 ps (digest)
+TT      311.3 ps        72.9 ps       322.2 ps             +29.7 ps (digest)
+FF      245.6 ps        60.7 ps       241.8 ps             +24.4 ps (leaf,
+                                                           digest)
+======  ==============  ============  ===================  ====================
+
+Every register on a port path lies within 5% of the period (46.9 ps) of
+its clock's mean arrival, in every mode and corner. The 20 SRAM clock pins
+arrive on average 7 ps after the flops at SS, with a skew of 57.7 ps among
+themselves. The check fails in two ways. At TT, 16 pins of the clock
+network read over 60 ps of slew; all are inputs of tree buffers (worst
+104.3 ps, ``clkbuf_leaf_26_clk_regs/A``) or the root net from the ``clk``
+pin, and no register clock pin is among them. In scan_shift, 9,470 flops
+behind clock gates have no propagated arrival, because OpenSTA passes no
+edge through an ICG whose SE pin is held at 1; sign-off times them, and the
+check's scan_shift figures cover only the 1,248 ungated flops.

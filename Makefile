@@ -26,7 +26,7 @@ OPENROAD      = openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL           = $(wildcard $(RTL_DIR)/*.sv)
 SDC           = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final drop bumps check regions paths counts early eco step clean ci signoff FORCE check-reset check-counts check-clocks check-scan check-final
+.PHONY: all synth floorplan place cts route route-continue final drop bumps check regions paths counts early eco step clean ci signoff FORCE check-reset check-counts check-clocks check-scan check-final
 
 all: final
 
@@ -110,6 +110,15 @@ early: $(STAMPS)/place
 # Timing repair round on the routed database, with the sign-off parasitics
 eco: $(STAMPS)/final
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco ECO_SPEF_DIR=$(abspath build/signoff/poseidon_engine/parasitics)
+
+# Further detailed-routing passes on the routed database (make
+# route-continue LAST=4: passes 0 to 4 of a run that starts from its wires),
+# for a route stage ended at a set pass by
+# ORFS_ARGS=DETAILED_ROUTE_END_ITERATION=N; fill and 5_route.odb follow.
+LAST ?= 9
+route-continue:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_continue.tcl) RUN_LOG_NAME_STEM=5_2_route_continue ROUTE_CONTINUE_END_ITERATION=$(LAST)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)

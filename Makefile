@@ -113,8 +113,8 @@ eco: $(STAMPS)/final
 
 # Further detailed-routing passes on the routed database (make
 # route-continue LAST=4: passes 0 to 4 of a run that starts from its wires),
-# for a route stage ended at a set pass by
-# ORFS_ARGS=DETAILED_ROUTE_END_ITERATION=N; fill and 5_route.odb follow.
+# for a route stage ended at a set pass by DETAILED_ROUTE_END_ITERATION in
+# the routing section of the settings; fill and 5_route.odb follow.
 LAST ?= 9
 route-continue:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_continue.tcl) RUN_LOG_NAME_STEM=5_2_route_continue ROUTE_CONTINUE_END_ITERATION=$(LAST)

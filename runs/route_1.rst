@@ -176,6 +176,21 @@ rtl         4 of 6        The induction step failed on ``s_axi_awready``
                           and restarts), and 6 lane bits were undecided.
 ==========  ============  ==================================================
 
+The four checks that had failed were run again on the same netlist with
+the configuration as mended (``--only structure,crossings,rtl`` and
+``--only gatesim``, 3 cores). Every item of each check passed; each check
+then failed only on its own pending row, which was removed. rtl first
+stopped on 93 unmatched lane registers (``multiplicand_q``), behind 78
+unnamed registers of the synthesized netlist: in each lane, synthesis had
+moved the register after the modulus constant table ahead of the table, as
+26 registers loaded from decodes of ``operation``. With
+``u_lane_*.multiplicand_q*`` under ``[[retimed]]`` it passed (872 s), with
+383 of 33,591 compare points resting on 20,000 random cycles instead of a
+proof, and 284 registers behind the listed ones (product carry bits among
+them) never changed in those cycles. That is a weakness of the check as
+configured, not a proof of those registers. gatesim passed all 20 runs
+(1,495 s), bist_fault included.
+
 The scan flush (``scripts/check_scan_flush.py``) on the global-routed
 netlist failed on all 24 chains before the sweep (``scan_out`` read unknown
 whenever the last flop of a chain held 1, because the leftover port buffer
@@ -213,3 +228,60 @@ pin, and no register clock pin is among them. In scan_shift, 9,470 flops
 behind clock gates have no propagated arrival, because OpenSTA passes no
 edge through an ICG whose SE pin is held at 1; sign-off times them, and the
 check's scan_shift figures cover only the 1,248 ungated flops.
+
+5 Detailed routing from the global route
+========================================
+
+Detailed routing was started again from the route_1 global route
+(``5_1_grt.odb`` and its guides, unchanged), on 12 threads, with the flow's
+settings (``make step STEP="do-5_2_route ..."``). The router's log gives
+the violations after each pass in the following table; the first two
+passes repeat the stopped run's counts exactly.
+
+====  ===========  ========  ====  ===========  ========
+Pass  Violations   Minutes   Pass  Violations   Minutes
+====  ===========  ========  ====  ===========  ========
+0     52,158       46        8     328          10
+1     17,373       51        9     281          15
+2     15,457       41        10    192          13
+3     3,517        29        11    171          15
+4     1,913        15        12    138          14
+5     1,034        11        13    97           16
+6     536          10        14    86           20
+7     407          8
+====  ===========  ========  ====  ===========  ========
+
+Passes 14 and 15 are the router's passes over the guide tiles of the
+regions left. The run was stopped in pass 15, after five hours and 23
+minutes, since the passes left would not end in time for a sign-off run to
+follow: the router keeps its wires in memory until it ends, so nothing of
+the run was written. Peak memory was 33.9 GB.
+
+The router goes on from the wires that a database holds. On a small design
+of the same kit, a detailed route ended after pass 1 with 9 violations and
+written out, then run again from that database, read 13 after its pass 0
+and none after pass 3 (a guide-tiles pass), with the wire length
+unchanged. The flow now has that second step (``make route-continue
+LAST=N``, ``flow/route_continue.tcl``), which replaces ``5_2_route.odb``
+only once the new one is written whole. The next run ends its route stage
+at a set pass (``DETAILED_ROUTE_END_ITERATION`` in the routing section of
+``flow/config.mk``), which gives
+the final stage and a whole sign-off run a routed database with its
+violations listed, and goes on from it later.
+
+The router writes its violations every fifth pass. After pass 5, 374 of
+the 1,034 lay in one 10 x 10 um tile at x 80 to 90 um, y 70 to 80 um, on
+the boundary of the state unit and the lanes; after pass 10, 184 of the 192
+did, between x 81.3 and 89.0 um and y 71.4 and 79.0 um, on M2 to M5 (87
+end-of-line keep-outs, 48 shorts, 28 spacings). The cells that overlap
+the box x 81 to 90 um, y 70 to 80 um on the global-routed database are 483
+instances with 2,651 pins and 67.9 um2 of area in 90 um2 (75% against
+57.5% over the core): 77 scan flops, about 200 AO21, OA211 and NAND2 gates
+of the state unit's operand select, and 12 ``BUFx24`` clock-tree buffers
+of the state unit's gated digit clocks, whose nets carry the tree's
+double-spacing rule. The nets named most often are state-unit nets, the
+gated clock roots of ``g_constant[1].g_digit[4]`` and
+``g_constant[2].g_digit[3]``, and ``lane_operand_b`` bits. From pass 9
+on, the router's CPU time was only about twice the elapsed time on 12
+threads, so the tail of the run is set by the few regions left, that box
+above all.

@@ -25,7 +25,7 @@ place_52                      084cd12     grt        n/r     n/r     n/r       >
 route_1 (record below)        681de91     place      +0.9    n/r     not run   n/a    n/a      n/r          n/r
 route_1                       681de91     cts        +0.2    n/r     +10.0     n/a    n/a      78,838       n/r
 route_1                       681de91     grt        +0.1    n/r     -18.5     0      n/a      80,779       n/r
-route_1                       681de91     drt        n/r     n/r     n/r       0      17,373   80,779       n/r
+route_1                       681de91     drt        n/r     n/r     n/r       0      86       80,779       n/r
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -53,6 +53,8 @@ started.
 
 The route_1 rows are the flow's own reports over the slow and fast corners,
 hold with its 10 ps margin (so -18.5 ps is about -8.5 ps of slack). The DRC
-column of its drt row is the count of detailed-routing violations after the
-second of the router's passes (52,158 after the first); the run was stopped
-there.
+column of its drt row is the count of detailed-routing violations after
+pass 14 of a second detailed route from the same global route, on 12
+threads (52,158 after the first pass, 17,373 after the second, as in the
+stopped first attempt); that run too was stopped before it ended, so no
+routed database exists (``route_1.rst``, section 5).

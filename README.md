@@ -12,10 +12,13 @@ and every flop but the reset synchronizers is on one of 24 scan chains.
 The design is **not signed off**. It has been synthesized, placed at the
 specification's 52% starting utilization, taken through the clock tree and
 routed globally with no overflow (run route_1, RTL of commit 681de91, flow
-of commit 6e3e7e3). Detailed routing of that run left 52,158 violations
-after its first pass and 17,373 after its second, most of them on M2 to M4,
-and was stopped there, so there is no routed database, no GDS and no whole
-sign-off run yet (`runs/route_1.rst`).
+of commit 6e3e7e3). Detailed routing of that global route, started again
+on 12 threads, went from 52,158 violations after its first pass to 86
+after its fifteenth (after the eleventh, 184 of the 192 then left lay in
+one 10 x 10 um box where the state unit meets the lanes). It was stopped
+before it ended, and the router writes nothing until it ends, so there is
+still no routed database, no GDS and no whole sign-off run
+(`runs/route_1.rst`, section 5).
 
 ![Global-routed design at the 52% outline, cells coloured by unit](runs/route_1.png)
 
@@ -66,11 +69,24 @@ synthesized cells), and the scan chain description for the die
 
 Open, each listed in `signoff/pending`: detailed routing, GDS, and every
 layout, timing and deck check of a whole sign-off run. On the global-routed
-netlist, equiv passes, gatesim, structure and crossings failed only on
-items since mended, and rtl failed at its induction step on 1,314 registers
-and `s_axi_awready`, mostly behind 71 registers that synthesis merged with
-equal ones (now listed as such), with 26 points unsettled
-(`runs/route_1.rst`).
+netlist, the logic checks equiv, rtl, gatesim, structure and crossings
+pass with the configuration as committed; rtl rests 383 of its 33,591
+compare points on random cycles rather than a proof (`runs/route_1.rst`,
+section 4).
+
+Next: detailed routing of this global route needs more than five hours on
+this machine to come near clean (12 threads; from pass 9 on, the router
+kept about two of them busy), too long for a sign-off run to follow it the
+same day. The router goes on from the wires of a database that it has
+written rather than from the guides (tried on a small design: a second
+run, started from the first one's 9 violations, ended clean). So the next
+run ends its route stage at a set pass (`DETAILED_ROUTE_END_ITERATION` in
+the routing section of `flow/config.mk`, which reruns only routing and the
+final stage), which leaves a routed database with its violations for
+the final stage and a whole sign-off run, and `make route-continue LAST=N` goes on from that
+database later. The dense box (75% cell area, 12 clock-tree `BUFx24` of the
+state unit's gated clocks among 483 cells) is to be spread at the next
+placement.
 
 ## Tests
 
@@ -127,4 +143,6 @@ packages in `model/requirements.txt`.
 | `runs/` | run table, run records and pictures |
 
 `make place` (or `synth`, `floorplan`, `cts`, `route`, `final`) builds into
-`build/`; each stage reruns when the content of its inputs changes.
+`build/`; each stage reruns when the content of its inputs changes. `make
+route-continue LAST=N` adds passes 0 to N of detailed routing that start
+from the routed database's own wires (`flow/route_continue.tcl`).

@@ -90,6 +90,11 @@ export SETUP_SLACK_MARGIN       = 0
 export MIN_ROUTING_LAYER        = M2
 export MAX_ROUTING_LAYER        = M7
 export PRE_GLOBAL_ROUTE_TCL     = flow/route.tcl
+# Detailed routing ends after pass 3 (passes 0 to 3) and writes the route
+# as it stands, violations included, so that the final stage and a whole
+# sign-off run follow in one working day; make route-continue goes on from
+# that database's wires.
+export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_REPORT_METRICS      = 1
 
 # ----------------------------------------------------------------------------

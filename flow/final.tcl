@@ -67,7 +67,17 @@ while {$found} {
 dict for {master count} $removed {
   puts "Final: removed $count $master without a reader"
 }
+# FILL_CELLS belongs to the route stage only, so the gaps are filled with
+# the filler and decap masters that the route stage's fill put in.
 if {[dict size $removed]} {
-  filler_placement $::env(FILL_CELLS)
+  set fillers [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $master]} { dict set fillers $master 1 }
+  }
+  if {![dict size $fillers]} {
+    error "Final: no filler or decap cell in the routed database to fill the gaps with"
+  }
+  filler_placement [dict keys $fillers]
   global_connect
 }

@@ -12,8 +12,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Parasitics of the routed layout
 # ----------------------------------------------------------------------------
+# Sign-off names its extracted files after the corner: SS.spef, FF.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get {slow SS fast FF typ TT} $corner].spef
 }
 
 # ----------------------------------------------------------------------------

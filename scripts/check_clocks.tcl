@@ -116,7 +116,7 @@ foreach {group clock pattern} $groups {
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[info exists ::env(CHECK_SPEF_DIR)]} {
-  set spef $::env(CHECK_SPEF_DIR)/[dict get {ss slow ff fast tt typical} $corner].spef
+  set spef $::env(CHECK_SPEF_DIR)/[string toupper $corner].spef
   read_spef $spef
   set parasitics "SPEF $spef"
 } else {

@@ -26,6 +26,7 @@ route_1 (record below)        681de91     place      +0.9    n/r     not run   n
 route_1                       681de91     cts        +0.2    n/r     +10.0     n/a    n/a      78,838       n/r
 route_1                       681de91     grt        +0.1    n/r     -18.5     0      n/a      80,779       n/r
 route_1                       681de91     drt        n/r     n/r     n/r       0      86       80,779       n/r
+route_2 (record below)        681de91     final      -98.6   -15940  -20.5     0      3,517    80,731       n/r
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -42,6 +43,8 @@ write-data registers.
 * ``place_52.rst``: placement at the 52% outline, core 212.7 x 162.0 um.
 * ``route_1.rst``: first routing run, through global routing, with the flow
   constraints of every mode and the kept SRAM wrappers.
+* ``route_2.rst``: the route_1 global route detail-routed to the end of
+  pass 3, the final database, the GDS and the first whole sign-off run.
 
 The clock-tree row of place_52 is from a fresh timing session at SS (setup)
 and FF (hold) on estimated parasitics; the flow's own report at the end of
@@ -58,3 +61,10 @@ pass 14 of a second detailed route from the same global route, on 12
 threads (52,158 after the first pass, 17,373 after the second, as in the
 stopped first attempt); that run too was stopped before it ended, so no
 routed database exists (``route_1.rst``, section 5).
+
+The route_2 row is from the recorded sign-off run on the final database
+(extracted parasitics, each mode and corner in a session of its own): setup
+at SS in func, hold at FF in func (the scan modes' hold reads -103 ps from
+``scan_in``), and the DRC column is the router's violation count after
+pass 3, where the route stage now ends.
+

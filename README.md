@@ -9,22 +9,23 @@ digest with its tree index out of the east edge. Constants sit in fifteen
 256x32 SRAMs loaded over AXI4-Lite; a March C- controller tests all 20 SRAMs,
 and every flop but the reset synchronizers is on one of 24 scan chains.
 
-The design is **not signed off**. It has been synthesized, placed at the
-specification's 52% starting utilization, taken through the clock tree and
-routed globally with no overflow (run route_1, RTL of commit 681de91, flow
-of commit 6e3e7e3). Detailed routing of that global route, started again
-on 12 threads, went from 52,158 violations after its first pass to 86
-after its fifteenth (after the eleventh, 184 of the 192 then left lay in
-one 10 x 10 um box where the state unit meets the lanes). It was stopped
-before it ended, and the router writes nothing until it ends, so there is
-still no routed database, no GDS and no whole sign-off run
-(`runs/route_1.rst`, section 5).
+The design is **not signed off**. Run route_2 took the route_1 global
+route (RTL of commit 681de91) through detailed routing, ended by the flow
+after its fourth pass with 3,517 router violations, to the final database
+and the GDS, and ran the whole sign-off on it, all four modes at SS, TT
+and FF (`runs/route_2.rst`). In that run 22 checks pass, among them
+function, equivalence, gate-level simulation, structure, crossings,
+placement, grid, macros, power, IR drop, parasitics and corners; routing,
+drc, lvs, slack, clocks and electrical are open and listed in
+`signoff/pending` with their figures. The figures below come from that
+run (flow of commit f1ddbea, sign-off configuration of commit 5e0e194),
+unless a row says otherwise.
 
-![Global-routed design at the 52% outline, cells coloured by unit](runs/route_1.png)
+![Final routed database at the 52% outline, cells coloured by unit](runs/route_2.png)
 
-Global-routed design of run route_1 (217.0 x 166.3 um die): state unit
-blue, lanes red, olive and orange, egress purple, ingress green, control
-brown, BIST pink, SRAM wrappers and repair grey, macros hatched.
+Final database of run route_2 (217.0 x 166.3 um die): state unit blue,
+lanes red, olive and orange, egress purple, ingress green, control brown,
+BIST pink, SRAM wrappers and repair grey, macros hatched.
 
 ## RTL freeze and outline
 
@@ -44,49 +45,57 @@ goal on die_area_um2.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock, func and bist | 0.937 ns at SS, hold at FF | global route: setup WNS +0.13 ps, hold -18.5 ps with the 10 ps margin (flow's view, slow and fast corners); not detail-routed | route_1 run, commit 6e3e7e3 |
-| Compression | at most 45,000 cycles | 38,376 cycles | bench workload, commit 7aec9ca |
-| Product time | at most 150 cycles | 131 cycles | bench workload (PERF_PRODUCT), commit 7aec9ca |
-| Memory BIST | under 30,000 cycles | 10,252 cycles | bench bist, commit 7aec9ca |
-| Placed cells | about 50,000 planned, corrected to about 81,000 | 80,779 standard cells after global routing (1.62 x 50,000) | route_1 run, `check_counts.py` |
-| Utilization | 52% at the start | 52.4% at the floorplan, 57.5% after global routing | route_1 run, `check_counts.py` |
-| Static IR drop | within 3% per rail | 1.25% on the floorplan grid (estimate: macro powers and 50 mW of logic); sign-off's drop with the bump sources not run | `flow/drop.tcl` |
-| SLVT share | at most 35% | 19.4% after global routing | route_1 run |
-| Scan | at most 24 chains of 500 | 24 chains (23 of 464 to 466 clk flops, one of 102 ctrl_clk flops); flush passes on the global-routed netlist | route_1 run, `check_scan_flush.py` |
-| Routing layers | M1 to M7, M8 and M9 power | signal routing M2 to M7; not detail-routed | `flow/config.mk` |
-| Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff run --only mutants`, commit 7aec9ca |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches, no exclusion | `signoff run --only coverage`, commit 7aec9ca |
+| Clock, func and bist | 0.937 ns at SS, hold at FF | setup -98.6 ps at SS (771 endpoints), hold -20.5 ps at FF (34 endpoints); no timing repair after routing | route_2 sign-off |
+| Scan modes | hold at every corner | hold -103 ps at SS from `scan_in[13]`, which the flow constraints leave untimed | route_2 sign-off |
+| Compression | at most 45,000 cycles | 38,376 cycles | route_2 sign-off (bench) |
+| Product time | at most 150 cycles | 131 cycles | route_2 sign-off (bench) |
+| Memory BIST | under 30,000 cycles | 10,252 cycles | route_2 sign-off (bench) |
+| Placed cells | about 50,000 planned, corrected to about 81,000 | 80,731 standard cells in the final database (1.61 x 50,000) | route_2, `check_counts.py` |
+| Utilization | 52% at the start | 52.4% at the floorplan, 57.5% in the final database | route_2, `check_counts.py` |
+| Static IR drop | within 3% per rail | 1.08% on VSS, 0.87% on VDD, with the bump sources | route_2 sign-off (ir) |
+| Power | | 74.6 mW at TT over the bench workload, 59.0 mW of it in the SRAMs | route_2 sign-off (power) |
+| SLVT share | at most 35% | 19.4% | route_2, `check_counts.py` |
+| Scan | at most 24 chains of 500 | 24 chains (23 of 464 to 466 clk flops, one of 102 ctrl_clk flops); flush passes on the final netlist | route_2, `check_scan_flush.py` |
+| Clock trees | port registers within 5% of the mean arrival | port registers pass in every mode and corner (worst 15.9 ps); clk skew 148 ps at SS; clock slew over 60 ps at TT on 45 tree pins, one of them a register pin | route_2, `check_clocks.tcl` and sign-off |
+| Routing layers | M1 to M7, M8 and M9 power | signal wires on M2 to M7 (936,467 um); 3,517 router violations left after pass 3 | route_2 sign-off (routing) |
+| Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | route_2 sign-off (mutants) |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches, no exclusion | route_2 sign-off (coverage) |
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model (`model/`), the
 full RTL (`rtl/`, frozen), the top-level testbench (`tb/`, 10 runs, all
 passing), the sign-off configuration with the four modes, the constraints,
-the flow through global routing, `signoff run --early` on the placed
-database, the mutant and coverage bars, the size check (68,409
-synthesized cells), and the scan chain description for the die
-(`runs/route_1_scan_chains.txt`, 24 chains, each upright at its scan_out).
+the flow from RTL to GDS, the mutant and coverage bars,
+the size check, the scan chain description for the die
+(`runs/route_1_scan_chains.txt`, 24 chains, each upright at its scan_out;
+the final netlist gives the same description), and a whole sign-off run of
+the routed design with its record (`runs/signoff.csv`, `runs/route_2.rst`).
 
-Open, each listed in `signoff/pending`: detailed routing, GDS, and every
-layout, timing and deck check of a whole sign-off run. On the global-routed
-netlist, the logic checks equiv, rtl, gatesim, structure and crossings
-pass with the configuration as committed; rtl rests 383 of its 33,591
-compare points on random cycles rather than a proof (`runs/route_1.rst`,
-section 4).
+Open, each listed in `signoff/pending`:
 
-Next: detailed routing of this global route needs more than five hours on
-this machine to come near clean (12 threads; from pass 9 on, the router
-kept about two of them busy), too long for a sign-off run to follow it the
-same day. The router goes on from the wires of a database that it has
-written rather than from the guides (tried on a small design: a second
-run, started from the first one's 9 violations, ended clean). So the next
-run ends its route stage at a set pass (`DETAILED_ROUTE_END_ITERATION` in
-the routing section of `flow/config.mk`, which reruns only routing and the
-final stage), which leaves a routed database with its violations for
-the final stage and a whole sign-off run, and `make route-continue LAST=N` goes on from that
-database later. The dense box (75% cell area, 12 clock-tree `BUFx24` of the
-state unit's gated clocks among 483 cells) is to be spread at the next
-placement.
+- routing: detailed routing ends after pass 3 (`DETAILED_ROUTE_END_ITERATION`
+  in `flow/config.mk`) with 3,517 router violations, nearly all in the
+  middle band where the state unit meets the lanes; drc (393 deck
+  violations) and lvs (272 shorts) follow from them.
+- slack: setup at SS is missed by 98.6 ps on the operand select from the
+  round sequencer into the lanes, launched from a register whose clock
+  leaf takes 144 ps; hold at FF by 20.5 ps at `u_bank_0_0/rdata[28]` SI;
+  scan hold by 103 ps from `scan_in` straight to the chain heads.
+- electrical: slew over 0.32 ns on 1,578 pins at SS, with no repair on the
+  routed wires; 41 ports meet logic with no buffer.
+- clocks: one register clock pin at 80.1 ps of slew at TT.
+
+Listed weaknesses: rtl rests 383 of its 33,591 compare points on random
+cycles rather than a proof (`runs/route_1.rst`, section 4); the project's
+clock check cannot time the gated flops in scan_shift, where OpenSTA passes
+no edge through a clock gate whose SE is held at 1.
+
+Next: further passes from the written route (`make route-continue
+LAST=N`), a timing round on the routed database (`flow/eco.tcl`, not yet
+run), `scan_in` timed for hold in the flow constraints, and the dense box
+at x 81 to 89 um, y 71 to 79 um (75% cell area, 12 clock-tree `BUFx24`)
+spread at placement.
 
 ## Tests
 
@@ -111,13 +120,17 @@ port registers against the mean arrival, clock-pin slew), run by `make
 check-scan`, `check-reset`, `check-counts` and `check-clocks`, and on the
 final database by `make check-final`. `scripts/congestion_map.py` draws the
 global-route demand, and `scripts/signoff_summary.py` tabulates a sign-off
-report for the run records. On the route_1 databases the flush, reset and
-count checks pass; the clock check fails on 16 clock-network pins over 60 ps
-at TT, all of them tree-buffer inputs or the root net from the `clk` pin.
+report for the run records, and `scripts/drc_map.py` tabulates and maps the
+router's violations. On the route_2 final database the flush, reset and
+count checks pass; the clock check fails on clock slew at TT (45 tree pins
+over 60 ps, worst 204.1 ps at a leaf buffer's input).
 
 `make signoff` builds from a clean checkout to GDS, runs the whole sign-off
-and then the project's checks on the final database. It has not yet
-completed, since detailed routing has not.
+and then the project's checks on the final database. Run route_2 ran its
+stages through `make step` on the route_1 build, from global routing on,
+and wrote the stage stamps that `make` computes (on that build, `make
+final` finds every stage's inputs unchanged); `make signoff` has not been
+run from a clean checkout to the end.
 
 ## Tools
 

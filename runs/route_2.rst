@@ -42,9 +42,10 @@ Pass  Violations   Minutes
 3     3,517        22.8
 ====  ===========  ========
 
-The router took 2 h 27 min in all (pin access included), with a peak of
-34.1 GB; fill and the copies brought the stage to 2 h 34 min. The final
-stage took 7 minutes and the GDS 21 seconds.
+The router took 2 h 27 min in all (pin access included), and the step
+2 h 34 min with loading and writing the database, at a peak of 34.9 GB;
+fill took 22 seconds. The final stage took 7 minutes and the GDS 21
+seconds.
 
 The violations left after pass 3, by kind and layer, are given in the
 following table (``scripts/drc_map.py`` on ``5_route_drc.rpt``).
@@ -81,12 +82,13 @@ cells), 6,090 taps, 103,245 fill cells and 20 macros
 (``scripts/check_counts.py``): 1.61 times the planned 50,000, as at global
 routing less the 48 swept tie drivers. Utilization is 57.5% of the core
 (standard cells 33.0%, macros 24.5%) and SLVT cells are 19.4% of the
-standard cells. Sign-off reads 936,470 um of signal wire.
+standard cells. Sign-off reads 936,467 um of signal wire.
 
 .. image:: route_2.png
 
-The layout picture is of the final database, coloured by unit as in the
-earlier records: state unit blue, lanes red, olive and orange, egress
+The layout picture is of the final database as first written (before the
+scan output gates were renamed, which moved no cell), coloured by unit as
+in the earlier records: state unit blue, lanes red, olive and orange, egress
 purple, ingress green, control brown, BIST pink, SRAM wrappers and repair
 grey, macros hatched.
 

@@ -47,6 +47,11 @@ The router took 2 h 27 min in all (pin access included), and the step
 fill took 22 seconds. The final stage took 7 minutes and the GDS 21
 seconds.
 
+The global route is that of route_1, so its congestion map is
+``route_1_congestion.png`` (``route_1.rst``, section 3): the middle band
+where the state unit meets the lanes is at horizontal capacity across its
+whole height, and that is where the router's violations remain.
+
 The violations left after pass 3, by kind and layer, are given in the
 following table (``scripts/drc_map.py`` on ``5_route_drc.rpt``).
 

@@ -79,3 +79,16 @@ max = 150
 [[goal]]
 figure = "bench_bist_cycles"
 max = 29999
+
+# Outline fixed at RTL freeze: 52% starting utilization of the synthesized
+# area (9,614 um2 of cells with scan flops, 8,427 um2 of macros) gives a die
+# of 217.026 x 166.32 um; west and east are the short edges, aspect up to 1.5
+[[goal]]
+figure = "die_area_um2"
+max = 36096
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.0
+max = 1.5

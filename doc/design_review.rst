@@ -143,3 +143,123 @@ fixed before the RTL was written. They are listed in the following table.
 
 The bench run queue_full, which fills the queue to 256 leaves with RUN cleared,
 covers the queue back-pressure that no finding touched. It passes.
+
+3 Review of the changed arrangement
+===================================
+
+The arrangement of the middle band was changed after run route_2, whose
+detailed routing was congested along the whole band (floorplan section 12 of
+the specification). The changed plan, that is the units and sizes, the clocks
+and the floorplan sections, was reviewed against the requirements alone,
+before it was built. The buses and timing paths that the arrangement moves
+were followed one by one, and the cut counts, region sizes and densities were
+recomputed from the stated cell counts, the 78 um band and the track pitches.
+The findings are listed in the following table.
+
++------+----------------------------------------------------------------+----------+------------------------------------------------+----------------------------------------+
+| ID   | Failing case                                                   | Severity | Fix                                            | Covered by                             |
++======+================================================================+==========+================================================+========================================+
+| F1   | Section 5 puts five constant SRAMs inside each                 | High     | Keep every SRAM wrapper, with its clock gate   | At global placement, a query that      |
+|      | montgomery_lane, and section 12 fences every lane. Each fence  |          | and collar, out of the fences and place it in  | every wrapper register, collar and     |
+|      | therefore holds the wrapper registers, clock gate and collar   |          | the pin channel beside its own macro. The      | clock gate lies within 10 um of its    |
+|      | of its lane's banks. The banks of lane 1 (K1.0 to K1.4) sit at |          | cleanest way is to move the fifteen constant   | own macro's pin edge, and band_cut.tcl |
+|      | the east ends of the rows beyond the state unit, about 80 um   |          | wrappers from montgomery_lane into a constant  | with the west cut at 2,168 nets or     |
+|      | or more from the lane 1 fence. Each sram_256x32 wrapper has 74 |          | store under round_sequencer, which matches the | fewer. At global routing, no overflow  |
+|      | nets to its macro (42 input pins, as in 16 x 42 + 4 x 74 =     |          | 32-bit constant path of section 12, and to     | in the channels or the band.           |
+|      | 968, and 32 read-data bits) and about 74 to the sequencer. The |          | list the collars in the wrappers only.         |                                        |
+|      | five K1 banks add about 740 nets to the cut west of the state  |          | Otherwise the floorplan script must remove the |                                        |
+|      | unit, which then carries about 2,540, 94% of the 2,710 M4 and  |          | wrapper instances from each region's           |                                        |
+|      | M6 tracks, before any control or scan net. The K0 banks (west  |          | membership.                                    |                                        |
+|      | part of the north row) add the same 740 nets to the east cut   |          |                                                |                                        |
+|      | and to every cut through the state unit. Read data is then     |          |                                                |                                        |
+|      | registered 80 um or more from the macro, the 8 um channels     |          |                                                |                                        |
+|      | stay empty, and each gated SRAM clock runs the same distance.  |          |                                                |                                        |
+|      | The queue wrappers under leaf_ingress (fenced in the 15 um     |          |                                                |                                        |
+|      | strip) and the 20 collars that the table lists under the BIST  |          |                                                |                                        |
+|      | controller (fenced in the south-east corner, up to about 300   |          |                                                |                                        |
+|      | um from Q0) have the same fault.                               |          |                                                |                                        |
++------+----------------------------------------------------------------+----------+------------------------------------------------+----------------------------------------+
+| F2   | The 1,800 wires predicted for the west cut are bus bits, but   | Medium   | Send operand A to each lane as a 32-bit digit  | band_cut.tcl on the global placement   |
+|      | band_cut.tcl counts placed nets. In route_2 the cut held 2,888 |          | stream instead of 256 parallel bits. The lane  | in CI, with every cut at 80% or less,  |
+|      | placed nets against 2,304 bus bits, 25% more, from control,    |          | uses one 32-bit digit of A per step, so a      | and the global routing overflow in the |
+|      | constant, scan and BIST nets and from cell spread. The same    |          | digit select in the state unit costs no cycle  | band.                                  |
+|      | ratio gives about 2,260 nets on the new west cut, 83% of       |          | of the 150-cycle product. This removes 224     |                                        |
+|      | 2,710, against a limit of 2,168. If the leaf was already part  |          | wires per lane and brings the west cut to      |                                        |
+|      | of the old count (ratio 1.13), the cut still comes to about    |          | about 1,350 bus bits (about 1,700 placed nets, |                                        |
+|      | 2,030 nets, 75%. The plan therefore shows no margin at its     |          | 62%) and the east cut to about 550. State in   |                                        |
+|      | tightest cut, even with F1 fixed.                              |          | section 12 whether the leaf goes to the state  |                                        |
+|      |                                                                |          | unit at all, because only then does it cross   |                                        |
+|      |                                                                |          | the west cut.                                  |                                        |
++------+----------------------------------------------------------------+----------+------------------------------------------------+----------------------------------------+
+| F3   | The lane regions are sized on the band plus the north-east     | Medium   | Size the lane regions on the band alone, and   | The floorplan density report at global |
+|      | corner. By the cell counts of section 5 (lanes 3 x 10,028,     |          | give the corner to lane 0 by extending its     | placement, with the state unit and     |
+|      | state unit 23,615, sequencer about 3,000), lane 0 gets 17.7%   |          | fence to the north edge (or give it to the     | sequencer area within 5 points of the  |
+|      | of that area, 33 to 35 um of band length, and the drawing puts |          | egress strip). The state unit and sequencer    | lane fences, and no state unit or      |
+|      | the corner directly above it. A corner narrower than about 35  |          | then share one rectangle in the middle of the  | sequencer cell outside the band.       |
+|      | um touches only K1.2, the egress strip, the north edge and the |          | band.                                          |                                        |
+|      | lane 0 fence, so state unit and sequencer cells placed there   |          |                                                |                                        |
+|      | reach their own unit only across lane 0 or over K1.0 to K1.2.  |          |                                                |                                        |
+|      | A 30 x 36 um corner is 15% of the area given to the state unit |          |                                                |                                        |
+|      | and sequencer. If the placer leaves it empty, the middle of    |          |                                                |                                        |
+|      | the band runs 18% denser than the lanes (71% where the lanes   |          |                                                |                                        |
+|      | are at 60%), in the area that carries the fullest cuts.        |          |                                                |                                        |
++------+----------------------------------------------------------------+----------+------------------------------------------------+----------------------------------------+
+| F4   | Both clock pins sit with the control logic east of the south   | Low      | Build ctrl_clk to the insertion delay of clk   | The CTS latency report of both clocks  |
+|      | row. The clk tree spans the whole core, about 330 um from its  |          | at their shared registers (one skew group      | at the crossing registers, and hold at |
+|      | pin to the leaf registers in the north-west, while ctrl_clk    |          | across both trees), and state the target in    | the FF corner on ctrl_clk to clk paths |
+|      | serves only the control registers and south pin registers in   |          | section 9.                                     | after CTS and after global routing.    |
+|      | that corner. Section 9 allows 20 ps between the two pins and   |          |                                                |                                        |
+|      | nothing for the two trees. On a ctrl_clk to clk path (a        |          |                                                |                                        |
+|      | control register read by the sequencer) the hold slack is the  |          |                                                |                                        |
+|      | path delay minus the difference of the two insertion delays    |          |                                                |                                        |
+|      | minus 28 ps. With unbalanced trees every such path fails hold  |          |                                                |                                        |
+|      | by most of the clk trunk delay and needs repair buffers.       |          |                                                |                                        |
++------+----------------------------------------------------------------+----------+------------------------------------------------+----------------------------------------+
+
+The following were recomputed and hold. The 200 x 150 um outline has an
+aspect ratio of 1.33 with the short edges west and east. The band offers 1,625
+M4 and 1,218 M6 tracks before the straps, 2,843 in all, which agrees with the
+2,710 stated after them. The 2,304 state-bus wires and the 768 of lane 0 are
+right, and each lane's 768 wires enter a 39 um edge with 1,355 tracks (57%).
+The leaf now reaches lanes 1 and 2 from the adjacent queue channels, and the
+digest reaches the egress from the adjacent lane 0. The longest operand path,
+from a state register to the far side of lane 1 or 2, is under about 150 um and
+fits one 937 ps cycle. The 274 leaf pins on the west edge and the 274 digest
+pins beside the egress strip have room at 0.55 um and 0.42 um pitch. The 10,822
+flops of route_1 fill 24 chains at an average of 451, under 500, and the long
+chains to lanes 1 and 2 shift at 100 MHz. A pair of 256x32 wrappers in one
+channel needs about 150 flops, 200 collar cells and up to 250 hold buffers,
+roughly a quarter of 8 x 36 um with ASAP7 cell areas. The plan gives no macro
+dimensions, so the row lengths, the corner widths and the absolute density of
+the band were not checked. The leaf_ready output leaves 299 ps for the clock
+insertion delay to the west edge, clock-to-q and wire, which depends on the
+CTS result and was not checked.
+
+The findings were then held against the placed design of run place_3, the
+first placement of the changed arrangement, as the following table gives.
+
++------+--------------------------------------------------------------------------------------------+
+| ID   | Outcome                                                                                    |
++======+============================================================================================+
+| F1   | Not a fault of the design as built. The SRAM wrappers, with their clock gates and collars, |
+|      | are instances of the top level and belong to no unit region: the floorplan of place_3      |
+|      | fences 10,029 to 10,045 cells for each lane, the lane modules alone, and the wrappers are  |
+|      | placed in their macros' pin channels. The unit table of the specification had listed the   |
+|      | banks under the lanes and the collars under the BIST controller, and was corrected.        |
++------+--------------------------------------------------------------------------------------------+
+| F2   | Measured. band_cut.tcl on the placement of place_3 counts 1,745 to 1,891 nets across the   |
+|      | cuts west of and through the state unit (64% to 70% of the 2,710 M4 and M6 tracks) and at  |
+|      | most 1,816 in the middle of the band, against 2,888 (107%) for route_2. The margin is      |
+|      | smaller than the plan's bus count suggested, as the finding says. Operand A is still sent  |
+|      | whole, since the frozen RTL changes only for a failing report, and the global route of     |
+|      | place_3 is the judge.                                                                      |
++------+--------------------------------------------------------------------------------------------+
+| F3   | Not seen. The state unit fills the north-east corner above lane 0 as well as the middle of |
+|      | the band, and no part of the middle is denser than the lanes in the layout picture of      |
+|      | place_3.                                                                                   |
++------+--------------------------------------------------------------------------------------------+
+| F4   | Already in the flow. ctrl_clk is delayed at its pin to the mean arrival of clk after the   |
+|      | tree is built (flow/clock_repair.tcl). After the clock tree of place_3 the mean arrivals   |
+|      | at SS are 441.4 ps on clk and 461.6 ps on ctrl_clk, and hold between the clocks is         |
+|      | repaired with the 28 ps uncertainty of section 9.                                          |
++------+--------------------------------------------------------------------------------------------+

@@ -150,26 +150,27 @@ estimates for three lanes and will be replaced by the trial-synthesis count.
 ======================  ======================================  ==============================================  =========  =========
 Unit                    Module                                  Contents                                        Cells      Flops
 ======================  ======================================  ==============================================  =========  =========
-Leaf ingress and queue  ``leaf_ingress``                        West input registers, queue pointers, 5 queue   3,000      1,200
-                                                                SRAMs, pair read
+Leaf ingress and queue  ``leaf_ingress``                        West input registers, queue pointers, pair      3,000      1,200
+                                                                read
 Round sequencer         ``round_sequencer``                     Round and step counters, schedule, constant     3,000      300
                                                                 addresses, lane and adder issue, constant
                                                                 access path
 Multiplier lanes        ``montgomery_lane``                     Three lanes, each with a 32 × 32 multiplier,    3 × 7,000  3 × 1,400
-                                                                accumulator, operand registers and 5 constant
-                                                                SRAMs
+                                                                accumulator and operand registers
 State unit              ``state_unit``                          s0, s1, s2, held products, two-stage 256-bit    9,000      2,000
                                                                 modular adder, operand buses
 Digest egress           ``digest_egress``                       Final reduction, two-entry buffer, east output  2,500      800
                                                                 registers
 Control and BIST        ``control_regs``, ``bist_controller``   AXI4-Lite slave, registers, constant            4,500      900
-                                                                handshake, march controller, 20 collars
+                                                                handshake, march controller
 Total                                                                                                           43,000     9,400
 ======================  ======================================  ==============================================  =========  =========
 
 Cell-level objects sit in wrappers: ``sram_256x32`` and ``sram_256x64``
 (macro, input register, read-data register, BIST collar), ``clock_gate``
-(``ICGx1_ASAP7_75t_R``) and ``reset_sync``. Hold repair at the 968 macro input
+(``ICGx1_ASAP7_75t_R``) and ``reset_sync``. The 20 SRAM wrappers are
+instances of the top level, not of the units above, and their cells sit in
+the pin channels of their macros. Hold repair at the 968 macro input
 pins and on the scan paths, the clock trees and repair add about 12,300 cells
 (run route_1). No logic is added or removed to reach a size.
 
@@ -374,13 +375,13 @@ from west to east, as shown below.
 
                                        north
     +-------------------------------------------------------------------------------+
-    | ingress | Q0 Q1 QX   | K0.0 K0.1 K0.2 K0.3 K0.4 | K1.0 K1.1 K1.2 |            |
-    | (leaf   |            |                          |                |            |
-    |  pins)  | state unit | lane 0                   |                |  digest    |
-    |         | sequencer  |--------------------------|     lane 1     |  egress    |
-    |         |            | lane 2                   |                |  (east     |
-    |         |            |                          |                |   pins)    |
-    |         | Q2 Q3      | K2.0 K2.1 K2.2 K2.3 K2.4 | K1.3 K1.4 |  control, BIST  |
+    | ingress | Q0 Q1 QX   | K0.0 K0.1 K0.2 K0.3 K0.4 | K1.0 K1.1 K1.2 | state  |    |
+    | (leaf   |            |                          |                | corner | e  |
+    |  pins)  | lane 1            | state unit                | lane 0   | g  |
+    |         |-------------------| sequencer                 |          | r  |
+    |         | lane 2            | (no region)               |          | e  |
+    |         |                   |                           |          | s  |
+    |         | Q2 Q3      | K2.0 K2.1 K2.2 K2.3 K2.4 | K1.3 K1.4 | BIST, control  |
     +-------------------------------------------------------------------------------+
                       south: clocks, resets, s_axi_*, bist_*, scan_*
 
@@ -388,26 +389,46 @@ Qn are the queue data macros, QX the queue index macro and KL.k the constant
 bank k of lane L. The macros sit in two rows along the north and south edges,
 flush with the core edge, in R0 or MY orientation only. They are paired face to
 face around pin channels of about 8 um, which hold the wrapper registers,
-collars and hold buffers. The middle band stays free of macros and carries the
-state buses, which take three 256-bit elements to each lane and one back from
-each, between the lanes and the state unit. The macros block M1 to M4 only, so
-signals may cross them on M5 to M7.
+collars and hold buffers. The middle band between the rows is 78 um high and
+free of macros. The macros block M1 to M4 only, so signals may cross them on
+M5 to M7.
 
 The queue macros take the west ends of both rows, with the ingress strip (about
 15 um) between them and the west pins. The leaf input registers and the
-``leaf_ready`` register sit within about 10 um of their pins. The state unit
-and the sequencer take the middle band between the queue macros, west of the K0
-and K2 banks and next to the read side of the queue. Lane 0 takes the upper
-half of the band under its north banks and lane 2 the lower half over its south
-banks. The region between the K0 and K2 banks is about 62 × 66 um (4,100 um^2)
-and is left to lanes 0 and 2, because with the state unit and the sequencer
-added (about 26,000 cells, 4,300 um^2 in all) it would be full before hold and
-tree cells. Lane 1 sits east of lanes 0 and 2 between its split banks, and the
-egress takes the east strip. The control and BIST logic sit above the south-edge pins east
-of the south row.
+``leaf_ready`` register sit within about 10 um of their pins. The constant banks
+feed the state unit through the sequencer on 32-bit buses, so their place along
+the rows does not follow their lanes.
 
-Placement is guided by one region per unit, and the floorplan script reports
-the cell density of each region. The scripts find macros and pins by query.
+The band is arranged around the state buses. The state unit sends two 256-bit
+operands to each lane and takes one 256-bit result back from each, 2,304 wires
+in all, and the digest leaves lane 0 for the egress. With the state unit at
+the west end of the band and all three lanes east of it, every one of these
+wires crossed one vertical cut of the band. The placement of run route_2 put
+2,888 nets across that cut, where M4 and M6 offer 2,710 horizontal tracks over
+the band's height after the power straps (M2 adds 1,742, which the cells' own
+pin wiring mostly takes), and its global and detailed routes were congested
+along the whole band. The band is therefore split both ways:
+
+* lanes 1 and 2, which take the leaf from the queue as an operand, stack at
+  the west end of the band beside the queue, lane 1 over lane 2,
+* the state unit and the sequencer take the middle of the band and the corner
+  north-east of the north row,
+* lane 0, whose result is the digest, takes the east end of the band, and the
+  egress the strip along the east pins from the band to the north edge.
+
+The cut west of the state unit then carries the operands and results of lanes
+1 and 2 and the leaf, about 1,800 wires, and the cut east of it those of lane 0,
+about 770. The control and BIST logic sit above the south-edge pins east of
+the south row.
+
+The lanes, the ingress, the egress, the control registers and the BIST
+controller are placed in fenced regions. The lane regions are sized to the
+average density of the band and the north-east corner, so that the state unit
+and the sequencer, which get no region, fill the rest at the same density and
+their operand selects can sit at the lane edges. The floorplan script reports
+the density, and ``scripts/band_cut.tcl`` counts the nets across each vertical
+cut of the band on the placed design against the M4 and M6 tracks, at most 80%
+of them. The scripts find macros and pins by query.
 
 13 Power grid and IR drop
 =========================
@@ -441,9 +462,13 @@ Flops on ``clk`` and on ``ctrl_clk`` never share a chain. SDFH has only a QN
 output, and the chain data is inverted at each flop, which the flush test
 expects.
 
-With ``scan_mode`` high the reset synchronizers are bypassed, the chip enables
-of all macros are held low, and the read-data registers keep their scan enable
-high in capture, so no macro output enters the logic. Macro inputs are observed
+With ``scan_mode`` high the reset synchronizers are bypassed and the chip
+enables of all macros are held low, so no macro is read or written. The
+read-data registers take their scan enable from ``scan_enable`` like every
+other scan flop, and their clock passes the wrapper's read gate, which opens in
+capture only where the wrapper's ``read_q`` holds 1. Each test pattern must
+therefore load 0 into the 20 ``read_q`` flops, or treat the read-data registers
+as unknown after capture. Macro inputs are observed
 at the wrapper input registers. Capture runs at the 10 ns scan clock for
 stuck-at test. The scan ports and the chain description are given in the
 interface specification, section 11.

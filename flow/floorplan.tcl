@@ -46,7 +46,6 @@ lassign [extent u_bank_0_*] - band_y1
 lassign [extent u_bank_2_*] - - - band_y0
 set west_x1 [expr {$core_x0 + $::plan_west_strip}]
 set south_end [row_east_end south]
-set control_x0 [expr {($south_end + $core_x1) / 2}]
 
 # ----------------------------------------------------------------------------
 # Units
@@ -75,51 +74,47 @@ proc area_of {unit} {
 }
 
 # ----------------------------------------------------------------------------
-# Middle band columns
+# Middle band
 # ----------------------------------------------------------------------------
-# West to east along the data flow: sequencer and state unit at the queue's
-# read side, lanes 0 and 2 stacked, lane 1, and the egress at the east pins.
-# Each column is as wide as its cells need at one density across the band.
+# West to east: lanes 1 and 2 stacked beside the queue, the state unit and
+# the sequencer in the middle, lane 0 and the egress at the east pins. The
+# operand and result buses then leave the state unit both ways, 1,536
+# wires west and 768 east, where one edge carried all 2,304 before. Lanes
+# 1 and 2 take the leaf as an operand and sit nearest the queue; lane 0
+# gives the digest and sits nearest the egress.
+#
+# The lanes and the edge units are fenced. The state unit and the
+# sequencer get no region: they fill the band between the lanes and the
+# corner north-east of the macro rows, and their operand selects can sit
+# at the lane edges. The fenced lanes take the density of that whole area.
+set north_end [row_east_end north]
+set egress_x0 [expr {$core_x1 - $::plan_egress_strip}]
 set band_height [expr {$band_y1 - $band_y0}]
 set band_mid [expr {($band_y0 + $band_y1) / 2}]
-set columns [list \
-  round_sequencer [area_of round_sequencer] \
-  state_unit      [area_of state_unit] \
-  lanes_0_2       [expr {2 * max([area_of lane_0], [area_of lane_2])}] \
-  lane_1          [area_of lane_1] \
-  digest_egress   [area_of digest_egress]]
-set band_area 0.0
-foreach {name area} $columns { set band_area [expr {$band_area + $area}] }
-set band_width [expr {$core_x1 - $west_x1}]
-set edges [dict create]
-set x $west_x1
-foreach {name area} $columns {
-  set width [expr {$band_width * $area / $band_area}]
-  dict set edges $name [list $x [expr {$x + $width}]]
-  set x [expr {$x + $width}]
-}
-puts [format "Band fill %.1f %% of %.0f um2" [expr {100 * $band_area / ($band_width * $band_height)}] [expr {$band_width * $band_height}]]
+set corner_area [expr {($egress_x0 - $north_end - $::plan_keepout) * ($core_y1 - $band_y1)}]
+set middle_area [expr {($egress_x0 - $west_x1) * $band_height + $corner_area}]
+set middle_cells [expr {[area_of lane_0] + [area_of lane_1] + [area_of lane_2] + [area_of state_unit] + [area_of round_sequencer]}]
+set density [expr {$middle_cells / $middle_area}]
+set lanes_x1 [expr {$west_x1 + max([area_of lane_1], [area_of lane_2]) / ($density * $band_height / 2)}]
+set lane0_x0 [expr {$egress_x0 - [area_of lane_0] / ($density * $band_height)}]
+puts [format "Band density %.1f %% over %.0f um2, state unit and sequencer free in x %.1f to %.1f and the north-east corner" \
+  [expr {100 * $density}] $middle_area $lanes_x1 $lane0_x0]
 
 # ----------------------------------------------------------------------------
 # Unit regions
 # ----------------------------------------------------------------------------
-# Boxes in um. The ingress keeps the west strip next to its pins and the
-# control and BIST logic the corner over the south pins.
-lassign [dict get $edges round_sequencer] sequencer_x0 sequencer_x1
-lassign [dict get $edges state_unit] state_x0 state_x1
-lassign [dict get $edges lanes_0_2] lanes_x0 lanes_x1
-lassign [dict get $edges lane_1] lane1_x0 lane1_x1
-lassign [dict get $edges digest_egress] egress_x0 egress_x1
+# Boxes in um. The ingress keeps the west strip next to its pins, the
+# egress the east strip from the band up, and the control and BIST logic
+# the corner over the south pins.
+set control_x0 [expr {($south_end + $core_x1) / 2}]
 set unit_boxes [dict create \
-  leaf_ingress    [list $core_x0      $core_y0  $west_x1      $core_y1] \
-  round_sequencer [list $sequencer_x0 $band_y0  $sequencer_x1 $band_y1] \
-  state_unit      [list $state_x0     $band_y0  $state_x1     $band_y1] \
-  lane_0          [list $lanes_x0     $band_mid $lanes_x1     $band_y1] \
-  lane_2          [list $lanes_x0     $band_y0  $lanes_x1     $band_mid] \
-  lane_1          [list $lane1_x0     $band_y0  $lane1_x1     $band_y1] \
-  digest_egress   [list $egress_x0    $band_y0  $core_x1      $band_y1] \
-  bist_controller [list $south_end    $core_y0  $control_x0   $band_y0] \
-  control_regs    [list $control_x0   $core_y0  $core_x1      $band_y0]]
+  leaf_ingress    [list $core_x0    $core_y0  $west_x1    $core_y1] \
+  lane_1          [list $west_x1    $band_mid $lanes_x1   $band_y1] \
+  lane_2          [list $west_x1    $band_y0  $lanes_x1   $band_mid] \
+  lane_0          [list $lane0_x0   $band_y0  $egress_x0  $band_y1] \
+  digest_egress   [list $egress_x0  $band_y0  $core_x1    $core_y1] \
+  bist_controller [list $south_end  $core_y0  $control_x0 $band_y0] \
+  control_regs    [list $control_x0 $core_y0  $core_x1    $band_y0]]
 
 dict for {unit entry} $unit_insts {
   lassign $entry modinst insts

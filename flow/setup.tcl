@@ -11,6 +11,7 @@
 set ::plan_west_strip 15.12
 set ::plan_channel    8.64
 set ::plan_keepout    1.08
+set ::plan_egress_strip 10.08
 
 # ----------------------------------------------------------------------------
 # Supply layers

@@ -98,6 +98,23 @@ for key in ("H", "V"):
     print(f"INFO {key} demand over capacity: median {values[len(values) // 2]:.2f}, "
           f"95th percentile {values[int(0.95 * len(values))]:.2f}, highest {values[-1]:.2f}")
 
+# Horizontal demand across each vertical cut of the middle band, the rows
+# between the two macro rows, against the capacity of those rows
+middle = (die.yMin() + die.yMax()) / 2
+north = [inst.getBBox().yMin() for inst in block.getInsts() if inst.getMaster().isBlock() and inst.getBBox().yMin() > middle]
+south = [inst.getBBox().yMax() for inst in block.getInsts() if inst.getMaster().isBlock() and inst.getBBox().yMax() <= middle]
+if north and south:
+    band_rows = range(int(max(south) // tile) + 1, int(min(north) // tile))
+    cuts = []
+    for column in range(columns):
+        used = sum(demand["H"][row][column] for row in band_rows)
+        cuts.append((used / (capacity["H"] * len(band_rows)), column))
+    worst, column = max(cuts)
+    print(f"INFO band cut: worst column at x {column * TILE_UM:.0f} to {(column + 1) * TILE_UM:.0f} um "
+          f"uses {100 * worst:.0f}% of the band's horizontal capacity over {len(band_rows)} rows")
+else:
+    print("INFO band cut: no macro rows found")
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------

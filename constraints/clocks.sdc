@@ -32,3 +32,12 @@ set_clock_uncertainty -setup 48 -from [get_clocks clk]      -to [get_clocks ctrl
 set_clock_uncertainty -setup 48 -from [get_clocks ctrl_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold  28 -from [get_clocks clk]      -to [get_clocks ctrl_clk]
 set_clock_uncertainty -hold  28 -from [get_clocks ctrl_clk] -to [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# Every clock pin must stay within 60 ps at TT. The buffers' output slews at
+# SS are 1.4 to 1.6 times those at TT in the library tables, and the wires'
+# share does not scale, so the trees are built and checked to 75 ps at SS
+# (about 50 ps at TT), and this one limit holds at every corner.
+set_max_transition 75 -clock_path [all_clocks]

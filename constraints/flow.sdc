@@ -25,8 +25,9 @@ set_false_path -from [get_ports {bist_mode scan_mode scan_enable}]
 # ----------------------------------------------------------------------------
 # scan_in feeds the chain heads and is timed in scan_shift at the scan
 # period. At the functional clocks a ctrl_clk input reaching a clk chain
-# head in one clk period has no meaning.
-set_false_path -from [get_ports {scan_in[*]}]
+# head in one clk period has no meaning for setup. Hold stays timed, since
+# it does not depend on the period, so that repair buffers the heads.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # ----------------------------------------------------------------------------
 # Scan outputs

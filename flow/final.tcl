@@ -81,27 +81,3 @@ if {[dict size $removed]} {
   filler_placement [dict keys $fillers]
   global_connect
 }
-
-# ----------------------------------------------------------------------------
-# Names of the scan output gates
-# ----------------------------------------------------------------------------
-# The scan stitch names its output gates and their nets scan_out_gate[N]
-# and scan_out_net[N]. A bracket in a name that is no bus bit is written
-# to the SPEF escaped, and a timing session that reads the database and
-# that SPEF then finds neither the gates nor their nets, which stopped the
-# power analysis of the first routed run. They are renamed without
-# brackets here.
-set renamed 0
-foreach inst [$block getInsts] {
-  if {[regexp {^scan_out_gate\[(\d+)\]$} [$inst getName] -> index]} {
-    $inst rename scan_out_gate_$index
-    incr renamed
-  }
-}
-foreach net [$block getNets] {
-  if {[regexp {^scan_out_net\[(\d+)\]$} [$net getName] -> index]} {
-    $net rename scan_out_net_$index
-    incr renamed
-  }
-}
-puts "Final: renamed $renamed scan output gates and nets"

@@ -94,8 +94,28 @@ dict for {domain insts} $domains {
 # ----------------------------------------------------------------------------
 # SDFH has only QN, so the data inverts at every flop; the flush test
 # expects it. scan_out is ANDed with scan_mode to stay low outside test.
-set scan_mode [[$block findBTerm scan_mode] getNet]
+# The flow buffered the ports before this hook, so each scan port gets a
+# buffer of its own at its pin here, and the gates share one on scan_mode.
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set ::buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+
+proc pin_buffer {name term input output} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set units [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block $::buffer_master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set pin_box [[lindex [$term getBPins] 0] getBBox]
+  $buffer setLocation [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - 2 * $units))}] [$core yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set scan_mode_term [$block findBTerm scan_mode]
+set scan_mode [odb::dbNet_create $block scan_mode_net]
+pin_buffer scan_mode_buffer $scan_mode_term [$scan_mode_term getNet] $scan_mode
 
 set index 0
 set table [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -103,7 +123,8 @@ foreach chain $chains {
   lassign $chain domain insts
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
-  set previous [$scan_in getNet]
+  set previous [odb::dbNet_create $block scan_in_net_$index]
+  pin_buffer scan_in_buffer_$index $scan_in [$scan_in getNet] $previous
   foreach inst $insts {
     set si [$inst findITerm SI]
     $si disconnect
@@ -125,16 +146,17 @@ foreach chain $chains {
     odb::dbNet_destroy $old_net
   }
 
-  set out_net [odb::dbNet_create $block "scan_out_net\[$index\]"]
+  set out_net [odb::dbNet_create $block scan_out_net_$index]
   $scan_out connect $out_net
-  set gate [odb::dbInst_create $block $and_master "scan_out_gate\[$index\]"]
+  set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+  set gate [odb::dbInst_create $block $and_master scan_out_gate_$index]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_mode
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
   set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
-  set core [$block getCoreArea]
   $gate setLocation [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - 2 * $units))}] [$core yMin]
   $gate setPlacementStatus PLACED
+  pin_buffer scan_out_buffer_$index $scan_out $gated_net $out_net
 
   puts $table [format "%2d %-9s %4d  %s -> %s" $index $domain [llength $insts] [[lindex $insts 0] getName] [[lindex $insts end] getName]]
   incr index

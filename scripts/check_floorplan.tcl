@@ -291,6 +291,20 @@ proc clock_net_root {inst} {
   return ""
 }
 
+# Input port that drives a net, through buffers
+proc port_behind_buffers {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach term [$net getBTerms] { return [$term getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set chains 0
 set chained 0
 set inverters 0
@@ -334,7 +348,7 @@ for {set index 0} {$index < 32} {incr index} {
       }
     }
     set mode_net [[$gate findITerm $other] getNet]
-    if {[lsearch -exact $ports "scan_out\[$index\]"] >= 0 && [llength [lmap port [$mode_net getBTerms] { if {[$port getName] ne "scan_mode"} continue; set port }]]} {
+    if {[lsearch -exact $ports "scan_out\[$index\]"] >= 0 && [port_behind_buffers $mode_net] eq "scan_mode"} {
       set gated 1
     }
   }

@@ -71,6 +71,11 @@ global_connect
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+source flow/clock_slew.tcl
+
+# ----------------------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean arrival of the registers, which exists

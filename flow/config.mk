@@ -74,10 +74,21 @@ export GLOBAL_PLACEMENT_ARGS    = -timing_driven -keep_resize_below_overflow 0
 export POST_GLOBAL_PLACE_TCL    = flow/scan_stitch.tcl
 export POST_RESIZE_TCL          = flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL     = flow/detail_place.tcl
+# Repair leaves a fifth of each slew and capacitance limit for the detours
+# of detailed routing, which route_2 found 1,578 pins over at SS.
+export SLEW_MARGIN              = 20
+export CAP_MARGIN               = 20
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# Leaf clusters of at most 16 registers within 25 um, each driven by a
+# buffer beside them, and gated subtrees balanced in levels against the
+# free ones. The builder's default list holds only BUFx24, which loaded
+# the leaves and crowded the middle band.
+export CTS_ARGS                 = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
+                                  -balance_levels -repair_clock_nets -root_buf BUFx24_ASAP7_75t_R \
+                                  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 export PRE_CTS_TCL              = flow/clock.tcl
 export POST_CTS_TCL             = flow/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
@@ -90,11 +101,6 @@ export SETUP_SLACK_MARGIN       = 0
 export MIN_ROUTING_LAYER        = M2
 export MAX_ROUTING_LAYER        = M7
 export PRE_GLOBAL_ROUTE_TCL     = flow/route.tcl
-# Detailed routing ends after pass 3 (passes 0 to 3) and writes the route
-# as it stands, violations included, so that the final stage and a whole
-# sign-off run follow in one working day; make route-continue goes on from
-# that database's wires.
-export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_REPORT_METRICS      = 1
 
 # ----------------------------------------------------------------------------

@@ -235,31 +235,32 @@ the band were not checked. The leaf_ready output leaves 299 ps for the clock
 insertion delay to the west edge, clock-to-q and wire, which depends on the
 CTS result and was not checked.
 
-The findings were then held against the placed design of run place_3, the
+The findings were then held against the placed design of run route_3, the
 first placement of the changed arrangement, as the following table gives.
 
 +------+--------------------------------------------------------------------------------------------+
 | ID   | Outcome                                                                                    |
 +======+============================================================================================+
 | F1   | Not a fault of the design as built. The SRAM wrappers, with their clock gates and collars, |
-|      | are instances of the top level and belong to no unit region: the floorplan of place_3      |
+|      | are instances of the top level and belong to no unit region: the floorplan of route_3      |
 |      | fences 10,029 to 10,045 cells for each lane, the lane modules alone, and the wrappers are  |
 |      | placed in their macros' pin channels. The unit table of the specification had listed the   |
 |      | banks under the lanes and the collars under the BIST controller, and was corrected.        |
 +------+--------------------------------------------------------------------------------------------+
-| F2   | Measured. band_cut.tcl on the placement of place_3 counts 1,745 to 1,891 nets across the   |
+| F2   | Measured. band_cut.tcl on the placement of route_3 counts 1,745 to 1,891 nets across the   |
 |      | cuts west of and through the state unit (64% to 70% of the 2,710 M4 and M6 tracks) and at  |
 |      | most 1,816 in the middle of the band, against 2,888 (107%) for route_2. The margin is      |
 |      | smaller than the plan's bus count suggested, as the finding says. Operand A is still sent  |
 |      | whole, since the frozen RTL changes only for a failing report, and the global route of     |
-|      | place_3 is the judge.                                                                      |
+|      | route_3 is the judge: its trial global route ends without overflow, and its worst band cut |
+|      | reads 77% of the horizontal capacity (route_2: 110%).                                      |
 +------+--------------------------------------------------------------------------------------------+
 | F3   | Not seen. The state unit fills the north-east corner above lane 0 as well as the middle of |
 |      | the band, and no part of the middle is denser than the lanes in the layout picture of      |
-|      | place_3.                                                                                   |
+|      | route_3.                                                                                   |
 +------+--------------------------------------------------------------------------------------------+
 | F4   | Already in the flow. ctrl_clk is delayed at its pin to the mean arrival of clk after the   |
-|      | tree is built (flow/clock_repair.tcl). After the clock tree of place_3 the mean arrivals   |
-|      | at SS are 441.4 ps on clk and 461.6 ps on ctrl_clk, and hold between the clocks is         |
+|      | tree is built (flow/clock_repair.tcl). After the clock tree of route_3 the mean arrivals   |
+|      | at SS are 483.5 ps on clk and 494.0 ps on ctrl_clk, and hold between the clocks is         |
 |      | repaired with the 28 ps uncertainty of section 9.                                          |
 +------+--------------------------------------------------------------------------------------------+

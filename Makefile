@@ -26,7 +26,7 @@ OPENROAD      = openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL           = $(wildcard $(RTL_DIR)/*.sv)
 SDC           = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route route-continue final drop bumps check regions paths counts early eco step clean ci signoff FORCE check-reset check-counts check-clocks check-scan check-final
+.PHONY: all synth floorplan place cts route route-continue final drop bumps check band-cut regions paths counts early eco step clean ci signoff FORCE check-reset check-counts check-clocks check-scan check-final
 
 all: final
 
@@ -41,42 +41,51 @@ all: final
 SYNTH_INPUTS     = $(sort $(RTL)) $(sort $(SDC)) flow/synth_units.tcl
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/setup.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl flow/detail_place.tcl
-CTS_INPUTS       = $(STAMPS)/place flow/clock.tcl flow/clock_repair.tcl
+CTS_INPUTS       = $(STAMPS)/place flow/clock.tcl flow/clock_repair.tcl flow/clock_slew.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts flow/route.tcl
-FINAL_INPUTS     = $(STAMPS)/route flow/final.tcl flow/setup.tcl
+ECO_INPUTS       = $(STAMPS)/route flow/eco.tcl flow/setup.tcl
+FINAL_INPUTS     = $(STAMPS)/eco flow/final.tcl flow/setup.tcl
 
-# $(call stage,CLEAN TARGET,ORFS TARGET,DATABASE,INPUTS,NEXT SECTION OF THE SETTINGS)
+# $(call stage,CLEAN COMMAND,BUILD COMMAND,DATABASE,INPUTS,NEXT SECTION OF THE SETTINGS)
 define stage
 @mkdir -p $(@D)
 @hash=$$( { echo '$(DONT_USE) $(ORFS_ARGS)'; sed '/^# $(5)$$/,$$d' $(CONFIG); sha256sum $(4); } | sha256sum | cut -c1-64 ); \
 if [ -f $(RESULTS)/$(3) ] && [ "$$(cat $@ 2>/dev/null)" = "$$hash" ]; then \
   echo "$(@F): inputs unchanged since $(3)"; \
 else \
-  rm -f $@ && $(ORFS) $(1) && $(ORFS) $(2) && echo "$$hash" > $@; \
+  rm -f $@ && $(1) && $(2) && echo "$$hash" > $@; \
 fi
 endef
 
 $(STAMPS)/synth: FORCE
-	$(call stage,clean_synth,synth,1_synth.odb,$(SYNTH_INPUTS),Floorplan)
+	$(call stage,$(ORFS) clean_synth,$(ORFS) synth,1_synth.odb,$(SYNTH_INPUTS),Floorplan)
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
-	$(call stage,clean_floorplan,floorplan,2_floorplan.odb,$(FLOORPLAN_INPUTS),Placement)
+	$(call stage,$(ORFS) clean_floorplan,$(ORFS) floorplan,2_floorplan.odb,$(FLOORPLAN_INPUTS),Placement)
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
-	$(call stage,clean_place,place,3_place.odb,$(PLACE_INPUTS),Clock tree)
+	$(call stage,$(ORFS) clean_place,$(ORFS) place,3_place.odb,$(PLACE_INPUTS),Clock tree)
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	$(call stage,clean_cts,cts,4_cts.odb,$(CTS_INPUTS),Routing and reports)
+	$(call stage,$(ORFS) clean_cts,$(ORFS) cts,4_cts.odb,$(CTS_INPUTS),Routing and reports)
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	$(call stage,clean_route,route,5_route.odb,$(ROUTE_INPUTS),Final)
+	$(call stage,$(ORFS) clean_route,$(ORFS) route,5_route.odb,$(ROUTE_INPUTS),Final)
 
-$(STAMPS)/final: $(STAMPS)/route FORCE
-	$(call stage,clean_finish,finish,6_final.gds,$(FINAL_INPUTS),End of settings)
+# Repair round on the routed database, with parasitics extracted in the
+# flow: 5_4_eco.odb and 5_4_eco.sdc, the summary in 5_4_eco.rpt
+$(STAMPS)/eco: $(STAMPS)/route FORCE
+	$(call stage,rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc,$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.odb,$(ECO_INPUTS),Final)
+
+# The final stage loads 6_1_fill.odb, which its fill step copies from
+# 5_route.odb. The ECO database takes the place of that copy, and the
+# remaining steps of the stage follow without the fill step.
+$(STAMPS)/final: $(STAMPS)/eco FORCE
+	$(call stage,$(ORFS) clean_finish,cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc && $(ORFS) do-6_final.sdc do-6_report do-gds elapsed,6_final.gds,$(FINAL_INPUTS),End of settings)
 
 FORCE:
 
-synth floorplan place cts route final: %: $(STAMPS)/%
+synth floorplan place cts route eco final: %: $(STAMPS)/%
 
 # ----------------------------------------------------------------------------
 # Analysis
@@ -104,12 +113,12 @@ counts: $(STAMPS)/synth
 check: $(STAMPS)/place
 	RESULTS=$(RESULTS) REPORTS=$(REPORTS) $(OPENROAD) scripts/check_floorplan.tcl
 
+# Nets across each vertical cut of the middle band against its tracks
+band-cut: $(STAMPS)/place
+	CUT_DB=$(RESULTS)/3_place.odb CUT_REPORT=$(REPORTS)/band_cut.rpt openroad -no_init -no_splash -exit -threads 1 scripts/band_cut.tcl
+
 early: $(STAMPS)/place
 	signoff run signoff/poseidon_engine.toml --early $(RESULTS)/3_place.odb
-
-# Timing repair round on the routed database, with the sign-off parasitics
-eco: $(STAMPS)/final
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco ECO_SPEF_DIR=$(abspath build/signoff/poseidon_engine/parasitics)
 
 # Further detailed-routing passes on the routed database (make
 # route-continue LAST=4: passes 0 to 4 of a run that starts from its wires),
@@ -126,6 +135,11 @@ clean:
 # Single ORFS steps, for trials: make step STEP="do-2_4_floorplan_pdn do-2_floorplan"
 step:
 	$(ORFS) $(STEP)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -168,10 +182,11 @@ check-final: $(STAMPS)/final
 # Sign-off
 # ----------------------------------------------------------------------------
 # From a clean checkout: the flow to GDS, the whole sign-off, then the
-# project's own checks. Every part runs; the target fails if any does.
+# project's own checks and the hand-off views with their checks. Every part runs; the target fails if any does.
 signoff: $(STAMPS)/final
 	@status=0; \
 	signoff run signoff/poseidon_engine.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-reset || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory check-handoff || status=1; \
 	exit $$status

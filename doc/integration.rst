@@ -1,0 +1,415 @@
+###################################
+poseidon_engine integration notes
+###################################
+
+1 Design
+========
+
+``poseidon_engine`` is the Poseidon Merkle-commitment engine of the prover
+die, a flat ASAP7 block that runs at 1.067 GHz (937 ps). The die carries eight
+instances, one for each commitment stream, and the eight share no signal.
+Each takes leaves on its west edge from the evaluation engine, sends digests
+from its east edge to the commitment writer, and has its clocks, resets,
+AXI4-Lite control port, BIST pins and scan pins on its south edge. Its
+function, ports and registers are given in the specification and the
+interface specification, and this document gives what the die must provide
+around each instance.
+
+Every figure here comes from the final database of run route_2 and its
+sign-off, unless a row says otherwise. The block is not signed off. Section
+10 lists what is open and what was not checked.
+
+2 Outline and placement
+=======================
+
+The outline of one instance is given in the following table.
+
+===========================  ==================================================
+Item                         Value
+===========================  ==================================================
+Outline                      Rectangle, 217.026 × 166.320 um (36,096 um^2)
+Aspect                       1.31, west and east the short edges
+Core                         212.706 × 162.000 um at (2.160, 2.160)
+Macros                       20, in two rows flush with the core edge (north
+                             row at y = 122.160 um, south row at y = 2.160 um)
+Layers used inside           M1 to M9 (signals on M2 to M7, supply on M1 to M9)
+Eight instances              288,766 um^2 of outline in all
+===========================  ==================================================
+
+The rules for placing the instances are these:
+
+* Each instance is placed in R0 or MX. Both keep the leaf port on the west and
+  the digest port on the east, as the specification places them. MX moves the
+  south edge to the north, so two instances stacked north and south can face
+  their control edges across one channel. MY, R180 and the rotations are not
+  allowed.
+* No die wire or cell enters the outline, except M9 straps of the die that
+  continue the block's supply straps (section 4.1). The block uses every layer
+  up to M9 over its whole area, and it has no feedthrough.
+* The die's M9 meets the block's M9 supply straps as given in section 4.
+  Instances placed 21.6 um apart in x, or a multiple of it, and a multiple of
+  0.270 um apart in y keep their straps and their rows on common grids, since
+  21.6 um is a multiple of both the 7.2 um strap pitch and the 0.054 um site
+  width.
+* Each instance needs its own routing channel for 274 leaf wires on its west
+  edge, 274 digest wires on its east edge and 171 wires on its south edge.
+
+3 Pins
+======
+
+The signal pins are placed by ``flow/pins.tcl`` in bit order along their edge.
+The west and east edges carry 274 pins each on M4, and the south edge 171 on
+M5. Each pin is 0.084 um deep from the outline and 0.024 um wide, and pins
+stand 0.096 um apart. The ports are listed in the following table, generated
+from the final database of run route_2, with the positions of the lowest and
+highest bit along the edge in block coordinates at R0.
+
+.. include:: pins.rst
+
+Every pin, with its layer and the centre and size of its shape, is listed in
+``pins.csv``, one line a pin after a header line. Lines that start with ``#``
+are comments. Both files are written from the final database by
+
+.. code-block:: text
+
+   openroad -no_init -no_splash -exit scripts/pin_table.tcl
+
+which reads ``PIN_DB``, ``PIN_CSV`` and ``PIN_RST`` for another database or
+other outputs. It stops with an error when the database is missing, or when a
+signal pin has no placed shape, more than one, or a shape on no die edge or on
+two.
+
+The leaf pins take y = 70.0 to 96.3 um on the west edge and the digest pins
+y = 70.0 to 96.2 um on the east edge, near the middle of each edge. The south
+pins take x = 153.7 to 173.6 um, east of the south macro row, with the clock
+and reset pins at the west end of the group. ``clk`` and ``ctrl_clk`` stand
+0.288 um apart.
+
+4 Power
+=======
+
+4.1 Supply pins and grid
+------------------------
+
+The supply pins are the M9 straps of the block's grid, which run north and
+south over the whole core. Their figures are given in the following table.
+
+================  ===================================================================
+Item              Value
+================  ===================================================================
+Nets              ``VDD`` (29 straps) and ``VSS`` (30 straps)
+Layer             M9, vertical
+Width             1.600 um
+Pitch             7.200 um for each net, the nets alternating 3.600 um apart
+Centres           ``VSS`` at x = 3.960 + 7.2n um, ``VDD`` at x = 7.560 + 7.2n um
+Extent            y = 2.151 to 164.169 um, 2.151 um inside the outline at both ends
+================  ===================================================================
+
+The die's M9 must meet these straps, either with straps of its own at the same
+centres and width that reach 2.151 um into the outline at the north and south
+edges to overlap their ends, or with bumps placed directly on them (section
+4.2). Under MX the straps keep
+their x positions.
+
+The grid below the pins is listed in the following table, as ``flow/pdn.tcl``
+builds it.
+
+=====  ==========  ==========  =============  ===============================================
+Layer  Direction   Width (um)  Pitch (um)     Use
+=====  ==========  ==========  =============  ===============================================
+M1     horizontal  0.018       0.540          Rails on the rows
+M2     horizontal  0.018       0.540          Rails on the rows
+M5     vertical    0.120       5.400, 1.080   Core straps, and straps over the macros' M4 pins
+M6     horizontal  0.288       5.400          Core straps
+M7     vertical    0.544       10.800         Core straps
+M8     horizontal  1.600       5.400, 10.800  5.4 um over the two macro rows, 10.8 um between
+M9     vertical    1.600       7.200          Supply pins
+=====  ==========  ==========  =============  ===============================================
+
+A ring on M5 and M6 in the margin between core and outline feeds the ends of
+the rows.
+
+4.2 Bumps and IR drop
+---------------------
+
+The static drop was computed with bumps at a 50 um pitch for each rail.
+``VDD`` bumps are centred at (8.513 + 50i, 33.160 + 50j) um and ``VSS`` bumps
+at (33.513 + 50i, 8.160 + 50j) um in block coordinates, 15 and 16 bumps inside
+the core. Each bump feeds its net through every M9 strap under its 16 um pad,
+at points 4 um apart along the strap, as ideal sources (``bump_sources.toml``
+in the sign-off configuration, written by ``flow/drop.tcl``). Both patterns
+are symmetric about the middle of the outline in y, so they hold under MX as
+well. Another bump placement was not analysed.
+
+The drop of run route_2 is given in the following table. Sign-off states it
+against a 0.70 V supply, and the specification's limit at the slow corner is
+3% of 0.63 V, 18.9 mV.
+
+=====  ===========  ===============  ===========================================
+Rail   Worst drop   Share of 0.70 V  Place
+=====  ===========  ===============  ===========================================
+VDD    6.1 mV       0.87%            ``delaybuf_4_clk`` at (69.768, 142.290) um
+VSS    7.6 mV       1.08%            ``clkbuf_leaf_19_clk`` at (95.148, 24.840) um
+=====  ===========  ===============  ===========================================
+
+The drop of the block adds to the drop of the die from its supply to the
+bumps. The 18.9 mV limit is split between the two, so the die has 12.8 mV on
+``VDD`` and 11.3 mV on ``VSS`` for its own part at each instance.
+
+4.3 Power
+---------
+
+Sign-off reads 74.6 mW for one instance at TT over the testbench's workload
+run, of which 58.95 mW is in the SRAM macros, 5.2 mW in the clock network and
+2.8 mW leakage. The macro figure rests on the analysis estimates of the
+specification (2.5 mW for each 256x32 and 4 mW for each 256x64 macro) and the
+abstract SRAM views, so the total is an estimate. Eight instances draw about
+600 mW on that basis. Power during the memory test was not analysed.
+
+5 Clocks
+========
+
+5.1 Requirements at the pins
+----------------------------
+
+The die provides both clocks from its clock controller, as given in the
+following table.
+
+======================  ================================================================
+Item                    Requirement
+======================  ================================================================
+``clk``                 937 ps in func and bist, the 10 ns scan clock in the scan modes
+``ctrl_clk``            ``clk`` divided by two, each rising edge at a rising edge of
+                        ``clk``. In the scan modes the same scan clock as ``clk``, in
+                        phase, with the divider bypassed
+Pin skew                At most 20 ps between the ``clk`` and ``ctrl_clk`` pins, in all
+                        four modes and at every corner
+Drive                   No weaker than ``BUFx4_ASAP7_75t_R`` at the pin
+During reset            Both clocks run while either reset is asserted
+======================  ================================================================
+
+The constraints add the 20 ps of pin skew to the uncertainty of every path
+between the two clocks, giving 48 ps for setup and 28 ps for hold. A larger
+skew at the pins is not covered by the block's timing. Note that the divider's
+own delay counts towards this skew, so ``ctrl_clk`` must be balanced against
+``clk`` after the divider.
+
+5.2 Trees inside the block
+--------------------------
+
+Both trees start at their south pins. The insertion delay from each pin to
+the registers and its spread are given in the following table, for the func
+mode with the extracted parasitics of each corner. The registers on the port
+paths are held within 5% of the period of the mean arrival, and the last
+column gives the worst of them. The bist and scan_capture modes give the same
+figures.
+
+===========  ======  =========  ================  ============  =======  =================
+Tree         Corner  Sinks      Mean insertion    Range         Skew     Port registers,
+                                                                         worst from mean
+===========  ======  =========  ================  ============  =======  =================
+clk          SS      10,718     468.9 ps          428.7–577.0   148.3    +15.9 ps
+clk          TT      10,718     344.1 ps          309.5–432.8   123.3    +15.3 ps
+clk          FF      10,718     272.5 ps          241.5–350.7   109.2    −15.5 ps
+clk, SRAMs   SS      20         479.5 ps          446.1–515.4   69.3
+clk, SRAMs   TT      20         349.4 ps          324.7–374.7   50.1
+clk, SRAMs   FF      20         275.2 ps          255.6–296.9   41.3
+ctrl_clk     SS      104        454.8 ps          452.2–459.6   7.4      −2.6 ps
+ctrl_clk     TT      104        318.0 ps          315.3–322.4   7.2      −2.8 ps
+ctrl_clk     FF      104        240.2 ps          237.4–244.4   7.0      −2.8 ps
+===========  ======  =========  ================  ============  =======  =================
+
+The figures are from ``scripts/check_clocks.tcl`` on the final database of run
+route_2 with sign-off's SS, TT and FF parasitics, each mode and corner in a
+session of its own, and the mean insertions agree with the clock arrivals of
+the sign-off report of the same run. Range and skew are in ps. The figures
+will change with the closing run, and this table is the one place that
+carries them.
+
+The ports are timed against the mean arrival of their tree. The die must
+therefore treat each clock pin as a sink whose latency is the mean insertion
+of the table at the corner in question, so that its own flops on the far side
+of the port paths see the same edge as the block's port registers. The mean
+arrival of ``clk`` is 14.1 ps later than that of ``ctrl_clk`` at SS, 26.1 ps
+at TT and 32.3 ps at FF. The paths between the two clocks inside the block
+are timed with these trees as built, so the die need only hold the pin skew of
+section 5.1.
+
+6 Resets
+========
+
+Each domain has one asynchronous, active-low reset pin, synchronized inside on
+both edges by two flops on its own clock. The pins are given in the following
+table.
+
+==============  ============  =========================================  ======================
+Pin             Domain        Minimum length                             Release
+==============  ============  =========================================  ======================
+``rst_n``       ``clk``       16 ``clk`` cycles                          Any time, either order
+``ctrl_rst_n``  ``ctrl_clk``  8 ``ctrl_clk`` cycles (16 ``clk`` cycles)  Any time, either order
+==============  ============  =========================================  ======================
+
+Both clocks must run during either reset. The die needs no synchronizer of
+its own and may assert and release each pin at any time. The sequence at the
+ports, the effect of each reset alone and the derivation of the minimum
+lengths are in the interface specification, section 9. For the die the
+following points matter:
+
+* A leaf transferred at the third ``clk`` edge after ``rst_n`` falls, or
+  earlier, is lost with the queue. The leaf source must be reset with
+  ``rst_n``, or count every leaf not yet hashed as lost.
+* A digest not yet transferred when ``rst_n`` falls is discarded.
+* The AXI4-Lite master must be reset together with ``ctrl_rst_n``, because an
+  access taken just before the reset gets no response.
+* The constant banks keep their contents through both resets. After power-up
+  they hold no valid image and must be loaded before RUN is set.
+* In the scan modes the synchronizers are bypassed, and each pin acts on its
+  domain at the next clock edge.
+
+7 Port budgets
+==============
+
+The budget of each port is the input or output delay outside the block, in
+func and bist, against the mean clock arrival at the block's port registers.
+The budgets are given in the following table, with the time left inside the
+block as the specification derives it. The minimum delay outside is 0 for
+every port.
+
++-------------+---------------------------------------------+--------------+-----------+------------------------------------+
+| Edge        | Ports                                       | Clock        | Outside   | Inside                             |
++=============+=============================================+==============+===========+====================================+
+| West        | ``leaf_valid``, ``leaf_data``,              | ``clk``      | 610 ps    | 299 ps for the input path and      |
+|             | ``leaf_index``, ``leaf_ready``              |              |           | setup, or for clock to pin         |
++-------------+---------------------------------------------+--------------+-----------+------------------------------------+
+| East        | ``digest_valid``, ``digest_data``,          | ``clk``      | 420 ps    | 489 ps, ``digest_ready`` to the    |
+|             | ``digest_index``, ``digest_ready``          |              |           | output hold enable                 |
++-------------+---------------------------------------------+--------------+-----------+------------------------------------+
+| South       | ``s_axi_*``, ``bist_mode``, ``bist_done``,  | ``ctrl_clk`` | 940 ps    | 906 ps, ``s_axi_bready`` and       |
+|             | ``bist_fail``                               |              |           | ``s_axi_rready`` to the hold       |
+|             |                                             |              |           | enable                             |
++-------------+---------------------------------------------+--------------+-----------+------------------------------------+
+| South, test | ``scan_mode``, ``scan_enable``,             | scan clock   | 5,000 ps  | Constant in func and bist          |
+|             | ``scan_in``, ``scan_out``                   |              |           |                                    |
++-------------+---------------------------------------------+--------------+-----------+------------------------------------+
+
+The die must hold these on its side:
+
+* Every input arrives at its pin within the outside budget after the clock
+  edge at the mean arrival of the port registers, and changes no earlier than
+  that edge. Every output is captured by the die within the outside budget
+  after that edge.
+* The skew between the die's flop at the far end of a port path and the
+  block's mean arrival comes out of the outside budget.
+* The leaf inputs are driven from flops of the evaluation engine across a
+  channel without a pipeline station, so the 610 ps covers the sender's clock
+  to output, the channel wire and the skew.
+* ``digest_ready``, ``s_axi_bready`` and ``s_axi_rready`` drive the hold
+  enable of their output register directly, so they must meet the budget
+  every cycle, not only while a response is offered.
+* Each input is driven no weaker than ``BUFx4_ASAP7_75t_R``, and each output
+  sees at most 10 fF of load.
+* ``bist_mode`` is driven from a ``ctrl_clk`` register within the south
+  budget. ``scan_mode`` and ``scan_enable`` stay constant while the clocks run
+  at speed.
+
+The budgets are checked in sign-off at every corner and mode, and the
+registers on the port paths are held to their mean arrival as in section 5.2.
+
+8 Modes
+=======
+
+8.1 Mode pins
+-------------
+
+The four modes are set by the pins in the following table.
+
+============  =============  =============  ===============  ========================
+Mode          ``bist_mode``  ``scan_mode``  ``scan_enable``  Clocks
+============  =============  =============  ===============  ========================
+func          0              0              0                937 ps and 1,874 ps
+bist          1              0              0                937 ps and 1,874 ps
+scan_shift    free           1              1                10 ns, in phase
+scan_capture  free           1              0                10 ns, in phase
+============  =============  =============  ===============  ========================
+
+Each mode is signed off with its pins held constant, so a mode pin may change
+only as given in section 8.2.
+
+8.2 Sequences
+-------------
+
+The legal sequences are given in the following table.
+
++--------------------+------------------------------------------------------------------------------+
+| Transition         | Sequence                                                                     |
++====================+==============================================================================+
+| Power-up to func   | Start both clocks at their functional rates with the mode pins at 0. Hold    |
+|                    | ``rst_n`` and ``ctrl_rst_n`` low for their minimum lengths and release them  |
+|                    | in either order. Load the constant image over AXI4-Lite with CTRL.RUN at 0,  |
+|                    | then set RUN.                                                                |
++--------------------+------------------------------------------------------------------------------+
+| func to bist       | Raise ``bist_mode`` at any time. Traffic in flight is discarded, as given in |
+|                    | the memory BIST description, section 5.                                      |
++--------------------+------------------------------------------------------------------------------+
+| bist to func       | Lower ``bist_mode`` after ``bist_done`` rises, load the constant image       |
+|                    | again, then set RUN.                                                         |
++--------------------+------------------------------------------------------------------------------+
+| func to scan       | Stop the traffic, switch both clock pins to the scan clock in phase through  |
+|                    | the die's clock controller, then raise ``scan_mode``, and ``scan_enable``    |
+|                    | for shift, with the clocks stopped or between scan clock edges.              |
++--------------------+------------------------------------------------------------------------------+
+| scan to func       | With ``scan_mode`` still high, drive both resets low and give at least one   |
+|                    | scan clock edge. Lower ``scan_enable`` and ``scan_mode``, switch the clocks  |
+|                    | back to their functional rates, hold the resets for their minimum lengths    |
+|                    | and release them. Load the constant image again before RUN is set.           |
++--------------------+------------------------------------------------------------------------------+
+
+The clocks must not run at the functional rates while ``scan_mode`` is high,
+because no mode times that case. The transitions into and out of the scan
+modes have not been simulated at block level.
+
+9 SRAM models
+=============
+
+The macros ``fakeram7_256x32`` and ``fakeram_256x64`` of the kit are
+abstract. They have a LEF view with pins and blockages and a Liberty view at
+the typical corner only, and the testbench simulates them with behavioural
+models of its own. Their timing at SS and FF is the typical view with 10% of
+derate, twice the margin of the cells, and their power is the analysis
+estimate of the specification. Every figure that rests on them is therefore an
+estimate: the timing of the paths into and out of the macros, the power of
+section 4.3, the IR drop of section 4.2 and the march of the memory test,
+which ran against the testbench's behavioural models.
+
+10 Open and not checked
+=======================
+
+The sign-off of run route_2 ended SIGNOFF OPEN, with 22 checks passing. The
+items that are open are given in the following table, with their figures.
+
+============  ==========================================================================
+Check         Figure in run route_2
+============  ==========================================================================
+routing       3,517 detailed-routing violations after pass 3, in the middle band
+drc           393 violations of the deck
+lvs           272 shorts, VDD to VSS among them
+slack         Setup −98.6 ps at SS in func and bist, hold −20.5 ps at FF, hold −103 ps
+              from ``scan_in`` in the scan modes
+clocks        One register clock pin at 80.1 ps of slew at TT (limit 60 ps)
+electrical    Slew over 0.32 ns on 1,578 pins at SS, and 41 ports that meet logic with
+              no buffer
+============  ==========================================================================
+
+The GDS of run route_2 is therefore not fit for the die. The following were
+not checked at block level:
+
+* antennas, for which the kit has no rules,
+* timing of the SRAM macros at SS and FF beyond the derated typical view,
+* wire parasitics at separate RC corners, since the SS, TT and FF
+  parasitics carry the same wire capacitance (190.3 pF),
+* dynamic IR drop, electromigration and crosstalk,
+* power and IR drop during the memory test,
+* test pattern generation, fault coverage and capture simulation for scan,
+* the transitions between the functional and the scan modes,
+* effects between instances, such as common bumps, die-level clock skew and
+  the die's share of the IR drop, which are the die's to check.

@@ -1,0 +1,190 @@
+####################
+poseidon_engine scan
+####################
+
+1 Design
+========
+
+Every flop of the engine except the two synchronizer stages of each reset
+synchronizer is an SDFH scan flop. The final database of run route_2 holds
+10,822 flops, of which 10,818 are on 24 chains: 23 chains on ``clk`` and one
+on ``ctrl_clk``, with no chain mixing the two clocks. The flow swaps the flops
+to SDFH after the floorplan and stitches them by location after global
+placement, in a serpentine through horizontal stripes of 10.8 um from the
+south edge to the north edge, cut into chains of equal length within each
+clock. Chain 0 therefore starts in the south-west corner and chain 22 ends in
+the north. Both scan modes run at the 10 ns scan clock, and the SRAM macros
+are disabled in them.
+
+2 Pins
+======
+
+The scan pins sit on the south edge on M5, at the east end of the south pin
+group after the AXI4-Lite pins. They are listed in the following table, with
+their positions from ``pins.csv``.
+
+=================  =========  =====  ==================  ==================================================
+Pin                Direction  Bits   x (um)              Function
+=================  =========  =====  ==================  ==================================================
+``scan_mode``      in         1      171.276             1 in both scan modes, unregistered
+``scan_enable``    in         1      168.876             1 to shift, 0 to capture, unregistered
+``scan_in``        in         24     168.972 to 171.180  Bit n feeds the SI pin of the first flop of chain n
+``scan_out``       out        24     171.372 to 173.580  Bit n is the QN of the last flop of chain n AND
+                                                         ``scan_mode``
+=================  =========  =====  ==================  ==================================================
+
+In the final database of run route_2 ``scan_in[n]`` is wired straight to the
+SI pin of the first flop of chain n, with no cell between. ``scan_out[n]`` is driven by the
+gate ``scan_out_gate_n`` (``AND2x2_ASAP7_75t_R``), whose inputs are the last
+flop's QN and ``scan_mode``, so every ``scan_out`` pin reads 0 outside the scan
+modes.
+
+The pin values in the two scan modes are given in the following table.
+
+==========================  ==========================  ==========================================
+Pin                         scan_shift                  scan_capture
+==========================  ==========================  ==========================================
+``scan_mode``               1                           1
+``scan_enable``             1                           0
+``clk`` and ``ctrl_clk``    10 ns scan clock, in phase  10 ns scan clock, in phase
+``rst_n``, ``ctrl_rst_n``   1                           Free, acting at the next clock edge
+Other inputs                Free                        Free
+==========================  ==========================  ==========================================
+
+With ``scan_mode`` high each reset synchronizer is bypassed, so ``rst_n`` and
+``ctrl_rst_n`` act on their domains directly. Every port has half of the scan
+period, 5 ns, as input or output delay against the scan clock in both modes.
+``scan_mode`` and ``scan_enable`` go to their loads without a register and may
+change only while the clocks are stopped or between scan clock edges with
+that budget.
+
+3 Chains
+========
+
+The chains of the final database of run route_2 are listed in the following
+table. Each unit is given with the number of its flops on the chain, in the
+order in which the chain first reaches it. The order of every flop is in
+``scan_chains.txt``.
+
+.. include:: scan_chains.rst
+
+The 24 chains hold 10,818 flops. Chains 0 to 21 have 466 flops, chain 22 has
+464 and chain 23 has 102, against the specification's limit of 500.
+
+``scan_chains.txt`` has the format of the interface specification, section
+11, with one more field at the end of each chain line, ``upright`` or
+``inverted``, which states whether ``scan_out`` shows the bit shifted in at
+``scan_in`` upright or inverted after as many shifts as the chain is long.
+Lines that start with ``#`` are comments. The instance names are those of the
+final netlist, written by ``write_verilog`` from the final database.
+
+4 Inversions
+============
+
+An SDFH flop takes SI (in shift) or D (in capture) and drives only QN, which
+is the captured value inverted. Each flop of a chain therefore inverts the
+data once, and the chains of run route_2 have no inverter outside the flops
+(the flush check traced buffers only on all 24 paths). For a chain of length
+L with its flops numbered k = 1 at ``scan_in`` to k = L at ``scan_out``, the
+inversions are given in the following table.
+
+============================================  ====================================
+Path                                          Inversions
+============================================  ====================================
+``scan_in`` to the value captured by flop k   k − 1
+Value captured by flop k to ``scan_out``      L − k + 1
+``scan_in`` to ``scan_out``, whole chain      L
+============================================  ====================================
+
+To load value v into flop k, the bit shifted in for it is v inverted k − 1
+times. After capture, the first bit at ``scan_out`` is the value captured by
+flop L, inverted once, and the value captured by flop k appears after L − k
+further shifts, inverted L − k + 1 times. Every chain of run route_2 has an
+even length, so each ``scan_out`` repeats its ``scan_in`` stream upright, L
+shifts later.
+
+5 Shift and capture
+===================
+
+In scan_shift every clock gate is open, because the test enable of each of
+the 86 clock gates is ``scan_enable``, and every flop takes its SI. Both
+clock pins carry the same tester clock, so chain 23 on ``ctrl_clk`` shifts
+with the others.
+
+In scan_capture the flops take D and the clock gates follow their functional
+enables. Capture runs at the 10 ns scan clock and is meant for stuck-at
+faults. The reset pins reach the logic resets without the synchronizers, so a
+pattern can reset either domain at the capture edge.
+
+6 SRAM bypass
+=============
+
+``scan_mode`` holds the chip enable of every macro low, since the wrapper
+drives the macro with its registered enable AND NOT ``scan_mode``. No macro is
+read or written in either scan mode, and the macro inputs are observed at the
+wrapper's input registers (``ce_q``, ``we_q``, ``addr_q`` and ``wdata_q``),
+which are on the chains.
+
+The read-data register of each wrapper (``rdata``, 32 or 64 flops) takes its D
+pin straight from the macro output, and its clock passes the wrapper's read
+gate, whose enable is the flop ``read_q`` of the same wrapper and whose test
+enable is ``scan_enable``. In shift the gate is open and the register shifts
+from SI. In capture the gate opens only in a wrapper whose ``read_q`` holds 1,
+and the register then captures the output of a disabled macro, which a test
+pattern generator must treat as unknown. Each pattern must therefore load 0
+into the 20 ``read_q`` flops (``u_bank_L_k/read_q$_SDFF_PP0_``,
+``u_queue_data_q/read_q$_SDFF_PP0_`` and ``u_queue_index/read_q$_SDFF_PP0_``),
+or mask the read-data registers of any wrapper whose ``read_q`` it loads with
+1. The BIST compare flops (``bist_fail`` in each wrapper) read the read-data
+register and the controller's expected word, both from flops, and need no
+such care.
+
+7 Verification
+==============
+
+The flush simulation was run on the final database of run route_2 with this
+command:
+
+.. code-block:: text
+
+   python3 scripts/check_scan_flush.py \
+       build/flow/results/asap7/poseidon_engine/base/6_final.odb \
+       --description doc/scan_chains.txt
+
+It writes the netlist from the database, traces each chain from its
+``scan_in`` to its ``scan_out`` through buffers and the output gate, and
+shifts a random stream through all chains at once in Icarus with
+``scan_mode`` and ``scan_enable`` at 1 and both resets at 1. It passed with no
+failing item in 83 seconds. It found 24 chains covering 10,818 of 10,818 SDFH
+flops with none twice, one clock on each chain, no inversion outside the
+flops, and every ``scan_out`` equal to its ``scan_in`` stream L shifts later
+(65 bits compared on each chain of 466 flops, 67 on chain 22 and 429 on
+chain 23). The chain description that it wrote is identical, line for line
+after its first line, to the one of run route_1.
+
+The timing of the two scan modes in the sign-off of run route_2 meets setup
+by more than 4.4 ns and misses hold by 103 ps at SS (101 ps at TT, 98 ps at
+FF) on the paths from ``scan_in`` to the chain heads, because the flow
+constraints leave ``scan_in`` untimed and no cell stands between a
+``scan_in`` pin and its first flop. This is listed as open in the sign-off
+configuration. Until it is repaired, the die's path to each ``scan_in`` pin
+must arrive at least 103 ps later than the minimum input delay of 0 that the
+constraints assume.
+
+No test pattern generation, fault coverage or capture simulation has been
+run at block level.
+
+8 Generated files
+=================
+
+``scan_chains.txt`` and ``scan_chains.rst`` are written from the final
+database and must not be edited. The first is written by the flush
+simulation above, the second from it by
+
+.. code-block:: text
+
+   python3 scripts/scan_order.py doc/scan_chains.txt --out doc/scan_chains.rst
+
+which stops with an error on a missing file, a line it does not understand, a
+position out of order, a flop listed twice or a chain whose length does not
+match its flops.

@@ -27,6 +27,10 @@ route_1                       681de91     cts        +0.2    n/r     +10.0     n
 route_1                       681de91     grt        +0.1    n/r     -18.5     0      n/a      80,779       n/r
 route_1                       681de91     drt        n/r     n/r     n/r       0      86       80,779       n/r
 route_2 (record below)        681de91     final      -98.6   -15940  -20.5     0      3,517    80,731       n/r
+route_3 (record below)        681de91     place      +1.8    n/r     not run   n/a    n/a      71,392       n/r
+route_3, first tree           681de91     cts        +0.5    n/r     +10.0     n/a    n/a      n/r          n/r
+route_3, first tree (trial)   681de91     grt        +0.6    n/r     +10.0     0      n/a      n/r          n/r
+route_3                       681de91     cts        +2.0    n/r     +10.0     n/a    n/a      80,051       n/r
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -45,6 +49,9 @@ write-data registers.
   constraints of every mode and the kept SRAM wrappers.
 * ``route_2.rst``: the route_1 global route detail-routed to the end of
   pass 3, the final database, the GDS and the first whole sign-off run.
+* ``route_3.rst``: the band split both ways around the state unit, the
+  clock slew repair, buffered scan pins and hold timed on ``scan_in``,
+  from synthesis.
 
 The clock-tree row of place_52 is from a fresh timing session at SS (setup)
 and FF (hold) on estimated parasitics; the flow's own report at the end of
@@ -68,3 +75,7 @@ at SS in func, hold at FF in func (the scan modes' hold reads -103 ps from
 ``scan_in``), and the DRC column is the router's violation count after
 pass 3, where the route stage now ends.
 
+
+The route_3 rows are the flow's own reports over the slow and fast corners,
+setup and hold with the flow's margins (0 and 10 ps), from the logs of the
+placement, clock-tree and global-route stages.

@@ -1,0 +1,148 @@
+###############################################################
+Band split both ways, clock slew repair and scan pins (route_3)
+###############################################################
+
+1 Setup
+=======
+
+Run route_3 builds the frozen RTL (commit 681de91) from synthesis with the
+flow changes below, all made against the causes that run route_2 showed
+(``route_2.rst``). It ran with ``WORK=build/flow3`` on 8 threads through the
+clock tree and 13 threads from global routing on, ``make cts`` and then
+``make route``.
+
+* Floorplan (``flow/floorplan.tcl``, specification section 12): lanes 1
+  and 2 stacked at the west end of the band beside the queue, the state unit
+  and the sequencer in the middle without a region, lane 0 at the east end,
+  and the egress in a strip along the east pins from the band to the north
+  edge. Route_2 had the state unit at the west end with all three lanes east
+  of it, so every operand and result bus crossed one cut.
+* Constraints: ``scan_in`` is a false path for setup only
+  (``constraints/flow.sdc``), so the flow repairs hold from the pins to the
+  chain heads; every mode's SDC holds clock pins to 75 ps
+  (``set_max_transition 75 -clock_path``, ``constraints/clocks.sdc``).
+* Scan pins (``flow/scan_stitch.tcl``): a buffer at each ``scan_in`` pin, at
+  each ``scan_out`` pin after its gate, and one on ``scan_mode`` for the 24
+  gates, where route_2 had 41 ports straight on logic.
+* Clock tree (``flow/config.mk``, ``flow/clock_slew.tcl``): leaf clusters of
+  at most 16 sinks within 25 um, levels balanced between gated and free
+  branches, buffers BUFx4 to BUFx16f under a BUFx24 root, where the stock
+  settings used BUFx24 alone; a buffer beside the clk pin; and a repair of
+  the nets whose loads exceed 65 ps at SS, by cloning the driver for the far
+  half of its loads, sizing it up, or adding a repeater on a trunk wire.
+* Repair after placement and global routing leaves 20% of each slew and
+  capacitance limit (``SLEW_MARGIN``, ``CAP_MARGIN``).
+* Detailed routing runs to the flow's own end
+  (``DETAILED_ROUTE_END_ITERATION`` removed).
+
+2 Placement
+===========
+
+The placed design is shown in the following picture, with the state unit
+blue, lanes 0, 1 and 2 red, orange and olive, the sequencer cyan, the egress
+purple, the ingress green, control brown, BIST pink, the SRAM wrappers and
+repair cells grey, and the macros hatched.
+
+.. image:: route_3_place.png
+
+Global placement ended with an HPWL of 550,358 um, against 713,499 um in
+route_2. The flow's report after placement repair reads +1.77 ps of setup
+slack with ideal clocks (route_2: +0.93 ps). ``scripts/band_cut.tcl`` counts
+the nets with pins on both sides of each vertical cut of the band against
+the M4 and M6 tracks over the band after the power straps (2,710), with the
+results in the following table.
+
+========  ==============  ==============
+Cut x um  route_2 nets    route_3 nets
+========  ==============  ==============
+52.2      1,967 (73%)     1,464 (54%)
+72.2      2,558 (94%)     1,712 (63%)
+82.2      2,758 (102%)    1,891 (70%)
+102.2     2,888 (107%)    1,816 (67%)
+122.2     2,751 (102%)    1,744 (64%)
+142.2     2,378 (88%)     1,660 (61%)
+162.2     1,601 (59%)     1,032 (38%)
+========  ==============  ==============
+
+The script fails above 80% of the M4 and M6 tracks, and it fails on the
+route_2 placement (9 cuts over) and passes on route_3's. It runs in CI
+(``make band-cut``). The floorplan check (``make check``) and the early
+sign-off pass on the route_3 placement.
+
+3 Clock tree
+============
+
+Two trees were built on this placement. The first used the leaf clusters
+and buffer list of section 1 without the slew repair. The project's clock
+check (``check_clocks.tcl``, placement parasitics) read 111.0 ps of skew at
+SS on the 10,718 clk flops, 52 clock-network pins over 60 ps at TT (worst
+122.7 ps at the input of a leaf buffer), and 83 digest port registers
+outside the 46.9 ps window at SS. The slow pins sat on branch nets that the
+builder drives from an H-tree branch point to leaf buffers up to 90 um
+apart (``clkbuf_3_6_0_clk_regs``: 12 leaf buffers from x 145 to 213 um), and
+on the wire from the clk pin to the two roots. A trial of the repair on that
+tree moved the worst pin from 152 ps to 76 ps at SS. Four trials of other
+builder settings (auto clustering, buffers every 30 um along the tree, no
+level balancing) each left 39 to 79 pins over 75 ps at SS and a wider
+spread of arrivals, so none was taken.
+
+The second tree, with the repair, is the one that route_3 routes. The
+repair cloned 19 drivers, sized up 3 and added 7 repeaters on trunk wires.
+The clock check on it gives the figures in the following table, for func
+and bist alike.
+
+=======================  ==============  ==============  ==============
+Figure                   SS              TT              FF
+=======================  ==============  ==============  ==============
+clk insertion, mean      483.5 ps        351.5 ps        275.6 ps
+clk skew (10,718 flops)  140.9 ps        115.7 ps        98.7 ps
+SRAM clock pins, skew    52.5 ps         33.7 ps         26.7 ps
+ctrl_clk insertion       494.0 ps        342.9 ps        257.1 ps
+Digest port registers    20 outside      pass            pass
+Clock pins over 60 ps    28 (INFO)       1 (73.9 ps)     1 (INFO)
+=======================  ==============  ==============  ==============
+
+The slew at TT is down from 52 pins to one, but the skew rose from 111.0 to
+140.9 ps at SS. The latest flops sit behind the trunk repeaters
+(``u_round_sequencer/round_constant_count[4]`` at 582.6 ps), and the digest
+registers are 51.0 ps late at SS. The tree needs its own trunk rather than
+repeaters added to the builder's, which is open. Hold repair after the tree
+inserted 7,173 buffers (first tree: 7,205; route_2: 6,859), and setup after
+it reads +1.97 ps in the flow's report. The tree and repair leave 80,051
+standard cells: 57,629 logic, 10,822 flops, 86 clock gates, 7,173 hold
+buffers, 2,855 repair buffers and 1,486 clock-tree cells, besides 6,090
+taps (``check_counts.py``).
+
+In ``scan_shift`` the project's clock check cannot time the 9,470 flops
+behind clock gates, since OpenSTA passes no edge through a gate whose SE is
+held at 1. Sign-off does time them: its ``scan_shift`` report of route_2
+at SS gives setup and hold slacks at
+``u_state_unit/g_constant[0].g_digit[0].digit_q[18]``, a flop behind a
+clock gate (SI from ``scan_in[19]``, hold -77 ps), and its clock check
+counts 10,842 clock pins in that mode.
+
+4 Global routing of the first tree
+==================================
+
+The first tree was taken through global routing as a trial on 4 threads
+(``build/flow3g``), to judge the floorplan. The router ended with no
+overflow after one extra iteration (route_1 needed iterations to 9 of 30
+at the 52% outline before it reached none), with 837,036 um of wire against
+936,467 um in route_2. Its usage by layer was M2 38.5%, M3 37.8%, M4 30.3%,
+M5 14.4%, M6 24.3% and M7 1.1%. The demand map is shown in the following
+picture, horizontal on the left and vertical on the right.
+
+.. image:: route_3_congestion.png
+
+``scripts/congestion_map.py`` reads the worst vertical cut of the band at
+77% of its horizontal capacity (x 99 to 104 um), against 110% in route_2's
+global route (x 82 to 86 um). The highest single tile reads 1.02, in the
+middle of the state unit. Setup after the stage's repair reads +0.64 ps and
+hold needed 605 more buffers. The stage took 26.7 minutes on 4 threads.
+
+5 Open
+======
+
+Detailed routing of the second tree runs from the global route of the
+``make route`` stage. The clock tree misses its skew target and the digest
+port window at SS, and one clock pin exceeds 60 ps at TT.

@@ -9,17 +9,20 @@ digest with its tree index out of the east edge. Constants sit in fifteen
 256x32 SRAMs loaded over AXI4-Lite; a March C- controller tests all 20 SRAMs,
 and every flop but the reset synchronizers is on one of 24 scan chains.
 
-The design is **not signed off**. Run route_2 took the route_1 global
-route (RTL of commit 681de91) through detailed routing, ended by the flow
-after its fourth pass with 3,517 router violations, to the final database
-and the GDS, and ran the whole sign-off on it, all four modes at SS, TT
-and FF (`runs/route_2.rst`). In that run 22 checks pass, among them
-function, equivalence, gate-level simulation, structure, crossings,
-placement, grid, macros, power, IR drop, parasitics and corners; routing,
-drc, lvs, slack, clocks and electrical are open and listed in
-`signoff/pending` with their figures. The figures below come from that
-run (flow of commit f1ddbea, sign-off configuration of commit 5e0e194),
+The design is **not signed off**. The last whole sign-off run is that of
+run route_2 (`runs/route_2.rst`, RTL of commit 681de91): 22 checks pass,
+among them function, equivalence, gate-level simulation, structure,
+crossings, placement, grid, macros, power, IR drop, parasitics and corners;
+routing, drc, lvs, slack, clocks and electrical are open and listed in
+`signoff/pending` with their figures. The table below gives that run's
+figures (flow of commit f1ddbea, sign-off configuration of commit 5e0e194)
 unless a row says otherwise.
+
+Run route_3 (`runs/route_3.rst`) rebuilds the same RTL from synthesis with
+the middle band split both ways around the state unit, a clock slew repair,
+buffered scan pins and hold timed on `scan_in`. Its placement, clock tree
+and a trial global route are recorded; its detailed routing had not ended
+when this README was written, and no sign-off run has been made on it.
 
 ![Final routed database at the 52% outline, cells coloured by unit](runs/route_2.png)
 
@@ -66,46 +69,67 @@ goal on die_area_um2.
 Closed: the specification (`doc/`), the reference model (`model/`), the
 full RTL (`rtl/`, frozen), the top-level testbench (`tb/`, 10 runs, all
 passing), the sign-off configuration with the four modes, the constraints,
-the flow from RTL to GDS, the mutant and coverage bars,
-the size check, the scan chain description for the die
-(`runs/route_1_scan_chains.txt`, 24 chains, each upright at its scan_out;
-the final netlist gives the same description), and a whole sign-off run of
-the routed design with its record (`runs/signoff.csv`, `runs/route_2.rst`).
+the flow from RTL to GDS with the routed-database ECO as a stage of its own,
+the mutant and coverage bars with a reason for each surviving mutant
+(`doc/mutants.rst`), the size check, the integration notes for the die
+(`doc/integration.rst`), the BIST register map and test sequence
+(`doc/bist.rst`), the scan description with the chain order of the route_2
+final netlist (`doc/scan.rst`, `doc/scan_chains.txt`), the hand-off views
+(`make handoff`), and a whole sign-off run of a routed design with its
+record (`runs/signoff.csv`, `runs/route_2.rst`).
 
-Open, each listed in `signoff/pending`:
+The middle band no longer overflows: on the route_3 placement every
+vertical cut of the band carries at most 70% of its M4 and M6 tracks
+(route_2: 107%), and the trial global route ends without overflow, its
+worst cut at 77% of the band's horizontal capacity (route_2: 110%). The
+arrangement change had a design review of its own (`doc/design_review.rst`,
+section 3).
 
-- routing: detailed routing ends after pass 3 (`DETAILED_ROUTE_END_ITERATION`
-  in `flow/config.mk`) with 3,517 router violations, nearly all in the
-  middle band where the state unit meets the lanes; drc (393 deck
-  violations) and lvs (272 shorts) follow from them.
-- slack: setup at SS is missed by 98.6 ps on the operand select from the
-  round sequencer into the lanes, launched from a register whose clock
-  leaf takes 144 ps; hold at FF by 20.5 ps at `u_bank_0_0/rdata[28]` SI;
-  scan hold by 103 ps from `scan_in` straight to the chain heads.
-- electrical: slew over 0.32 ns on 1,578 pins at SS, with no repair on the
-  routed wires; 41 ports meet logic with no buffer.
-- clocks: one register clock pin at 80.1 ps of slew at TT.
+Open, each listed in `signoff/pending` with route_2's figures until a
+whole sign-off run of route_3:
+
+- routing, drc and lvs: route_2 ended detailed routing after pass 3 with
+  3,517 violations in the congested band; route_3 routes to the flow's own
+  end.
+- slack: route_2 missed setup at SS by 98.6 ps and hold at FF by 20.5 ps,
+  with no repair on the routed database, and scan hold by 103 ps from
+  `scan_in`, which the flow constraints left untimed for hold. Route_3
+  times it and buffers the scan pins, and the ECO stage repairs on
+  extracted parasitics after routing.
+- electrical: 1,578 pins over 0.32 ns at SS in route_2; route_3 repairs with
+  a 20% margin and again in the ECO stage. The 41 unbuffered ports of
+  route_2 were the scan pins, which route_3 buffers.
+- clocks: the clock tree. Route_3's tree at placement has one clock pin over
+  60 ps at TT (route_2 final: 45 tree pins), but 140.9 ps of skew at SS and
+  20 digest port registers outside the 46.9 ps window at SS. The trunk is
+  still the builder's; a designed trunk is the next step.
+- `check_handoff_liberty`: on the route_2 views the FF model reads two east
+  outputs 9.92 and 9.40 ps early, over the 9.37 ps tolerance.
 
 Listed weaknesses: rtl rests 383 of its 33,591 compare points on random
-cycles rather than a proof (`runs/route_1.rst`, section 4); the project's
-clock check cannot time the gated flops in scan_shift, where OpenSTA passes
-no edge through a clock gate whose SE is held at 1.
-
-Next: further passes from the written route (`make route-continue
-LAST=N`), a timing round on the routed database (`flow/eco.tcl`, not yet
-run), `scan_in` timed for hold in the flow constraints, and the dense box
-at x 81 to 89 um, y 71 to 79 um (75% cell area, 12 clock-tree `BUFx24`)
-spread at placement.
+cycles rather than a proof (`runs/route_1.rst`, section 4). The project's
+clock check cannot time the 9,470 flops behind clock gates in scan_shift,
+where OpenSTA passes no edge through a gate whose SE is held at 1. Sign-off
+does time them (its route_2 scan_shift report gives slacks at such a flop,
+and its clock check counts all 10,842 clock pins in that mode), so the
+check of record is sign-off's. Mutants 2, 10, 16 and 27 survive on
+reasons from the RTL and a trace comparison, not on proofs.
 
 ## Tests
 
 The test command is `make ci` (run by `.ci/run`). It runs the model's
-pytest suite, `signoff run signoff/poseidon_engine.toml --only
-lock,design,bench,mutants`, the four-state reset check, the flow through
-placement (`make place`),
-`signoff run --early` on the placed database and `make check`, which holds
-the placed design to the floorplan and scan targets. It takes about 40
-minutes on 15 cores.
+pytest suite, the four-state reset check, the two proofs behind the
+surviving mutants' reasons (`tests/formal/run.sh`, sby, a few seconds),
+`signoff run signoff/poseidon_engine.toml --only
+lock,design,bench,mutants,coverage`, the flow through placement (`make
+place`), `signoff run --early` on the placed database, `make check`, which
+holds the placed design to the floorplan and scan targets, and `make
+band-cut`, which holds every vertical cut of the middle band to 80% of its
+M4 and M6 tracks. The sign-off groups run beside the flow with `-j 6` and
+took 7.5 minutes on five cores (bench 94 s, mutants 444 s, coverage 97 s),
+so the flow to placement sets the length of the whole run, about 40
+minutes on 15 cores. The whole of `make ci` has not been timed since
+coverage and the band check joined it.
 
 Unit benches of the lane, the core and the periphery are in `tests/unit/`,
 each with its own script; they are not part of `make ci`.
@@ -118,19 +142,99 @@ Icarus run: no control output unknown after reset), `scripts/check_counts.py`
 `scripts/check_clocks.tcl` (skew and insertion delay per mode and corner,
 port registers against the mean arrival, clock-pin slew), run by `make
 check-scan`, `check-reset`, `check-counts` and `check-clocks`, and on the
-final database by `make check-final`. `scripts/congestion_map.py` draws the
-global-route demand, and `scripts/signoff_summary.py` tabulates a sign-off
+final database by `make check-final`. `scripts/band_cut.tcl` (`make
+band-cut`) counts the nets across each vertical cut of the middle band
+against its tracks. `scripts/congestion_map.py` draws the global-route
+demand and gives the worst band cut's share of the horizontal capacity,
+and `scripts/signoff_summary.py` tabulates a sign-off
 report for the run records, and `scripts/drc_map.py` tabulates and maps the
 router's violations. On the route_2 final database the flush, reset and
 count checks pass; the clock check fails on clock slew at TT (45 tree pins
 over 60 ps, worst 204.1 ps at a leaf buffer's input).
 
-`make signoff` builds from a clean checkout to GDS, runs the whole sign-off
-and then the project's checks on the final database. Run route_2 ran its
+`make signoff` builds from a clean checkout to GDS, with the ECO stage
+between routing and the final database, runs the whole sign-off and then
+the project's checks on the final database and the hand-off views with
+their checks. Run route_2 ran its
 stages through `make step` on the route_1 build, from global routing on,
 and wrote the stage stamps that `make` computes (on that build, `make
 final` finds every stage's inputs unchanged); `make signoff` has not been
 run from a clean checkout to the end.
+
+## Hand-off views
+
+`make handoff` writes the views for the die into `build/handoff/` from the
+final database (`6_final.odb` and `6_final.gds` of the flow's results), and
+`make check-handoff` checks each view against its source. No view is
+committed. The scripts are `flow/handoff.tcl` (abstract, netlists,
+parasitics), `flow/handoff_sdc.tcl` (one session a mode) and
+`flow/handoff_model.tcl` (one session a corner), driven by
+`flow/handoff.mk`. The views are listed in the following table.
+
+| File | Contents |
+|---|---|
+| `poseidon_engine.gds` | Copy of the final GDS |
+| `poseidon_engine.lef` | Abstract: 217.026 x 166.32 um, CLASS BLOCK, 719 signal pins on M4 (west and east) and M5 (south), VDD and VSS on the M9 straps, M1 to M9 blocked over the block except at the pins |
+| `poseidon_engine.v` | Netlist without taps, fillers and decaps, for timing and simulation |
+| `poseidon_engine_physical.v` | Netlist with every cell and the supply connections, for LVS |
+| `poseidon_engine_SS.spef`, `_TT`, `_FF` | Parasitics extracted with the platform's RCX rules and via resistances |
+| `poseidon_engine_func.sdc`, `_bist`, `_scan_shift`, `_scan_capture` | The sign-off constraints of each mode, resolved |
+| `poseidon_engine_SS.lib`, `_TT`, `_FF` | Timing model of the func mode at each corner |
+
+The platform's extraction rules hold one process corner, so the three SPEF
+files are the same extraction under three names. The database has no M8
+supply pin, because the M8 straps are inside the block and the supply pins
+of the block are on M9. The resolved constraints source nothing; each port
+delay names as its reference pin the register nearest the mean clock
+arrival at SS, TT and FF together.
+
+The Liberty models are written by `write_timing_model` in one session a
+corner, from the resolved func constraints without their port drivers, so
+the arcs hold no driving-cell delay. The die must take into account the
+following limits of these models.
+
+- They describe the func mode only. `bist_mode`, `scan_mode` and
+  `scan_enable` are held at 0 and carry no arc, and `scan_in` has none.
+- They hold no OCV derate, because `write_timing_model` leaves the
+  constraints' derates out. A trial at SS with the derates kept on the
+  block side put the model 20 to 55 ps on the optimistic side. The die's
+  own derates reach the clock-to-output arcs but not the setup and hold
+  arcs of the inputs.
+- Each output has one clock-to-output table, the late one, which the timer
+  also reads for hold. Output hold is optimistic by up to 36.7 ps at SS,
+  24.4 ps at TT and 17.4 ps at FF (`s_axi_wready`).
+- The reset pins' bound of one period that ignores the clock latency
+  cannot be written as an arc. `rst_n` and `ctrl_rst_n` carry a plain setup
+  arc, and the bound stands in the block's SDC only.
+- The SRAM views are typical only, so the figures are estimates.
+
+`make check-handoff` ran on the route_2 database with the results in the
+following table.
+
+| Check | Result |
+|---|---|
+| GDS | `cmp` with `6_final.gds`: equal |
+| LEF (`check_handoff_lef.tcl`) | pass: 721 of 721 ports with the same use, direction, layer and shapes, size equal to the die, M1 to M9 blocked over the block's extent |
+| Netlists (`check_handoff_netlist.tcl`) | pass: 80,751 instances in the plain netlist and 190,086 with 380,172 supply connections in the physical one, each master as in the database |
+| SPEF (`check_handoff_liberty.tcl`, block side) | pass at each corner: the 635 drivers without parasitics have no load (631 dummy clock loads, 4 unread address bits) |
+| Liberty, SS | pass: 1,003 slacks, worst difference 7.10 ps, within 9.37 ps (1% of the core period) |
+| Liberty, TT | pass: worst difference 8.38 ps |
+| Liberty, FF | fail: `digest_data[195]` 9.92 ps and `digest_data[151]` 9.40 ps early in the model; inputs within 0.01 ps |
+| Netlist equivalence (sign-off `equiv`) | pass: 317 outputs, 10,842 registers and 988 macro inputs proved, with scan_mode = 0 and scan_enable = 0 |
+
+The Liberty check times the handoff netlist with its SPEF, and the model in
+a wrapper of the same ports, under the model's constraints without port
+budgets, derates or the reset bound, with each data port at 0 ps from its
+clock. It compares each input's worst setup and hold slack and each
+output's worst setup slack. The input checks agree to 0.01 ps at every
+corner, and the outputs' clock-to-output tables read up to 9.92 ps early
+on the longest east-edge wires. The netlist equivalence runs sign-off's
+own check with `-D work=build/handoff/check/work`, a folder of links in
+which the handoff netlist stands for the synthesized one.
+
+Not checked: the physical netlist's connections beyond its cells and
+supply pins, the resolved constraints against their sources, and a read of
+the SPEF under a hierarchy path (`read_spef -path`) at the die.
 
 ## Tools
 
@@ -148,14 +252,21 @@ packages in `model/requirements.txt`.
 | `model/` | Python reference model and generator of `tests/cases/` |
 | `tests/cases/` | constant image, leaves, digests and product vectors |
 | `tests/unit/` | unit benches |
+| `tests/formal/` | proofs behind the surviving mutants' reasons |
 | `constraints/` | one SDC per mode |
 | `flow/` | ORFS configuration and the Tcl library |
 | `scripts/` | checks, reports and the CI script |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, review table |
+| `doc/` | specification, interface, review table, integration notes, BIST, scan, mutant reasons |
 | `runs/` | run table, run records and pictures |
 
-`make place` (or `synth`, `floorplan`, `cts`, `route`, `final`) builds into
-`build/`; each stage reruns when the content of its inputs changes. `make
-route-continue LAST=N` adds passes 0 to N of detailed routing that start
-from the routed database's own wires (`flow/route_continue.tcl`).
+`make place` (or `synth`, `floorplan`, `cts`, `route`, `eco`, `final`)
+builds into `build/`; each stage reruns when the content of its inputs
+changes. The `eco` stage (`flow/eco.tcl`) extracts the routed database in
+the flow, repairs slew, capacitance, setup and hold on those parasitics,
+reroutes the nets it touched and writes `5_4_eco.odb`, which the final
+stage takes; its repair ran on a copy of the route_2 database (1,578 slew
+pins to none, setup -98.6 to 0.0 ps at SS, hold -20.5 to +5.1 ps at FF,
+before rerouting), and its rerouting has not yet run on a routed database.
+`make route-continue LAST=N` adds passes 0 to N of detailed routing that
+start from the routed database's own wires (`flow/route_continue.tcl`).

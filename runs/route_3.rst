@@ -113,6 +113,21 @@ standard cells: 57,629 logic, 10,822 flops, 86 clock gates, 7,173 hold
 buffers, 2,855 repair buffers and 1,486 clock-tree cells, besides 6,090
 taps (``check_counts.py``).
 
+The arrivals of this tree at SS, grouped by the clock gate above each
+register, show where the skew comes from. The 1,348 free registers arrive
+at 549 ps on average and the 3,549 lane registers at 512 ps, the egress
+branches at 485 to 492 ps and the state constants at 479 to 567 ps, while
+the trunk repeaters put a few free registers at up to 622 ps.
+``flow/clock_balance.tcl`` puts delay buffers in front of each gate whose
+registers arrive early on average, in steps of 25 ps, up to the
+flop-weighted 75th percentile of the branch means. Tried on this tree in a
+session of its own (estimated wires, SS), it added 32 buffers on 26 gates
+and narrowed the middle 90% of the arrivals from 73.6 to 43.2 ps (the
+middle 98% from 87.0 to 54.7 ps); the latest registers, behind the
+repeaters, stay at 622 ps. ``flow/clock_repair.tcl`` now sources it
+before the ctrl_clk balance, after route_3's tree was built, so route_3
+does not have it.
+
 In ``scan_shift`` the project's clock check cannot time the 9,470 flops
 behind clock gates, since OpenSTA passes no edge through a gate whose SE is
 held at 1. Sign-off does time them: its ``scan_shift`` report of route_2

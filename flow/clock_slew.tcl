@@ -7,11 +7,12 @@
 # limit: a branch buffer driving leaf buffers up to 90 um apart, and the
 # wire from the clk pin to the two roots. The clk pin gets a buffer beside
 # it, so that the die's driver sees a short wire. A driver whose loads
-# exceed the limit is cloned, each copy taking the loads on one side of the
-# median and sitting at their middle, so the level count stays; a driver
-# of fewer than four loads, or of loads that lie close, is sized up
-# instead, since a clone would double the load on a trunk wire. The estimate is the slow
-# corner's.
+# exceed 65 ps at SS (10 ps under the SDC, for the moves of the detailed
+# placement that follows) is cloned, each copy taking the loads on one
+# side of the median and sitting at their middle, so the level count
+# stays. A driver of fewer than four loads, or of loads that lie close, is
+# sized up instead, since a clone would double the load on a trunk wire,
+# and a trunk driver already at the largest size gets a repeater.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

@@ -15,7 +15,7 @@ function, ports and registers are given in the specification and the
 interface specification, and this document gives what the die must provide
 around each instance.
 
-Every figure here comes from the final database of run route_2 and its
+Every figure here comes from the final database of run route_3 and its
 sign-off, unless a row says otherwise. The block is not signed off. Section
 10 lists what is open and what was not checked.
 
@@ -61,7 +61,7 @@ The signal pins are placed by ``flow/pins.tcl`` in bit order along their edge.
 The west and east edges carry 274 pins each on M4, and the south edge 171 on
 M5. Each pin is 0.084 um deep from the outline and 0.024 um wide, and pins
 stand 0.096 um apart. The ports are listed in the following table, generated
-from the final database of run route_2, with the positions of the lowest and
+from the final database of run route_3, with the positions of the lowest and
 highest bit along the edge in block coordinates at R0.
 
 .. include:: pins.rst
@@ -141,30 +141,30 @@ in the sign-off configuration, written by ``flow/drop.tcl``). Both patterns
 are symmetric about the middle of the outline in y, so they hold under MX as
 well. Another bump placement was not analysed.
 
-The drop of run route_2 is given in the following table. Sign-off states it
+The drop of run route_3 is given in the following table. Sign-off states it
 against a 0.70 V supply, and the specification's limit at the slow corner is
 3% of 0.63 V, 18.9 mV.
 
 =====  ===========  ===============  ===========================================
 Rail   Worst drop   Share of 0.70 V  Place
 =====  ===========  ===============  ===========================================
-VDD    6.1 mV       0.87%            ``delaybuf_4_clk`` at (69.768, 142.290) um
-VSS    7.6 mV       1.08%            ``clkbuf_leaf_19_clk`` at (95.148, 24.840) um
+VDD    5.9 mV       0.85%            ``clkbuf_leaf_20_clk`` at (69.552, 2.430) um
+VSS    6.4 mV       0.92%            ``clock_split_2310916`` at (95.148, 127.980) um
 =====  ===========  ===============  ===========================================
 
 The drop of the block adds to the drop of the die from its supply to the
-bumps. The 18.9 mV limit is split between the two, so the die has 12.8 mV on
-``VDD`` and 11.3 mV on ``VSS`` for its own part at each instance.
+bumps. The 18.9 mV limit is split between the two, so the die has 12.9 mV on
+``VDD`` and 12.4 mV on ``VSS`` for its own part at each instance.
 
 4.3 Power
 ---------
 
-Sign-off reads 74.6 mW for one instance at TT over the testbench's workload
-run, of which 58.95 mW is in the SRAM macros, 5.2 mW in the clock network and
+Sign-off reads 73.9 mW for one instance at TT over the testbench's workload
+run, of which 58.95 mW is in the SRAM macros, 4.8 mW in the clock network and
 2.8 mW leakage. The macro figure rests on the analysis estimates of the
 specification (2.5 mW for each 256x32 and 4 mW for each 256x64 macro) and the
 abstract SRAM views, so the total is an estimate. Eight instances draw about
-600 mW on that basis. Power during the memory test was not analysed.
+590 mW on that basis. Power during the memory test was not analysed.
 
 5 Clocks
 ========
@@ -201,39 +201,38 @@ Both trees start at their south pins. The insertion delay from each pin to
 the registers and its spread are given in the following table, for the func
 mode with the extracted parasitics of each corner. The registers on the port
 paths are held within 5% of the period of the mean arrival, and the last
-column gives the worst of them. The bist and scan_capture modes give the same
-figures.
+column gives the worst of them.
 
 ===========  ======  =========  ================  ============  =======  =================
 Tree         Corner  Sinks      Mean insertion    Range         Skew     Port registers,
                                                                          worst from mean
 ===========  ======  =========  ================  ============  =======  =================
-clk          SS      10,718     468.9 ps          428.7–577.0   148.3    +15.9 ps
-clk          TT      10,718     344.1 ps          309.5–432.8   123.3    +15.3 ps
-clk          FF      10,718     272.5 ps          241.5–350.7   109.2    −15.5 ps
-clk, SRAMs   SS      20         479.5 ps          446.1–515.4   69.3
-clk, SRAMs   TT      20         349.4 ps          324.7–374.7   50.1
-clk, SRAMs   FF      20         275.2 ps          255.6–296.9   41.3
-ctrl_clk     SS      104        454.8 ps          452.2–459.6   7.4      −2.6 ps
-ctrl_clk     TT      104        318.0 ps          315.3–322.4   7.2      −2.8 ps
-ctrl_clk     FF      104        240.2 ps          237.4–244.4   7.0      −2.8 ps
+clk          SS      10,718     478.0 ps          431.3–565.2   133.9    +33.3 ps
+clk          TT      10,718     347.8 ps          310.3–418.4   108.2    +27.9 ps
+clk          FF      10,718     272.8 ps          238.2–332.2   94.0     +24.1 ps
+clk, SRAMs   SS      20         495.3 ps          475.1–527.0   51.9
+clk, SRAMs   TT      20         360.2 ps          340.8–379.3   38.5
+clk, SRAMs   FF      20         282.3 ps          264.1–295.4   31.3
+ctrl_clk     SS      104        486.0 ps          482.9–489.3   6.3      +3.3 ps
+ctrl_clk     TT      104        338.5 ps          335.5–341.6   6.1      +3.1 ps
+ctrl_clk     FF      104        254.7 ps          251.6–257.7   6.1      −3.1 ps
 ===========  ======  =========  ================  ============  =======  =================
 
 The figures are from ``scripts/check_clocks.tcl`` on the final database of run
-route_2 with sign-off's SS, TT and FF parasitics, each mode and corner in a
-session of its own, and the mean insertions agree with the clock arrivals of
-the sign-off report of the same run. Range and skew are in ps. The figures
-will change with the closing run, and this table is the one place that
-carries them.
+route_3 with sign-off's SS, TT and FF parasitics, each corner in a session of
+its own. The mean insertions agree with the clock arrivals of the sign-off
+report of the same run, which are the same in all four modes. Range and skew
+are in ps. The figures will change with the closing run, and this table is
+the one place that carries them.
 
 The ports are timed against the mean arrival of their tree. The die must
 therefore treat each clock pin as a sink whose latency is the mean insertion
 of the table at the corner in question, so that its own flops on the far side
 of the port paths see the same edge as the block's port registers. The mean
-arrival of ``clk`` is 14.1 ps later than that of ``ctrl_clk`` at SS, 26.1 ps
-at TT and 32.3 ps at FF. The paths between the two clocks inside the block
-are timed with these trees as built, so the die need only hold the pin skew of
-section 5.1.
+arrival of ``clk`` is 8.0 ps earlier than that of ``ctrl_clk`` at SS, and
+9.3 ps later at TT and 18.1 ps later at FF. The paths between the two clocks
+inside the block are timed with these trees as built, so the die need only
+hold the pin skew of section 5.1.
 
 6 Resets
 ========
@@ -384,29 +383,46 @@ which ran against the testbench's behavioural models.
 10 Open and not checked
 =======================
 
-The sign-off of run route_2 ended SIGNOFF OPEN, with 22 checks passing. The
-items that are open are given in the following table, with their figures.
+The sign-off of run route_3 ended SIGNOFF FAIL, with 21 checks passing. The
+routing, drc, lvs and clocks checks passed every item of their own and
+failed only because the configuration that the run read still listed them as
+open. Their figures and those of the checks that are open or stopped are
+given in the following table.
 
 ============  ==========================================================================
-Check         Figure in run route_2
+Check         Figure in run route_3
 ============  ==========================================================================
-routing       3,517 detailed-routing violations after pass 3, in the middle band
-drc           393 violations of the deck
-lvs           272 shorts, VDD to VSS among them
-slack         Setup −98.6 ps at SS in func and bist, hold −20.5 ps at FF, hold −103 ps
-              from ``scan_in`` in the scan modes
-clocks        One register clock pin at 80.1 ps of slew at TT (limit 60 ps)
-electrical    Slew over 0.32 ns on 1,578 pins at SS, and 41 ports that meet logic with
-              no buffer
+routing       0 router violations, 0 shorts, 0 of 81,571 signal nets open
+drc           0 violations of the deck in the 75 windows of 374 that it ran, besides
+              55,814 markers in 18 rules that stock blocks also break
+lvs           0 shorts, 0 of 81,573 nets open
+clocks        Register clock pins at most 48.4 ps of slew at TT (limit 60 ps), and
+              every port register within its window
+slack         Setup at SS in func and bist on 59 endpoints: −17.0 ps from ``leaf_data``
+              (32), −9.8 ps from ``digest_ready`` (26) and −5.0 ps inside the state
+              unit's adder (1). Hold −2.0 ps at FF on two shift paths in every mode,
+              and hold −10.2 ps in the scan modes from ``bist_mode`` to its input
+              register
+electrical    Slew over 0.32 ns on 35 pins at SS (worst 0.340 ns), none at TT and FF
+rtl           Stopped with an error: the comparison of the retimed registers saw no
+              change behind 378 of them (``u_lane_0.product_carry_q`` among them) in
+              its random cycles
 ============  ==========================================================================
 
-The GDS of run route_2 is therefore not fit for the die. The following were
-not checked at block level:
+The project's clock check (``scripts/check_clocks.tcl``, func mode) also fails
+on the clock network of run route_3. Six clock-network pins are over 60 ps of
+slew at TT, and the worst, the input of ``clkbuf_leaf_2_clk``, reads 94.6 ps
+at TT and 97.1 ps at SS, over the 75 ps that the constraints set on clock
+paths.
+
+Run route_3 is therefore not signed off. At SS its GDS misses the leaf input
+budget of section 7 by 17.0 ps and the ``digest_ready`` budget by 9.8 ps. The
+following were not checked at block level:
 
 * antennas, for which the kit has no rules,
 * timing of the SRAM macros at SS and FF beyond the derated typical view,
 * wire parasitics at separate RC corners, since the SS, TT and FF
-  parasitics carry the same wire capacitance (190.3 pF),
+  parasitics carry the same wire capacitance (133.7 pF),
 * dynamic IR drop, electromigration and crosstalk,
 * power and IR drop during the memory test,
 * test pattern generation, fault coverage and capture simulation for scan,

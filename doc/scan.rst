@@ -6,7 +6,7 @@ poseidon_engine scan
 ========
 
 Every flop of the engine except the two synchronizer stages of each reset
-synchronizer is an SDFH scan flop. The final database of run route_2 holds
+synchronizer is an SDFH scan flop. The final database of run route_3 holds
 10,822 flops, of which 10,818 are on 24 chains: 23 chains on ``clk`` and one
 on ``ctrl_clk``, with no chain mixing the two clocks. The flow swaps the flops
 to SDFH after the floorplan and stitches them by location after global
@@ -33,11 +33,29 @@ Pin                Direction  Bits   x (um)              Function
                                                          ``scan_mode``
 =================  =========  =====  ==================  ==================================================
 
-In the final database of run route_2 ``scan_in[n]`` is wired straight to the
-SI pin of the first flop of chain n, with no cell between. ``scan_out[n]`` is driven by the
-gate ``scan_out_gate_n`` (``AND2x2_ASAP7_75t_R``), whose inputs are the last
-flop's QN and ``scan_mode``, so every ``scan_out`` pin reads 0 outside the scan
-modes.
+The scan stitch places a buffer of its own at each ``scan_in`` and
+``scan_out`` pin and one on ``scan_mode`` for the output gates. The later
+repair steps add hold buffers and repeaters on these paths. The cells of the
+final database of run route_3 between each pin and its chain are given in
+the following table.
+
+=====================================  ===================================================
+Path                                   Cells in run route_3
+=====================================  ===================================================
+``scan_in[n]`` to the SI pin of the    ``scan_in_buffer_n`` (``BUFx2_ASAP7_75t_R``, sized
+first flop of chain n                  to ``BUFx3_ASAP7_75t_R`` on chains 6, 11 and 22),
+                                       0 to 9 hold buffers before or after it, and 2 or 3
+                                       repeaters on 10 chains, 2 to 10 buffers in all
+QN of the last flop of chain n to      0 to 9 repeaters, then ``scan_out_gate_n``
+``scan_out[n]``                        (``AND2x2_ASAP7_75t_R``), then
+                                       ``scan_out_buffer_n`` (``BUFx2_ASAP7_75t_R``)
+``scan_mode`` to the B input of every  ``scan_mode_buffer`` (``BUFx2_ASAP7_75t_R``),
+``scan_out_gate_n``                    which drives only the 24 gates
+=====================================  ===================================================
+
+None of these paths inverts, since every cell on them but the AND gate is a
+buffer. Because the gate takes ``scan_mode`` as its second input, every
+``scan_out`` pin reads 0 outside the scan modes.
 
 The pin values in the two scan modes are given in the following table.
 
@@ -61,7 +79,7 @@ that budget.
 3 Chains
 ========
 
-The chains of the final database of run route_2 are listed in the following
+The chains of the final database of run route_3 are listed in the following
 table. Each unit is given with the number of its flops on the chain, in the
 order in which the chain first reaches it. The order of every flop is in
 ``scan_chains.txt``.
@@ -83,10 +101,12 @@ final netlist, written by ``write_verilog`` from the final database.
 
 An SDFH flop takes SI (in shift) or D (in capture) and drives only QN, which
 is the captured value inverted. Each flop of a chain therefore inverts the
-data once, and the chains of run route_2 have no inverter outside the flops
-(the flush check traced buffers only on all 24 paths). For a chain of length
-L with its flops numbered k = 1 at ``scan_in`` to k = L at ``scan_out``, the
-inversions are given in the following table.
+data once. The flush check traced 6 to 317 buffers and inverters on each
+chain of run route_3, pin buffers, hold buffers and repeaters included, with
+no inversion outside the flops, and every one of them is a buffer in the
+netlist. For a chain of length L with its flops numbered k = 1 at
+``scan_in`` to k = L at ``scan_out``, the inversions are given in the
+following table.
 
 ============================================  ====================================
 Path                                          Inversions
@@ -99,7 +119,7 @@ Value captured by flop k to ``scan_out``      L − k + 1
 To load value v into flop k, the bit shifted in for it is v inverted k − 1
 times. After capture, the first bit at ``scan_out`` is the value captured by
 flop L, inverted once, and the value captured by flop k appears after L − k
-further shifts, inverted L − k + 1 times. Every chain of run route_2 has an
+further shifts, inverted L − k + 1 times. Every chain of run route_3 has an
 even length, so each ``scan_out`` repeats its ``scan_in`` stream upright, L
 shifts later.
 
@@ -142,34 +162,50 @@ such care.
 7 Verification
 ==============
 
-The flush simulation was run on the final database of run route_2 with this
-command:
+The flush simulation was run on the final database of run route_3 with this
+command, and ``scan_chains.txt`` is the description that it wrote:
 
 .. code-block:: text
 
    python3 scripts/check_scan_flush.py \
-       build/flow/results/asap7/poseidon_engine/base/6_final.odb \
-       --description doc/scan_chains.txt
+       build/flow3f/results/asap7/poseidon_engine/base/6_final.odb \
+       --out build/checks/route_3/scan_flush \
+       --description build/checks/route_3/6_final_scan_chains.txt
 
 It writes the netlist from the database, traces each chain from its
 ``scan_in`` to its ``scan_out`` through buffers and the output gate, and
 shifts a random stream through all chains at once in Icarus with
 ``scan_mode`` and ``scan_enable`` at 1 and both resets at 1. It passed with no
-failing item in 83 seconds. It found 24 chains covering 10,818 of 10,818 SDFH
-flops with none twice, one clock on each chain, no inversion outside the
+failing item in 102 seconds. It found 24 chains covering 10,818 of 10,818
+SDFH flops with none twice, one clock on each chain, no inversion outside the
 flops, and every ``scan_out`` equal to its ``scan_in`` stream L shifts later
-(65 bits compared on each chain of 466 flops, 67 on chain 22 and 429 on
-chain 23). The chain description that it wrote is identical, line for line
-after its first line, to the one of run route_1.
+over 530 shift cycles (65 bits compared on each chain of 466 flops, 67 on
+chain 22 and 429 on chain 23).
 
-The timing of the two scan modes in the sign-off of run route_2 meets setup
-by more than 4.4 ns and misses hold by 103 ps at SS (101 ps at TT, 98 ps at
-FF) on the paths from ``scan_in`` to the chain heads, because the flow
-constraints leave ``scan_in`` untimed and no cell stands between a
-``scan_in`` pin and its first flop. This is listed as open in the sign-off
-configuration. Until it is repaired, the die's path to each ``scan_in`` pin
-must arrive at least 103 ps later than the minimum input delay of 0 that the
-constraints assume.
+The flow times ``scan_in`` for hold, so its repair buffers the paths from
+the pins to the chain heads. The hold slack of these paths in the sign-off of
+run route_3, for both scan modes, is given in the following table, with the
+minimum input delay of 0 that the constraints assume at every ``scan_in``
+pin.
+
+======  ===================================  ==============================
+Corner  Least hold slack, ``scan_in`` paths  Worst hold slack, whole mode
+======  ===================================  ==============================
+SS      +55.0 ps (``scan_in[23]``)           −10.2 ps
+TT      +23.9 ps (``scan_in[15]``)           −8.5 ps
+FF      +0.4 ps (``scan_in[15]``)            −8.2 ps
+======  ===================================  ==============================
+
+The die's path to a ``scan_in`` pin therefore needs no added delay, but the
+margin at FF is small. At every corner the worst miss of the mode is the path
+from the ``bist_mode`` pin to its input register
+(``u_control_regs/bist_mode_reg``). Until it is repaired, ``bist_mode`` must
+be held constant in the scan modes or change at least 10.2 ps later than the
+minimum input delay of 0. At FF two shift paths between flops also miss, into
+``u_bank_0_0/addr_q[6]`` (−2.0 ps) and ``u_lane_1/a_words[149]`` (−1.2 ps),
+and the func and bist modes miss on the same two SI pins. These misses are
+open in sign-off. Setup in both scan modes is met by 4.45 ns at SS, 4.57 ns
+at TT and 4.65 ns at FF.
 
 No test pattern generation, fault coverage or capture simulation has been
 run at block level.

@@ -155,9 +155,123 @@ global route (x 82 to 86 um). The highest single tile reads 1.02, in the
 middle of the state unit. Setup after the stage's repair reads +0.64 ps and
 hold needed 605 more buffers. The stage took 26.7 minutes on 4 threads.
 
-5 Open
+5 Detailed routing
+==================
+
+``make route`` took the second tree through global routing and detailed
+routing on 13 threads. Global routing ended with no overflow after one
+extra iteration, as in the trial, and its repair met setup (+0.001 ps with
+the flow's 0 ps margin) and added 574 hold buffers. The router's log gives
+the violations after each pass in the following table.
+
+====  ===========  ========  =================
+Pass  Violations   Minutes   route_2 (pass 3)
+====  ===========  ========  =================
+0     30,497       29.4      52,158
+1     5,762        34.9      17,373
+2     4,222        26.3      15,457
+3     169          14.5      3,517
+4     4            2.5
+5     2            0.6
+6     0            2.9
+====  ===========  ========  =================
+
+The router ended on its own after pass 6 with no violation, in 1 h 51 min
+(pin access 6 min before it), and the step took 1 h 59 min at a peak of
+33.4 GB. The route has 709,962 um of wire on M2 to M7 (route_2: 936,467 um)
+and 900,463 vias.
+
+6 Final database and sign-off
+=============================
+
+The final stage ran on a copy of the routed build (``build/flow3f``, ``make
+step STEP="do-finish do-gds"``, 7 minutes), without the ECO stage, which
+was written while the route ran. The final database, with the same colours
+as the placement picture, is shown in the following picture.
+
+.. image:: route_3.png
+
+``signoff run signoff/poseidon_engine.toml -D work=build/flow3f --record -j
+14`` took 28.4 minutes and ended SIGNOFF FAIL with 21 checks passing. Its
+results against route_2's are given in the following table.
+
+===========  ===========================================  ===========================================
+Check        route_2                                      route_3
+===========  ===========================================  ===========================================
+routing      3,517 router violations (open)               0 violations, 0 shorts, 0 opens
+drc          393 deck violations (open)                   0 violations (258 rules)
+lvs          272 shorts (open)                            0 shorts, 0 of 81,573 nets open
+slack        setup -98.6 ps SS (771 endpoints), hold      setup -17.0 ps SS (59 endpoints), hold
+             -20.5 ps FF, scan hold -103 ps SS            -2.0 ps FF (2 endpoints), scan hold -10.2 ps
+                                                          SS (bist_mode)
+electrical   1,578 pins over 0.32 ns at SS, 41 ports      35 pins over 0.32 ns at SS (worst 0.340 ns),
+             without a buffer                             every port buffered
+clocks       one register pin 80.1 ps at TT               register pins at most 48.4 ps at TT, port
+                                                          registers within 33.3 ps at SS
+rtl          pass                                         error: random runs moved no register behind
+                                                          [[retimed]]
+power        74.6 mW at TT                                73.9 mW at TT (58.95 mW in the SRAMs)
+ir           1.08% VSS, 0.87% VDD                         0.92% VSS, 0.85% VDD
+===========  ===========================================  ===========================================
+
+Routing, drc, lvs and clocks pass every item of their own, and failed only
+on the rows that ``signoff/pending`` still held for them from route_2
+("nothing fails under the pending row: remove the row"); the rows are
+removed after this run. The setup misses are port paths: from
+``leaf_data`` into the ingress registers (-17.0 ps), from ``digest_ready``
+(-9.8 ps), and a few inside the state unit's adder (-5.0 ps). The hold
+misses are two scan-shift paths at FF (-2.0 ps into ``u_bank_0_0``
+``addr_q[6]``, -1.2 ps into ``u_lane_1`` ``a_words[149]``) and, in the scan
+modes, ``bist_mode`` into its register, which the flow constraints left out
+of timing altogether; from commit 2f71105 on they keep its hold. The rtl
+check ended undecided: its random runs moved none of the 378 registers
+behind ``[[retimed]]`` (the lanes' ``product_carry_q`` among them), where
+route_2's netlist passed; the cause is not found. The figures went to
+``runs/signoff.csv``.
+
+7 Own checks
+============
+
+On the route_3 final database the scan flush passes on all 24 chains in
+102 seconds (10,818 flops, chains of 466, 464 and 102 flops), and
+``doc/scan_chains.txt`` is its description. The counts give 80,781
+standard cells (1.62 times the planned 50,000, within 10% of the corrected
+81,000): 86 clock gates, 7,747 hold buffers, 3,059 repair buffers and 1,486
+clock-tree cells with 10,822 flops and the logic, besides 6,090 taps;
+19.5% SLVT and 56.8% of the core. The clock check with sign-off's
+parasitics, func mode, reads the figures in the following table and fails
+on clock slew at TT.
+
+=============================  ==============  ==============  ==============
+Figure                         SS              TT              FF
+=============================  ==============  ==============  ==============
+clk insertion, mean            478.0 ps        347.8 ps        272.8 ps
+clk skew (10,718 flops)        133.9 ps        108.2 ps        94.0 ps
+ctrl_clk insertion, mean       486.0 ps        338.5 ps        254.7 ps
+Digest port registers, worst   +33.3 ps        +27.9 ps        +24.1 ps
+Clock-network pins over 60 ps  55 (INFO)       6               4 (INFO)
+=============================  ==============  ==============  ==============
+
+The worst clock pin is the input of ``clkbuf_leaf_2_clk`` (94.6 ps at TT,
+97.1 ps at SS), behind a ``max_length`` buffer that the repair after global
+routing put on the clock net; the other five are leaf inputs in the state
+unit's adder and state trees at 60 to 64 ps. Sign-off's clocks check reads
+register clock pins only, at most 48.4 ps, and passes.
+
+8 ECO stage
+===========
+
+The ECO stage ran on the routed database of ``build/flow3`` after the
+sign-off started, as ``make step`` of ``flow/eco.tcl`` on 6 threads. With
+parasitics extracted in the flow it read, before repair, setup -14.8 ps at
+the slow corner and hold -2.0 ps at the fast one and 35 slew violations,
+close to sign-off's -17.0 ps, -2.0 ps and 35 pins. It added 497 cells (77
+for hold, 284 on long wires, 132 for load slew, 4 rebuffers), resized 101
+and removed 2, and released 952 nets for routing again.
+
+9 Open
 ======
 
-Detailed routing of the second tree runs from the global route of the
-``make route`` stage. The clock tree misses its skew target and the digest
-port window at SS, and one clock pin exceeds 60 ps at TT.
+The ECO stage's routing and a sign-off run of its database, the clock
+tree's skew (133.9 ps at SS) and the six clock-network pins over 60 ps at
+TT, the port setup paths at SS, and the rtl check.

@@ -31,6 +31,8 @@ route_3 (record below)        681de91     place      +1.8    n/r     not run   n
 route_3, first tree           681de91     cts        +0.5    n/r     +10.0     n/a    n/a      n/r          n/r
 route_3, first tree (trial)   681de91     grt        +0.6    n/r     +10.0     0      n/a      n/r          n/r
 route_3                       681de91     cts        +2.0    n/r     +10.0     n/a    n/a      80,051       n/r
+route_3                       681de91     grt        +0.0    n/r     +10.0     0      n/a      n/r          n/r
+route_3                       681de91     final      -17.0   -293    -2.0      0      0        80,781       11,155
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -76,6 +78,7 @@ at SS in func, hold at FF in func (the scan modes' hold reads -103 ps from
 pass 3, where the route stage now ends.
 
 
-The route_3 rows are the flow's own reports over the slow and fast corners,
-setup and hold with the flow's margins (0 and 10 ps), from the logs of the
-placement, clock-tree and global-route stages.
+The route_3 rows up to global routing are the flow's own reports over the
+slow and fast corners, setup and hold with the flow's margins (0 and 10
+ps), from the logs of the placement, clock-tree and global-route stages;
+its final row is from its sign-off run (hold at FF in func).

@@ -9,26 +9,27 @@ digest with its tree index out of the east edge. Constants sit in fifteen
 256x32 SRAMs loaded over AXI4-Lite; a March C- controller tests all 20 SRAMs,
 and every flop but the reset synchronizers is on one of 24 scan chains.
 
-The design is **not signed off**. The last whole sign-off run is that of
-run route_2 (`runs/route_2.rst`, RTL of commit 681de91): 22 checks pass,
-among them function, equivalence, gate-level simulation, structure,
-crossings, placement, grid, macros, power, IR drop, parasitics and corners;
-routing, drc, lvs, slack, clocks and electrical are open and listed in
-`signoff/pending` with their figures. The table below gives that run's
-figures (flow of commit f1ddbea, sign-off configuration of commit 5e0e194)
-unless a row says otherwise.
+The design is **not signed off**. Run route_3 (`runs/route_3.rst`) built
+the frozen RTL (commit 681de91) from synthesis with the flow of commit
+0d9e81e, routed it with no violation and ran the whole sign-off on its
+final database, all four modes at SS, TT and FF: SIGNOFF FAIL with 21
+checks passing. Routing, drc, lvs and clocks pass every item of their own
+(0 router violations, 0 deck violations, 0 shorts and opens) and failed
+only on pending rows left from route_2, which are now removed. Open, in
+`signoff/pending`: slack (setup -17.0 ps at SS on port paths, hold -2.0 ps
+at FF, scan hold -10.2 ps from `bist_mode`), electrical (35 pins over 0.32
+ns at SS), the rtl check (undecided), and two project checks. The figures
+below come from that run and its sign-off (configuration of commit
+5e0e194 with the locked limits of commit a39ff98) unless a row says
+otherwise. The ECO stage, which repairs the routed database, was written
+during the run and has not yet been taken through a sign-off run.
 
-Run route_3 (`runs/route_3.rst`) rebuilds the same RTL from synthesis with
-the middle band split both ways around the state unit, a clock slew repair,
-buffered scan pins and hold timed on `scan_in`. Its placement, clock tree
-and a trial global route are recorded; its detailed routing had not ended
-when this README was written, and no sign-off run has been made on it.
+![Final routed database of run route_3, cells coloured by unit](runs/route_3.png)
 
-![Final routed database at the 52% outline, cells coloured by unit](runs/route_2.png)
-
-Final database of run route_2 (217.0 x 166.3 um die): state unit blue,
-lanes red, olive and orange, egress purple, ingress green, control brown,
-BIST pink, SRAM wrappers and repair grey, macros hatched.
+Final database of run route_3 (217.0 x 166.3 um die): lanes 1 and 2
+orange and olive at the west, state unit blue in the middle, lane 0 red and
+the egress purple at the east, sequencer cyan, ingress green, control
+brown, BIST pink, SRAM wrappers and repair grey, macros hatched.
 
 ## RTL freeze and outline
 
@@ -48,21 +49,24 @@ goal on die_area_um2.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock, func and bist | 0.937 ns at SS, hold at FF | setup -98.6 ps at SS (771 endpoints), hold -20.5 ps at FF (34 endpoints); no timing repair after routing | route_2 sign-off |
-| Scan modes | hold at every corner | hold -103 ps at SS from `scan_in[13]`, which the flow constraints leave untimed | route_2 sign-off |
-| Compression | at most 45,000 cycles | 38,376 cycles | route_2 sign-off (bench) |
-| Product time | at most 150 cycles | 131 cycles | route_2 sign-off (bench) |
-| Memory BIST | under 30,000 cycles | 10,252 cycles | route_2 sign-off (bench) |
-| Placed cells | about 50,000 planned, corrected to about 81,000 | 80,731 standard cells in the final database (1.61 x 50,000) | route_2, `check_counts.py` |
-| Utilization | 52% at the start | 52.4% at the floorplan, 57.5% in the final database | route_2, `check_counts.py` |
-| Static IR drop | within 3% per rail | 1.08% on VSS, 0.87% on VDD, with the bump sources | route_2 sign-off (ir) |
-| Power | | 74.6 mW at TT over the bench workload, 59.0 mW of it in the SRAMs | route_2 sign-off (power) |
-| SLVT share | at most 35% | 19.4% | route_2, `check_counts.py` |
-| Scan | at most 24 chains of 500 | 24 chains (23 of 464 to 466 clk flops, one of 102 ctrl_clk flops); flush passes on the final netlist | route_2, `check_scan_flush.py` |
-| Clock trees | port registers within 5% of the mean arrival | port registers pass in every mode and corner (worst 15.9 ps); clk skew 148 ps at SS; clock slew over 60 ps at TT on 45 tree pins, one of them a register pin | route_2, `check_clocks.tcl` and sign-off |
-| Routing layers | M1 to M7, M8 and M9 power | signal wires on M2 to M7 (936,467 um); 3,517 router violations left after pass 3 | route_2 sign-off (routing) |
-| Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | route_2 sign-off (mutants) |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches, no exclusion | route_2 sign-off (coverage) |
+| Clock, func and bist | 0.937 ns at SS, hold at FF | setup -17.0 ps at SS (59 endpoints, port paths from `leaf_data` and `digest_ready` and the state adder), hold -2.0 ps at FF (2 endpoints); no repair on the routed database | route_3 sign-off |
+| Scan modes | hold at every corner | hold -10.2 ps at SS from `bist_mode` to its register; `scan_in` to the chain heads meets hold (+55.0 ps at SS, +0.4 ps at FF) | route_3 sign-off |
+| Compression | at most 45,000 cycles | 38,376 cycles | route_3 sign-off (bench) |
+| Product time | at most 150 cycles | 131 cycles | route_3 sign-off (bench) |
+| Memory BIST | under 30,000 cycles | 10,252 cycles | route_3 sign-off (bench) |
+| Outline | die at most 36,096 um2, aspect 1.0 to 1.5 | 217.026 x 166.32 um, 36,096 um2, aspect 1.30 | route_3 sign-off (goals) |
+| Placed cells | about 50,000 planned, corrected to about 81,000 | 80,781 standard cells (1.62 x 50,000): 57,629 logic cells and 10,822 flops at the tree, 86 clock gates, 7,747 hold buffers, 3,059 repair buffers, 1,486 clock-tree cells, besides 6,090 taps | route_3, `check_counts.py` |
+| Utilization | 52% at the start | 52.4% at the floorplan, 56.8% in the final database | route_3, `check_counts.py` |
+| Routing | M1 to M7, M8 and M9 power | 0 violations, 709,955 um on M2 to M7, no net open | route_3 sign-off (routing) |
+| DRC and LVS | no class of error beyond a stock block's | drc 0 violations of 258 rules; lvs 0 shorts, 0 opens | route_3 sign-off |
+| Static IR drop | within 3% per rail | 0.92% on VSS, 0.85% on VDD, with the bump sources | route_3 sign-off (ir) |
+| Power | | 73.9 mW at TT over the bench workload, 58.95 mW of it in the SRAMs | route_3 sign-off (power) |
+| SLVT share | at most 35% | 19.5% | route_3, `check_counts.py` |
+| Scan | at most 24 chains of 500 | 24 chains (466, 464 and 102 flops); flush passes on the final netlist | route_3, `check_scan_flush.py` |
+| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | port registers pass (worst +33.3 ps at SS); register clock pins at most 48.4 ps at TT; six clock-network pins over 60 ps at TT (worst 94.6 ps); clk skew 133.9 ps at SS | route_3 sign-off (clocks), `check_clocks.tcl` |
+| Middle band | no cut above about 80% of its capacity | placement: at most 70% of the M4 and M6 tracks (route_2: 107%); global route: 77% of the horizontal capacity (route_2: 110%) | route_3, `band_cut.tcl`, `congestion_map.py` |
+| Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | route_3 sign-off (mutants) |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches, no exclusion | route_3 sign-off (coverage) |
 
 ## Status
 
@@ -73,36 +77,39 @@ the flow from RTL to GDS with the routed-database ECO as a stage of its own,
 the mutant and coverage bars with a reason for each surviving mutant
 (`doc/mutants.rst`), the size check, the integration notes for the die
 (`doc/integration.rst`), the BIST register map and test sequence
-(`doc/bist.rst`), the scan description with the chain order of the route_2
+(`doc/bist.rst`), the scan description with the chain order of the route_3
 final netlist (`doc/scan.rst`, `doc/scan_chains.txt`), the hand-off views
-(`make handoff`), and a whole sign-off run of a routed design with its
-record (`runs/signoff.csv`, `runs/route_2.rst`).
+(`make handoff`), and a whole sign-off run of a design routed without
+violation, with its record (`runs/signoff.csv`, `runs/route_3.rst`).
 
 The middle band no longer overflows: on the route_3 placement every
 vertical cut of the band carries at most 70% of its M4 and M6 tracks
-(route_2: 107%), and the trial global route ends without overflow, its
-worst cut at 77% of the band's horizontal capacity (route_2: 110%). The
-arrangement change had a design review of its own (`doc/design_review.rst`,
-section 3).
+(route_2: 107%), its global route ends without overflow, and detailed
+routing ends on its own after pass 6 with no violation in 1 h 51 min
+(route_2: 3,517 after pass 3 in 2 h 27 min). The arrangement change had a
+design review of its own (`doc/design_review.rst`, section 3).
 
-Open, each listed in `signoff/pending` with route_2's figures until a
-whole sign-off run of route_3:
+Open, each listed in `signoff/pending` with route_3's figures:
 
-- routing, drc and lvs: route_2 ended detailed routing after pass 3 with
-  3,517 violations in the congested band; route_3 routes to the flow's own
-  end.
-- slack: route_2 missed setup at SS by 98.6 ps and hold at FF by 20.5 ps,
-  with no repair on the routed database, and scan hold by 103 ps from
-  `scan_in`, which the flow constraints left untimed for hold. Route_3
-  times it and buffers the scan pins, and the ECO stage repairs on
-  extracted parasitics after routing.
-- electrical: 1,578 pins over 0.32 ns at SS in route_2; route_3 repairs with
-  a 20% margin and again in the ECO stage. The 41 unbuffered ports of
-  route_2 were the scan pins, which route_3 buffers.
-- clocks: the clock tree. Route_3's tree at placement has one clock pin over
-  60 ps at TT (route_2 final: 45 tree pins), but 140.9 ps of skew at SS and
-  20 digest port registers outside the 46.9 ps window at SS. The trunk is
-  still the builder's; a designed trunk is the next step.
+- slack: setup -17.0 ps at SS on port paths (`leaf_data` into the ingress
+  registers, `digest_ready`) and in the state adder, hold -2.0 ps at FF on
+  two scan-shift paths, and hold -10.2 ps in the scan modes from
+  `bist_mode` to its register, which the flow constraints left untimed
+  (fixed in the constraints from commit 2f71105, not yet run). The ECO
+  stage's repair read -14.8 ps and -2.0 ps with the flow's own extraction
+  and added 497 cells; its rerouting and a sign-off of its database are
+  the next step.
+- electrical: 35 pins over 0.32 ns at SS from routing detours; the ECO
+  stage repairs them.
+- rtl: the sign-off check ended undecided, because its random runs moved
+  none of the 378 registers behind `[[retimed]]` in this netlist (route_2's
+  passed); the cause is not found.
+- `check_clocks`: six clock-network pins over 60 ps at TT (worst 94.6 ps,
+  behind a buffer that the repair after global routing put on a clock
+  net), and clk skew of 133.9 ps at SS. `flow/clock_balance.tcl` (commit
+  ba0ea02, not yet in a run) narrowed the spread of the arrivals from 73.6
+  to 43.2 ps on this tree in a trial; the trunk itself is still the
+  builder's.
 - `check_handoff_liberty`: on the route_2 views the FF model reads two east
   outputs 9.92 and 9.40 ps early, over the 9.37 ps tolerance.
 
@@ -148,18 +155,22 @@ against its tracks. `scripts/congestion_map.py` draws the global-route
 demand and gives the worst band cut's share of the horizontal capacity,
 and `scripts/signoff_summary.py` tabulates a sign-off
 report for the run records, and `scripts/drc_map.py` tabulates and maps the
-router's violations. On the route_2 final database the flush, reset and
-count checks pass; the clock check fails on clock slew at TT (45 tree pins
-over 60 ps, worst 204.1 ps at a leaf buffer's input).
+router's violations. On the route_3 final database the flush, reset and
+count checks pass; the clock check fails on clock slew at TT (6
+clock-network pins over 60 ps, worst 94.6 ps at a leaf buffer's input;
+route_2: 45 pins, worst 204.1 ps).
 
 `make signoff` builds from a clean checkout to GDS, with the ECO stage
 between routing and the final database, runs the whole sign-off and then
 the project's checks on the final database and the hand-off views with
-their checks. Run route_2 ran its
-stages through `make step` on the route_1 build, from global routing on,
-and wrote the stage stamps that `make` computes (on that build, `make
-final` finds every stage's inputs unchanged); `make signoff` has not been
-run from a clean checkout to the end.
+their checks. Run route_3 ran `make cts` and `make route` from synthesis
+in a build of its own, and its final stage through `make step` on a copy of
+the routed build, without the ECO stage; `make signoff` has not been run
+from a clean checkout to the end. The stages of route_3 took 3.3 minutes
+for synthesis, 1.5 for the floorplan, 24 for placement (8 threads), 16
+for the clock tree, 20 for global routing, 119.5 for detailed routing (13
+threads) and 7 for the final stage, and its sign-off 28.4 minutes (-j
+14), about 3 h 40 min in all.
 
 ## Hand-off views
 

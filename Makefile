@@ -44,7 +44,7 @@ PLACE_INPUTS     = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tc
 CTS_INPUTS       = $(STAMPS)/place flow/clock.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/clock_balance.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts flow/route.tcl
 ECO_INPUTS       = $(STAMPS)/route flow/eco.tcl flow/setup.tcl
-FINAL_INPUTS     = $(STAMPS)/eco flow/final.tcl flow/setup.tcl
+FINAL_INPUTS     = $(STAMPS)/route flow/final.tcl flow/setup.tcl
 
 # $(call stage,CLEAN COMMAND,BUILD COMMAND,DATABASE,INPUTS,NEXT SECTION OF THE SETTINGS)
 define stage
@@ -77,11 +77,13 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 $(STAMPS)/eco: $(STAMPS)/route FORCE
 	$(call stage,rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc,$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.odb,$(ECO_INPUTS),Final)
 
-# The final stage loads 6_1_fill.odb, which its fill step copies from
-# 5_route.odb. The ECO database takes the place of that copy, and the
-# remaining steps of the stage follow without the fill step.
-$(STAMPS)/final: $(STAMPS)/eco FORCE
-	$(call stage,$(ORFS) clean_finish,cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc && $(ORFS) do-6_final.sdc do-6_report do-gds elapsed,6_final.gds,$(FINAL_INPUTS),End of settings)
+# The final stage takes the routed database. The ECO database is to take
+# its place (copied to 6_1_fill.odb, which the stage loads, ahead of
+# do-6_final.sdc do-6_report do-gds) once the ECO's rerouting works: on the
+# routed database of run route_3 its detailed route reported 1,289,377
+# violations a third into pass 0 and was stopped.
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	$(call stage,$(ORFS) clean_finish,$(ORFS) finish,6_final.gds,$(FINAL_INPUTS),End of settings)
 
 FORCE:
 

@@ -267,11 +267,16 @@ parasitics extracted in the flow it read, before repair, setup -14.8 ps at
 the slow corner and hold -2.0 ps at the fast one and 35 slew violations,
 close to sign-off's -17.0 ps, -2.0 ps and 35 pins. It added 497 cells (77
 for hold, 284 on long wires, 132 for load slew, 4 rebuffers), resized 101
-and removed 2, and released 952 nets for routing again.
+and removed 2, and released 952 nets for routing again. Pin access took
+26.5 minutes, and the detailed route then reported 1,289,377 violations a
+third of the way into pass 0, with warnings that markers on M2 and M3 pins
+of the lanes found no grid to cost ("marker bloat 4x width"), at 35.7 GB.
+It was stopped there. The cause is not found; the final stage takes the
+routed database again until it is.
 
 9 Open
 ======
 
-The ECO stage's routing and a sign-off run of its database, the clock
+The ECO stage's rerouting and a sign-off run of its database, the clock
 tree's skew (133.9 ps at SS) and the six clock-network pins over 60 ps at
 TT, the port setup paths at SS, and the rtl check.

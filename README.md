@@ -22,7 +22,9 @@ ns at SS), the rtl check (undecided), and two project checks. The figures
 below come from that run and its sign-off (configuration of commit
 5e0e194 with the locked limits of commit a39ff98) unless a row says
 otherwise. The ECO stage, which repairs the routed database, was written
-during the run and has not yet been taken through a sign-off run.
+during the run; its repair works, but its rerouting on route_3's database
+broke down (1,289,377 violations a third into its first pass) and was
+stopped, so the final stage takes the routed database as before.
 
 ![Final routed database of run route_3, cells coloured by unit](runs/route_3.png)
 
@@ -73,7 +75,8 @@ goal on die_area_um2.
 Closed: the specification (`doc/`), the reference model (`model/`), the
 full RTL (`rtl/`, frozen), the top-level testbench (`tb/`, 10 runs, all
 passing), the sign-off configuration with the four modes, the constraints,
-the flow from RTL to GDS with the routed-database ECO as a stage of its own,
+the flow from RTL to GDS (the routed-database ECO is a stage of its own,
+whose rerouting is open),
 the mutant and coverage bars with a reason for each surviving mutant
 (`doc/mutants.rst`), the size check, the integration notes for the die
 (`doc/integration.rst`), the BIST register map and test sequence
@@ -97,10 +100,10 @@ Open, each listed in `signoff/pending` with route_3's figures:
   `bist_mode` to its register, which the flow constraints left untimed
   (fixed in the constraints from commit 2f71105, not yet run). The ECO
   stage's repair read -14.8 ps and -2.0 ps with the flow's own extraction
-  and added 497 cells; its rerouting and a sign-off of its database are
-  the next step.
-- electrical: 35 pins over 0.32 ns at SS from routing detours; the ECO
-  stage repairs them.
+  and added 497 cells, but its rerouting broke down and was stopped
+  (`runs/route_3.rst`, section 8); finding why is the next step.
+- electrical: 35 pins over 0.32 ns at SS from routing detours, for the
+  ECO stage to repair once its rerouting works.
 - rtl: the sign-off check ended undecided, because its random runs moved
   none of the 378 registers behind `[[retimed]]` in this netlist (route_2's
   passed); the cause is not found.
@@ -160,8 +163,8 @@ count checks pass; the clock check fails on clock slew at TT (6
 clock-network pins over 60 ps, worst 94.6 ps at a leaf buffer's input;
 route_2: 45 pins, worst 204.1 ps).
 
-`make signoff` builds from a clean checkout to GDS, with the ECO stage
-between routing and the final database, runs the whole sign-off and then
+`make signoff` builds from a clean checkout to GDS, runs the whole
+sign-off and then
 the project's checks on the final database and the hand-off views with
 their checks. Run route_3 ran `make cts` and `make route` from synthesis
 in a build of its own, and its final stage through `make step` on a copy of
@@ -275,9 +278,10 @@ packages in `model/requirements.txt`.
 builds into `build/`; each stage reruns when the content of its inputs
 changes. The `eco` stage (`flow/eco.tcl`) extracts the routed database in
 the flow, repairs slew, capacitance, setup and hold on those parasitics,
-reroutes the nets it touched and writes `5_4_eco.odb`, which the final
-stage takes; its repair ran on a copy of the route_2 database (1,578 slew
-pins to none, setup -98.6 to 0.0 ps at SS, hold -20.5 to +5.1 ps at FF,
-before rerouting), and its rerouting has not yet run on a routed database.
+reroutes the nets it touched and writes `5_4_eco.odb`. Its repair ran on a
+copy of the route_2 database (1,578 slew pins to none, setup -98.6 to 0.0
+ps at SS, hold -20.5 to +5.1 ps at FF, before rerouting) and on route_3's
+(497 cells added), but its rerouting on route_3's database broke down in
+the first pass, so the final stage does not take its database yet.
 `make route-continue LAST=N` adds passes 0 to N of detailed routing that
 start from the routed database's own wires (`flow/route_continue.tcl`).

@@ -18,7 +18,7 @@ checks passing. Routing, drc, lvs and clocks pass every item of their own
 only on pending rows left from route_2, which are now removed. Open, in
 `signoff/pending`: slack (setup -17.0 ps at SS on port paths, hold -2.0 ps
 at FF, scan hold -10.2 ps from `bist_mode`), electrical (35 pins over 0.32
-ns at SS), the rtl check (undecided), and two project checks. The figures
+ns at SS), the rtl check (undecided), and the project's clock check. The figures
 below come from that run and its sign-off (configuration of commit
 5e0e194 with the locked limits of commit a39ff98) unless a row says
 otherwise. The ECO stage, which repairs the routed database, was written
@@ -113,8 +113,6 @@ Open, each listed in `signoff/pending` with route_3's figures:
   ba0ea02, not yet in a run) narrowed the spread of the arrivals from 73.6
   to 43.2 ps on this tree in a trial; the trunk itself is still the
   builder's.
-- `check_handoff_liberty`: on the route_2 views the FF model reads two east
-  outputs 9.92 and 9.40 ps early, over the 9.37 ps tolerance.
 
 Listed weaknesses: rtl rests 383 of its 33,591 compare points on random
 cycles rather than a proof (`runs/route_1.rst`, section 4). The project's
@@ -222,27 +220,29 @@ following limits of these models.
   arc, and the bound stands in the block's SDC only.
 - The SRAM views are typical only, so the figures are estimates.
 
-`make check-handoff` ran on the route_2 database with the results in the
-following table.
+`make check-handoff` ran on the route_3 final database (views in a folder
+of their own, from the copy of the routed build that its sign-off read)
+with the results in the following table. On route_2's views the FF model
+had read two east outputs 9.92 and 9.40 ps early, over the tolerance.
 
 | Check | Result |
 |---|---|
 | GDS | `cmp` with `6_final.gds`: equal |
-| LEF (`check_handoff_lef.tcl`) | pass: 721 of 721 ports with the same use, direction, layer and shapes, size equal to the die, M1 to M9 blocked over the block's extent |
-| Netlists (`check_handoff_netlist.tcl`) | pass: 80,751 instances in the plain netlist and 190,086 with 380,172 supply connections in the physical one, each master as in the database |
-| SPEF (`check_handoff_liberty.tcl`, block side) | pass at each corner: the 635 drivers without parasitics have no load (631 dummy clock loads, 4 unread address bits) |
-| Liberty, SS | pass: 1,003 slacks, worst difference 7.10 ps, within 9.37 ps (1% of the core period) |
-| Liberty, TT | pass: worst difference 8.38 ps |
-| Liberty, FF | fail: `digest_data[195]` 9.92 ps and `digest_data[151]` 9.40 ps early in the model; inputs within 0.01 ps |
-| Netlist equivalence (sign-off `equiv`) | pass: 317 outputs, 10,842 registers and 988 macro inputs proved, with scan_mode = 0 and scan_enable = 0 |
+| LEF (`check_handoff_lef.tcl`) | pass: 721 of 721 ports compared, the block's extent and the obstructions on 9 layers |
+| Netlists (`check_handoff_netlist.tcl`) | pass: 80,801 instances in the plain netlist and 192,895 with 385,790 supply connections in the physical one |
+| Liberty, SS | pass: 1,003 slacks, worst difference 5.74 ps, within 9.37 ps (1% of the core period) |
+| Liberty, TT | pass: worst difference 6.05 ps |
+| Liberty, FF | pass: worst difference 7.24 ps |
+| Netlist equivalence (sign-off `equiv`) | pass: 6 of 6 items, with scan_mode = 0 and scan_enable = 0 |
 
 The Liberty check times the handoff netlist with its SPEF, and the model in
 a wrapper of the same ports, under the model's constraints without port
 budgets, derates or the reset bound, with each data port at 0 ps from its
 clock. It compares each input's worst setup and hold slack and each
-output's worst setup slack. The input checks agree to 0.01 ps at every
-corner, and the outputs' clock-to-output tables read up to 9.92 ps early
-on the longest east-edge wires. The netlist equivalence runs sign-off's
+output's worst setup slack. On route_2's views the input checks agreed to
+0.01 ps at every corner, and the outputs' clock-to-output tables read up
+to 9.92 ps early on the longest east-edge wires. The netlist equivalence
+runs sign-off's
 own check with `-D work=build/handoff/check/work`, a folder of links in
 which the handoff netlist stands for the synthesized one.
 

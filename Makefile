@@ -167,6 +167,8 @@ check-scan: $(STAMPS)/final
 # The same checks on the routed database, clocks with sign-off's extracted
 # parasitics of each corner
 SIGNOFF_OUT = build/signoff/poseidon_engine
+# Extra arguments of the whole sign-off run, such as --record
+SIGNOFF_ARGS ?=
 
 check-final: $(STAMPS)/final
 	@status=0; \
@@ -187,7 +189,7 @@ check-final: $(STAMPS)/final
 # project's own checks and the hand-off views with their checks. Every part runs; the target fails if any does.
 signoff: $(STAMPS)/final
 	@status=0; \
-	signoff run signoff/poseidon_engine.toml -j $(THREADS) || status=1; \
+	signoff run signoff/poseidon_engine.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-reset || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \

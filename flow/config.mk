@@ -74,10 +74,12 @@ export GLOBAL_PLACEMENT_ARGS    = -timing_driven -keep_resize_below_overflow 0
 export POST_GLOBAL_PLACE_TCL    = flow/scan_stitch.tcl
 export POST_RESIZE_TCL          = flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL     = flow/detail_place.tcl
-# Repair leaves a fifth of each slew and capacitance limit for the detours
-# of detailed routing, which route_2 found 1,578 pins over at SS.
-export SLEW_MARGIN              = 20
-export CAP_MARGIN               = 20
+# Repair leaves part of each slew and capacitance limit for the detours of
+# detailed routing. route_2, repaired with no margin, had 1,578 pins over
+# the slew limit at SS; route_3, repaired after global routing with 20 %,
+# still had 35 (worst 0.340 ns against 0.32), so the margin is 30 %.
+export SLEW_MARGIN              = 30
+export CAP_MARGIN               = 30
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -92,8 +94,12 @@ export CTS_ARGS                 = -sink_clustering_enable -sink_clustering_size 
 export PRE_CTS_TCL              = flow/clock.tcl
 export POST_CTS_TCL             = flow/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
-export HOLD_SLACK_MARGIN        = 10
-export SETUP_SLACK_MARGIN       = 0
+# Margins (ps) over the estimates of global routing, from route_3: repair
+# after global routing ended at +0.0 ps of setup and +10.0 ps of hold, and
+# sign-off read -17.0 ps of setup at SS and -2.0 ps of hold at FF on the
+# routed, extracted layout. Each margin covers that loss with some room.
+export HOLD_SLACK_MARGIN        = 20
+export SETUP_SLACK_MARGIN       = 20
 
 # ----------------------------------------------------------------------------
 # Routing and reports

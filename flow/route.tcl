@@ -12,3 +12,21 @@
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.10
+
+# The clock network is built and repaired in the clock tree stage
+# (flow/clock_slew.tcl). repair_design after global routing otherwise
+# treats a clock net like any other: in route_3 it put a max_length buffer,
+# a BUFx16f of the slowest threshold, in front of clkbuf_leaf_2_clk, whose
+# input then read 73.9 ps at TT on the routed layout against 60 ps. The
+# clock nets are kept out of that repair.
+set clock_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    incr clock_nets
+  }
+}
+if {!$clock_nets} {
+  error "route.tcl: no clock net in the database"
+}
+puts "route.tcl: $clock_nets clock nets kept out of repair"

@@ -85,11 +85,6 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Gated branches
-# ----------------------------------------------------------------------------
-source flow/clock_balance.tcl
-
-# ----------------------------------------------------------------------------
 # Balance ctrl_clk to clk
 # ----------------------------------------------------------------------------
 # The two trees are built apart, and the small ctrl_clk tree arrives far

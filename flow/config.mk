@@ -98,7 +98,9 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 # after global routing ended at +0.0 ps of setup and +10.0 ps of hold, and
 # sign-off read -17.0 ps of setup at SS and -2.0 ps of hold at FF on the
 # routed, extracted layout. Each margin covers that loss with some room.
-export HOLD_SLACK_MARGIN        = 20
+# Hold stays at 15 ps, since every picosecond of hold margin on the scan
+# shift paths costs hundreds of buffers.
+export HOLD_SLACK_MARGIN        = 15
 export SETUP_SLACK_MARGIN       = 20
 
 # ----------------------------------------------------------------------------

@@ -93,6 +93,5 @@ reason = "registers are 32-bit words at byte offsets that are multiples of 4, an
 # ============================================================================
 [[retimed]]
 registers = ["s_axi_awready", "bist_active", "bist_wdata*", "queue_full", "add_dest_index*",
-             "u_bist_controller.read_stage*", "u_lane_*.negative_q*",
-             "u_lane_*.multiplicand_q*"]
-reason    = "synthesis merges registers whose next state equals another's: s_axi_awready with s_axi_wready, bist_active with running, the repeating bytes of the BIST background, the BIST read pipeline stages, queue_full with the level's top bit, and one sign bit of each lane with its select; in each lane, the register after the modulus constant table is moved ahead of the table, so the modulus side of multiplicand_q is held in 26 unnamed registers loaded from decodes of operation"
+             "u_bist_controller.read_stage*", "u_lane_*.negative_q*"]
+reason    = "synthesis merges registers whose next state equals another's: s_axi_awready with s_axi_wready, bist_active with running, the repeating bytes of the BIST background, the BIST read pipeline stages, queue_full with the level's top bit, and one sign bit of each lane with its select"

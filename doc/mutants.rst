@@ -14,25 +14,28 @@ and verdicts. Mutants 26 and 94 are marked equivalent by the tool itself.
 2 Surviving mutants
 ===================
 
-The surviving mutants and the reason why each changes no output are given in
-the following table.
+The surviving mutants, the reason why each would change no output, and the
+evidence are given in the following table. Mutant 10 is not equivalent, and
+the proof for mutant 16 is undecided, as section 3 describes.
 
 ======  =======  ============================================  ==========================================================  ============================
 Mutant  Draw     Change                                        Reason                                                      Evidence
 ======  =======  ============================================  ==========================================================  ============================
-2       all      Round-constant digit 0 gate loses its reset   The register has no reset value. It is reloaded by a        Trace comparison
-                 enable                                        whole round-constant fetch before every use, because an
-                                                               addition takes it only while the round constant is valid.
-10      all      Read-data gate of u_bank_2_2 always open      Every reader samples the read-data register in the cycle    Trace comparison
-                                                               after a read edge, where the gate is open in both
-                                                               versions. Extra captures land only in cycles that no
-                                                               reader samples.
-16      all      Lane 0 constant done no longer needs a valid  The extra done comes at a round-constant done. The lane 0   Trace comparison, probe
-                 constant tag                                  constant is then valid or loading, and the next consume
-                                                               is at least 130 cycles later, after the real done.
-27      all      Lane 2 longest-product compare reads an       All lanes have the same fixed product time, and lane 2      Trace comparison, coverage
-                 index that does not exist                     never finishes a first product before lane 1, so the
-                                                               lane 2 term never sets PERF_PRODUCT.
+2       all      Round-constant digit 0 gate loses its reset   The register has no reset value. After a reset the mutant   Proof round_constant_reset,
+                 enable                                        can hold other values in digit 0 and in the adder, state    trace comparison
+                                                               and accumulator registers fed from it, but no lane reads
+                                                               one of them before an addition has rewritten it (proved).
+10      all      Read-data gate of u_bank_2_2 always open      Not equivalent. Every sequencer read of the register        Proofs bank_read_gate and
+                                                               follows a read edge, where the gate is open in both         bank_read_reload, check
+                                                               versions (proved). The BIST compare can differ after a      bank_read_compare fails
+                                                               march that starts inside a core reset and runs with
+                                                               bist_active low.
+16      all      Lane 0 constant done no longer needs a valid  The extra done comes at a round-constant done. The lane 0   Trace comparison, probe,
+                 constant tag                                  constant is then valid or loading, and the next consume     proof constant_done
+                                                               is at least 130 cycles later, after the real done.          undecided
+27      all      Lane 2 longest-product compare reads an       All lanes take 131 cycles from start to done, and lane 2    Proof product_longest, trace
+                 index that does not exist                     never finishes a first product before lane 1, so the        comparison, coverage
+                                                               lane 2 term never sets PERF_PRODUCT (proved).
 100     control  Lane 2 clock gate always open                 While the gate is closed no operation is in flight          Proof lane_gate, trace
                                                                (proved). Registers that load on the extra edges are        comparison
                                                                read only under valid_1 or valid_2 and are reloaded
@@ -41,8 +44,8 @@ Mutant  Draw     Change                                        Reason           
                  sequencing                                    the drain branch cannot act while sequencing is high.       comparison
 ======  =======  ============================================  ==========================================================  ============================
 
-Each reason is given in full in section 3. The trace comparison and the probe
-are described in section 4.
+Each reason is given in full in section 3. The proofs, the trace comparison
+and the probe are described in section 4.
 
 3 Reasons
 =========
@@ -52,17 +55,32 @@ are described in section 4.
 
 Change: rtl/state_unit.sv:113, g_round_digit[0].u_gate enable 'digit_select | reset' becomes 'digit_select'.
 
-The round-constant digit flops have no reset, and during a core reset the
-forced-open gate only loads whatever load_word carries, so after a reset the
-register holds an arbitrary value in both versions. The adder reads
-round_constant only when add_b_select is ADD_B_ROUND_CONSTANT, and the
-sequencer issues such an addition only from MAIN_ADD while
-round_constant_valid is 1. That flag is cleared by reset and by start_now and
-set only by round_constant_done, the digit 7 tag of a round-constant fetch,
-whose digit 0 tag came four cycles earlier and loaded digit 0. The next fetch
-starts after the consume, and its digit 0 reaches the register at the sixth
-edge after the consume, while the adder has taken its operands at the second.
-So digit 0 is never read with a value that the mutant changes.
+The round-constant digit flops have no reset. During a core reset the
+original loads load_word into digit 0 at every edge, while the mutant keeps
+the old value, so after a reset the two can differ. The difference does not
+stay in digit 0. add_b_select resets to the round-constant code, and the
+adder's operand stage, its sum stage, the state and the accumulators all open
+their gates with reset, so the mutant can also leave other values in each of
+them.
+
+The proof tests/formal/round_constant_reset.sby runs the round sequencer with
+one state unit and keeps a flag for each of these registers that is set where
+the mutant may hold another value. The digit 0 flag is set at a reset edge
+and cleared when a round-constant tag loads digit 0. Every other flag follows
+its register's own gate enable in the state unit and takes the flag of the
+register that it loads from: the operand stage takes that of add_b, the sum
+stage that of the operand stage, and the state and accumulators that of the
+sum. The proof shows that after a reset no lane starts with a state operand
+whose flag is set. A lane reads the state unit only in its start cycle, and
+constants, lane results and the leaf are the same in both versions, so every
+lane and every output sees the same values. Lane done, the leaf head, RUN,
+digest_ready and the window requests are free inputs, which covers any lane
+and port timing. The state unit's clock gates are modelled open
+(tests/formal/icg_open.sv), which is sound because the claim reads only gate
+enables and the adder's valid and tag flops, which run on the ungated clock.
+The earlier argument, that an addition takes the round constant only after a
+fetch has reloaded digit 0, is covered too, since such an addition would mark
+the operand stage and then the register that it writes.
 
 3.2 Mutant 10
 -------------
@@ -71,16 +89,41 @@ Change: rtl/clock_gate.sv:13, SE of u_bank_2_2.u_read_gate held at 1, so the rea
 
 The register is read at three places: the lane 2 constant load and the
 window read-back in round_sequencer (lane_word[2] with tag_bank[3] = 2), and
-the BIST compare in the wrapper (bist_fail <= bist_compare & mismatch).
-A sequencer request in cycle N is registered to the wrapper at edge N+1,
-enables the macro at N+2, reads it at N+3 (read_q = 1) and lands in the
-read-data register at N+4, and the tag pipeline reads the word in cycle N+4
-only: the constant digit flop or const_rdata_q takes it at edge N+5. The BIST
-compare strobe is the same four stages behind the request. In each reading
-cycle the register was loaded at an edge with read_q = 1, where the gate is
-open in both versions and the macro output is the same, so the value read is
-the same. Captures at other edges change the register only in cycles that
-no reader samples.
+the BIST compare in the wrapper (bist_fail <= bist_compare & mismatch). The
+checks below compare the original wrapper with a copy whose read gate latch
+is tied to 1, and feed both macro read ports from one free word. The scan
+pins are held at 0, as in func and bist.
+
+* tests/formal/bank_read_gate.sby runs the round sequencer, the BIST
+  controller and both wrappers with free sequencer inputs. It proves that in
+  every cycle in which a lane 2 constant digit from tag bank 2 or a window
+  read of that bank is taken, both read-data registers hold the same word.
+* tests/formal/bank_read_reload.sby covers the state unit's loads at a reset
+  edge, where every constant digit takes the bank that tag stage 3 names. That
+  is bank 2_2 only at the first edge of a reset. It proves that after a reset
+  lane 2 starts with its constant register only once tags have loaded all
+  eight digits.
+* tests/formal/bank_read_compare.sby runs the BIST controller and both
+  wrappers with a free functional port. It fails at step 525, about 262
+  cycles.
+
+In the counterexample a core reset ends in the same cycle as the hold of
+bist_mode. The controller's reset and launch branch then sets sequencing,
+while running and bist_active stay 0, so a march runs that drives no collar
+but still sends its compare strobes. A collar loads bist_fail at every edge at
+which a functional request opens its access gate, comparing the read-data
+register with the expected pattern. The mutant's register then holds the
+macro output of the last edge and the original's the word of the last read,
+so their bist_fail differ. When bist_mode rises again, the new march samples
+the collars in its first cycle. A variant of the check kept outside the
+repository, with a result controller for each wrapper and bist_hold changing
+only on ctrl_clk edges, ends with bit 12 of BIST_FAIL_MAP set in the mutant
+only.
+
+Mutant 10 is therefore not equivalent, and the bench needs a run in which
+the core reset ends as the hold of bist_mode ends, window accesses reach bank
+2_2 while that march runs, and bist_mode then rises again. The same path can carry a stale compare
+into the original's results, which these checks do not cover.
 
 3.3 Mutant 16
 -------------
@@ -111,6 +154,18 @@ every round-constant done: 54, 72 and 36 with the constant valid, 189, 252 and
 126 with it loading, none with it idle or consumed in the same cycle, and
 at least 130 cycles from such an early valid to the next consume.
 
+The miter tests/formal/constant_done.sby runs the original sequencer and a
+copy whose tag_done_constant[0] the sby script replaces by tag_digit[3] = 7,
+with the three lanes (gates open, operands out of the cone), the state unit's
+adder valid stages for the drain, and free port inputs, and compares every
+sequencer output. abc pdr ran for 21 minutes without closing any of its 17
+outputs. A second run, with the outputs merged into one claim and dc2 and
+scorr ahead of pdr, was stopped after 14 minutes at frame 148. The proof
+therefore stays undecided and is not in the default list of
+tests/formal/run.sh. It needs the solver to relate the fetch engine's digit
+count to the lane's operation count, because the reason rests on a fetch of
+at most about 21 cycles being much shorter than a product.
+
 3.4 Mutant 27
 -------------
 
@@ -127,6 +182,18 @@ PERF_PRODUCT (the maximum of the three) does not depend on the lane 2 term,
 whether or not the mutant updates it. The coverage run agrees: the arm
 'product_longest[2] > product_pair' at rtl/round_sequencer.sv:996 is never
 taken (coverage/uncovered.txt).
+
+The proof tests/formal/product_longest.sby runs the round sequencer with the
+three lanes, their gates open (which gives the same busy and done, section
+3.5), and free port inputs. The check models the mutant's register: it loads
+the lane 2 product count at a lane 2 done in any cycle that a free bit
+allows, which covers every outcome of the compare with the missing element.
+The proof shows that the mutant's maximum and the original's product_maximum
+are equal in every cycle after a reset, so PERF_PRODUCT is the same. It
+closes by k-induction (smtbmc z3, depth 3) with invariants that tie each
+lane's operation count to the sequencer's product count (131 at done), keep
+every longest value at 0 or 131, and keep lane 1 ahead of lane 2 while no
+lane 0 or 1 product has ended.
 
 3.5 Mutant 100
 --------------
@@ -164,14 +231,47 @@ drain_count, and with it every output, is unchanged.
 4 Evidence
 ==========
 
-The two proofs are run from the repository root with ``tests/formal/run.sh``
-(sby with abc pdr, under a second each), which prints PASS or FAIL for each
-and fails on any FAIL or missing proof. Each proof was seen to fail on an
-edited copy of the RTL kept outside the repository. With
-``draining <= launch;`` in the reset and launch branch of
-``bist_controller.sv``, ``bist_sequence`` fails at step 1. With ``busy_q``
-released on ``valid_1 & last_1`` in ``montgomery_lane.sv``, ``lane_gate``
-fails at step 263, about one product.
+The proofs are run from the repository root with ``tests/formal/run.sh``,
+which prints PASS or FAIL for each and fails on any FAIL or missing proof. Its
+default list holds the six proofs that pass. ``bank_read_compare`` and
+``constant_done`` can be run by name and are left out of it. Every check
+starts its flops anywhere and makes its claim from the first reset edge on.
+The results and run times on this machine are listed in the following table.
+
+======================  ======  ==========================  ============  =====================
+Proof                   Mutant  Engine                      Time          Result
+======================  ======  ==========================  ============  =====================
+bist_sequence           108     abc pdr                     1 s           Pass
+lane_gate               100     abc pdr, two clock phases   2 s           Pass
+product_longest         27      smtbmc z3, k-induction      7 s           Pass
+round_constant_reset    2       abc dc2, scorr and pdr      33 s          Pass
+bank_read_reload        10      abc pdr                     10 s          Pass
+bank_read_gate          10      abc pdr, two clock phases   77 s          Pass
+bank_read_compare       10      abc pdr, two clock phases   14 s          Fails at step 525
+constant_done           16      abc pdr                     over 20 min   Undecided
+======================  ======  ==========================  ============  =====================
+
+A check with two clock phases toggles ``clk`` at every solver step, so that
+the latch in each clock gate is modelled, and its steps are half cycles.
+Each passing proof was seen to fail on an edited copy of the RTL kept outside
+the repository, as listed in the following table.
+
+======================  ==================================================================  ===============================
+Proof                   Edit of the copy                                                    Result
+======================  ==================================================================  ===============================
+bist_sequence           ``draining <= launch;`` in the reset and launch branch of           Fails at step 1
+                        ``bist_controller.sv``
+lane_gate               ``busy_q`` released on ``valid_1 & last_1`` in                      Fails at step 263, about one
+                        ``montgomery_lane.sv``                                              product
+product_longest         Lane 2's product count starts at 2 instead of 1 in                  Induction fails. abc bmc3 on
+                        ``round_sequencer.sv``                                              the claim alone fails at step
+                                                                                            149
+round_constant_reset    The first digit of a round-constant fetch is tagged as a constant   Fails at step 54
+                        (``fetch_kind`` without ``start_round_constant``)
+bank_read_reload        The fetch engine starts at digit 2 and skips digit 1                Fails at step 16
+bank_read_gate          The read gate of ``sram_256x32.sv`` opens on ``ce_q`` instead of    Fails at step 13
+                        ``read_q``
+======================  ==================================================================  ===============================
 
 The trace comparison is not kept in the repository, because it builds on the
 sign-off tool's mutated netlist. The bench was built with Verilator against
@@ -183,5 +283,6 @@ mutant and with each of mutants 2, 10, 16, 27, 100 and 108, from the all-ones
 start that the tool uses and from a random start. Every survivor's trace is
 identical to the unmutated one in all 20 runs (12,420 output changes in the
 workload run). As a control, caught mutant 30 changes the trace in 5 of the 10
-runs from each start. Mutants 2, 10, 16 and 27 rest on the reasons above and
-this comparison, not on a proof.
+runs from each start. For mutant 10 the comparison shows only that
+no bench run reaches the case in section 3.2, and mutant 16 rests on its
+reason and this comparison, not on a proof.

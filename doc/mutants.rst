@@ -120,10 +120,18 @@ repository, with a result controller for each wrapper and bist_hold changing
 only on ctrl_clk edges, ends with bit 12 of BIST_FAIL_MAP set in the mutant
 only.
 
-Mutant 10 is therefore not equivalent, and the bench needs a run in which
-the core reset ends as the hold of bist_mode ends, window accesses reach bank
-2_2 while that march runs, and bist_mode then rises again. The same path can carry a stale compare
-into the original's results, which these checks do not cover.
+Mutant 10 is therefore not equivalent. The testbench run bist_reset_exit
+takes the engine through that sequence from the ports: the core reset ends as
+the hold of bist_mode ends, window accesses reach bank 2_2 while the stray
+march runs, and bist_mode then rises again. It fails on the unmutated RTL as
+well, because the stray march leaves a failing compare in the collar of bank
+2_2 and the next march reports FAIL with FIRST_FAIL 12, where the interface
+document (section 10) gives clear results. The run gives the same errors with
+the mutant, so it does not tell the two apart. On a copy of the RTL whose BIST
+controller does not launch inside a reset, the run passes with and without
+the mutant. The run is not in the sign-off bench list while it fails on the
+RTL, and mutant 10 stays alive until the RTL is changed and the question is
+asked again on the changed design.
 
 3.3 Mutant 16
 -------------

@@ -2097,6 +2097,116 @@ module poseidon_engine_tb;
   endtask
 
   // ==========================================================================
+  // Run: bist_reset_exit
+  // ==========================================================================
+  // Window words of bank 2_2, macro 12
+  localparam int BANK_2_2_WORD = 2 * 1280 + 2 * 256;
+
+  // Lengths of a passing march, as the BIST test sequence gives them
+  localparam longint      MARCH_PIN_CYCLES = 10252;
+  localparam logic [31:0] MARCH_CYCLES     = 32'd10246;
+  localparam longint      MARCH_LIMIT      = 30000;
+
+  // The four backgrounds, their inverses and two other words
+  localparam logic [31:0] BANK_PATTERNS [10] = '{
+    32'h00000000, 32'hFFFFFFFF, 32'h55555555, 32'hAAAAAAAA, 32'h33333333,
+    32'hCCCCCCCC, 32'h0F0F0F0F, 32'hF0F0F0F0, 32'hA5C3E1F0, 32'h1E2D3C4B
+  };
+
+  // rst_n and bist_mode change together just after a ctrl_clk edge. The
+  // core is then free of both at one clk edge, the fourth after the rise of
+  // rst_n and the second after the ctrl_clk edge that samples bist_mode low.
+  task automatic end_reset_with_hold(input string what);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES + 1) @(posedge clk);
+    align_ctrl();
+    rst_n     <= #(DRIVE_NS) 1'b1;
+    bist_mode <= #(DRIVE_NS) 1'b0;
+    flush_core_model();
+
+    // Reset state, no march and no result
+    repeat (8) @(posedge clk);
+    read_check(REG_STATUS, QUEUE_EMPTY, STATUS_BITS, OKAY, {what, ": STATUS"});
+    read_check(REG_CTRL, 0, 1, OKAY, {what, ": CTRL"});
+    read_check(REG_BIST_STATUS, 0, BIST_FIELDS, OKAY, {what, ": BIST_STATUS"});
+    read_check(REG_BIST_FAIL_MAP, 0, 32'hFFFFF, OKAY, {what, ": BIST_FAIL_MAP"});
+    if (bist_done_s || bist_fail_s) begin
+      fail($sformatf("%s: pins bist_done %b, bist_fail %b", what, bist_done_s, bist_fail_s));
+    end
+  endtask
+
+  // Writes and reads back words of bank 2_2 for at least the given cycles
+  task automatic bank_traffic(input int first, input longint cycles, input string what);
+    longint      start;
+    int          access;
+    int          word;
+    logic [31:0] data;
+
+    start  = cycle;
+    access = first;
+    while (cycle - start < cycles) begin
+      word = BANK_2_2_WORD + (access * 37) % 256;
+      data = BANK_PATTERNS[access % 10];
+      write_check(word_address(word), data, 4'hF, OKAY, what);
+      read_check(word_address(word), data, '1, OKAY, what);
+      repeat (2 * (access % 3)) @(posedge clk);
+      access++;
+    end
+  endtask
+
+  // A whole march on bist_mode, judged as on good macros
+  task automatic march_after_exit(input string what);
+    longint      start;
+    longint      cycles;
+    logic [31:0] counted;
+
+    enter_bist();
+    @(posedge ctrl_clk);
+    start = cycle;
+    repeat (64) @(posedge clk);
+    read_check(REG_BIST_STATUS, BIST_RUNNING, BIST_FIELDS, OKAY, {what, ": BIST_STATUS while running"});
+    read_check(REG_BIST_FAIL_MAP, 0, 32'hFFFFF, OKAY, {what, ": BIST_FAIL_MAP while running"});
+    write_check(word_address(BANK_2_2_WORD), 32'h0, 4'hF, SLVERR, {what, ": window write"});
+    wait_bist_done(start, cycles);
+    check_bist_result(0, 0, what);
+
+    read_register(REG_BIST_CYCLES, counted);
+    if (counted != MARCH_CYCLES) begin
+      fail($sformatf("%s: BIST_CYCLES %0d, a passing march reads %0d", what, counted, MARCH_CYCLES));
+    end
+    if (cycles != MARCH_PIN_CYCLES || cycles >= MARCH_LIMIT) begin
+      fail($sformatf("%s: bist_done after %0d cycles, expected %0d", what, cycles, MARCH_PIN_CYCLES));
+    end
+    $display("%s: BIST_CYCLES %0d, %0d cycles at the pins", what, counted, cycles);
+  endtask
+
+  task automatic run_bist_reset_exit();
+    // Exit from a running march, traffic, then bist_mode again at once
+    enter_bist();
+    @(posedge ctrl_clk);
+    repeat (300) @(posedge clk);
+    read_check(REG_BIST_STATUS, BIST_RUNNING, BIST_FIELDS, OKAY, "first march: BIST_STATUS");
+    end_reset_with_hold("exit from a running march");
+    bank_traffic(0, 1000, "bank 2_2 after the first exit");
+    march_after_exit("march after the first exit");
+
+    // Exit after a finished march, traffic, then no access for longer
+    // than a march
+    end_reset_with_hold("second exit");
+    bank_traffic(3, 1000, "bank 2_2 after the second exit");
+    repeat (11000) @(posedge clk);
+    march_after_exit("march after the second exit");
+
+    // Traffic for longer than a march
+    end_reset_with_hold("third exit");
+    bank_traffic(5, 11000, "bank 2_2 after the third exit");
+    march_after_exit("march after the third exit");
+    leave_bist();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -2144,6 +2254,7 @@ module poseidon_engine_tb;
       "constants":         watchdog_cycles = 200000;
       "noncanonical":      watchdog_cycles = 320000;
       "queue_full":        watchdog_cycles = 200000;
+      "bist_reset_exit":   watchdog_cycles = 80000;
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -2183,6 +2294,7 @@ module poseidon_engine_tb;
       "bist_midtraffic":   run_bist_midtraffic();
       "constants":         run_constants();
       "noncanonical":      run_noncanonical();
+      "bist_reset_exit":   run_bist_reset_exit();
       default:             run_queue_full();
     endcase
 

@@ -171,26 +171,39 @@ SIGNOFF_OUT = build/signoff/poseidon_engine
 SIGNOFF_ARGS ?=
 
 check-final: $(STAMPS)/final
-	@status=0; \
+	@mkdir -p build/checks; status=0; \
 	python3 scripts/check_counts.py $(RESULTS)/6_final.odb --out build/checks/counts_final || status=1; \
 	if [ -d $(SIGNOFF_OUT)/parasitics ]; then \
-	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECK_MODES="func bist scan_shift scan_capture" \
-	    openroad -no_init -no_splash -exit -threads 1 scripts/check_clocks.tcl || status=1; \
+	  pids=""; \
+	  for mode in func bist scan_shift scan_capture; do \
+	    CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECK_MODES=$$mode \
+	      openroad -no_init -no_splash -exit -threads 1 scripts/check_clocks.tcl > build/checks/clocks_final_$$mode.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  python3 scripts/check_scan_flush.py $(RESULTS)/6_final.odb --description $(RESULTS)/6_final_scan_chains.txt || status=1; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  cat build/checks/clocks_final_func.log build/checks/clocks_final_bist.log \
+	    build/checks/clocks_final_scan_shift.log build/checks/clocks_final_scan_capture.log; \
 	else \
 	  echo "FAIL check_clocks: no extracted parasitics in $(SIGNOFF_OUT)/parasitics"; status=1; \
+	  python3 scripts/check_scan_flush.py $(RESULTS)/6_final.odb --description $(RESULTS)/6_final_scan_chains.txt || status=1; \
 	fi; \
-	python3 scripts/check_scan_flush.py $(RESULTS)/6_final.odb --description $(RESULTS)/6_final_scan_chains.txt || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # From a clean checkout: the flow to GDS, the whole sign-off, then the
-# project's own checks and the hand-off views with their checks. Every part runs; the target fails if any does.
+# project's own checks and the hand-off views with their checks. Every part
+# runs; the target fails if any does.
+# The hand-off views and their checks run beside the sign-off, since
+# neither reads the other's results; their output follows at the end.
 signoff: $(STAMPS)/final
-	@status=0; \
+	@mkdir -p build/checks; status=0; \
+	$(MAKE) --no-print-directory check-handoff > build/checks/handoff.log 2>&1 & handoff=$$!; \
 	signoff run signoff/poseidon_engine.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-reset || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
-	$(MAKE) --no-print-directory check-handoff || status=1; \
+	wait $$handoff || status=1; \
+	cat build/checks/handoff.log; \
 	exit $$status

@@ -33,6 +33,11 @@ route_3, first tree (trial)   681de91     grt        +0.6    n/r     +10.0     0
 route_3                       681de91     cts        +2.0    n/r     +10.0     n/a    n/a      80,051       n/r
 route_3                       681de91     grt        +0.0    n/r     +10.0     0      n/a      n/r          n/r
 route_3                       681de91     final      -17.0   -293    -2.0      0      0        80,781       11,155
+route_4a (stopped)            681de91     cts        n/r     n/r     -178.0    n/a    n/a      n/r          n/r
+route_4 (record below)        681de91     place      +13.1   n/r     not run   n/a    n/a      n/r          n/r
+route_4                       681de91     cts        +20.3   n/r     +9.2      n/a    n/a      80,915       n/r
+route_4                       681de91     grt        +20.3   n/r     +5.2      0      n/a      81,569       n/r
+route_4                       681de91     final      -12.2   -12     +6.6      0      0        81,521       11,163
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -54,6 +59,10 @@ write-data registers.
 * ``route_3.rst``: the band split both ways around the state unit, the
   clock slew repair, buffered scan pins and hold timed on ``scan_in``,
   from synthesis.
+* ``route_4.rst``: repair margins from route_3's losses, clock nets kept
+  out of repair after global routing, the lane modulus table mapped to
+  logic before synthesis merges it, and the first whole ``make signoff``
+  from a clean checkout; with the stopped attempt route_4a.
 
 The clock-tree row of place_52 is from a fresh timing session at SS (setup)
 and FF (hold) on estimated parasitics; the flow's own report at the end of
@@ -82,3 +91,10 @@ The route_3 rows up to global routing are the flow's own reports over the
 slow and fast corners, setup and hold with the flow's margins (0 and 10
 ps), from the logs of the placement, clock-tree and global-route stages;
 its final row is from its sign-off run (hold at FF in func).
+
+The route_4 rows up to global routing are the flow's own reports over the
+slow and fast corners, setup and hold measured against the flow's margins
+of 20 and 15 ps, so hold of +9.2 and +5.2 ps is short of the margin but
+positive. The route_4a row is the first hold slack that repair after the
+clock tree reported, and the run was stopped in that stage (``route_4.rst``, section 2). The
+route_4 final row is from its sign-off run (hold at FF in func).

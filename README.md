@@ -9,26 +9,26 @@ digest with its tree index out of the east edge. Constants sit in fifteen
 256x32 SRAMs loaded over AXI4-Lite; a March C- controller tests all 20 SRAMs,
 and every flop but the reset synchronizers is on one of 24 scan chains.
 
-The design is **not signed off**. Run route_3 (`runs/route_3.rst`) built
-the frozen RTL (commit 681de91) from synthesis with the flow of commit
-0d9e81e, routed it with no violation and ran the whole sign-off on its
-final database, all four modes at SS, TT and FF: SIGNOFF FAIL with 21
-checks passing. Routing, drc, lvs and clocks pass every item of their own
-(0 router violations, 0 deck violations, 0 shorts and opens) and failed
-only on pending rows left from route_2, which are now removed. Open, in
-`signoff/pending`: slack (setup -17.0 ps at SS on port paths, hold -2.0 ps
-at FF, scan hold -10.2 ps from `bist_mode`), electrical (35 pins over 0.32
-ns at SS), the rtl check (undecided), and the project's clock check. The figures
-below come from that run and its sign-off (configuration of commit
-5e0e194 with the locked limits of commit a39ff98) unless a row says
-otherwise. The ECO stage, which repairs the routed database, was written
-during the run; its repair works, but its rerouting on route_3's database
-broke down (1,289,377 violations a third into its first pass) and was
-stopped, so the final stage takes the routed database as before.
+The design is **not signed off**. Release 1.0 (`doc/release.rst`) comes
+from run route_4 (`runs/route_4.rst`): one `make signoff` on a clean clone
+of commit 1ec5d3a, with the frozen RTL (commit 681de91), from synthesis to
+the hand-off views, all four modes at SS, TT and FF. Its sign-off ended
+SIGNOFF FAIL with 24 checks passing. Two of its three failing checks, rtl
+and electrical, pass every item of their own and failed only on pending
+rows left from route_3, which are now removed. Open: one endpoint misses
+setup by 12.2 ps at SS in func and bist, on a carry path inside the state
+unit's adder, and the digest port registers spread up to 58.9 ps from the
+clk mean at SS against a 46.85 ps window. Hold passes in every mode and
+corner, and every routing, deck, electrical and IR check passes. Two items
+of the project's own are open: its clock check (four
+clock-network pins over 60 ps at TT and digest port registers outside
+their window at SS) and the testbench run `bist_reset_exit`, which shows a
+fault of the frozen BIST controller. The figures below come from route_4
+and its sign-off unless a row says otherwise.
 
-![Final routed database of run route_3, cells coloured by unit](runs/route_3.png)
+![Final routed database of run route_4, cells coloured by unit](runs/route_4.png)
 
-Final database of run route_3 (217.0 x 166.3 um die): lanes 1 and 2
+Final database of run route_4 (217.0 x 166.3 um die): lanes 1 and 2
 orange and olive at the west, state unit blue in the middle, lane 0 red and
 the egress purple at the east, sequencer cyan, ingress green, control
 brown, BIST pink, SRAM wrappers and repair grey, macros hatched.
@@ -51,93 +51,103 @@ goal on die_area_um2.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock, func and bist | 0.937 ns at SS, hold at FF | setup -17.0 ps at SS (59 endpoints, port paths from `leaf_data` and `digest_ready` and the state adder), hold -2.0 ps at FF (2 endpoints); no repair on the routed database | route_3 sign-off |
-| Scan modes | hold at every corner | hold -10.2 ps at SS from `bist_mode` to its register; `scan_in` to the chain heads meets hold (+55.0 ps at SS, +0.4 ps at FF) | route_3 sign-off |
-| Compression | at most 45,000 cycles | 38,376 cycles | route_3 sign-off (bench) |
-| Product time | at most 150 cycles | 131 cycles | route_3 sign-off (bench) |
-| Memory BIST | under 30,000 cycles | 10,252 cycles | route_3 sign-off (bench) |
-| Outline | die at most 36,096 um2, aspect 1.0 to 1.5 | 217.026 x 166.32 um, 36,096 um2, aspect 1.30 | route_3 sign-off (goals) |
-| Placed cells | about 50,000 planned, corrected to about 81,000 | 80,781 standard cells (1.62 x 50,000): 57,629 logic cells and 10,822 flops at the tree, 86 clock gates, 7,747 hold buffers, 3,059 repair buffers, 1,486 clock-tree cells, besides 6,090 taps | route_3, `check_counts.py` |
-| Utilization | 52% at the start | 52.4% at the floorplan, 56.8% in the final database | route_3, `check_counts.py` |
-| Routing | M1 to M7, M8 and M9 power | 0 violations, 709,955 um on M2 to M7, no net open | route_3 sign-off (routing) |
-| DRC and LVS | no class of error beyond a stock block's | drc 0 violations of 258 rules; lvs 0 shorts, 0 opens | route_3 sign-off |
-| Static IR drop | within 3% per rail | 0.92% on VSS, 0.85% on VDD, with the bump sources | route_3 sign-off (ir) |
-| Power | | 73.9 mW at TT over the bench workload, 58.95 mW of it in the SRAMs | route_3 sign-off (power) |
-| SLVT share | at most 35% | 19.5% | route_3, `check_counts.py` |
-| Scan | at most 24 chains of 500 | 24 chains (466, 464 and 102 flops); flush passes on the final netlist | route_3, `check_scan_flush.py` |
-| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | port registers pass (worst +33.3 ps at SS); register clock pins at most 48.4 ps at TT; six clock-network pins over 60 ps at TT (worst 94.6 ps); clk skew 133.9 ps at SS | route_3 sign-off (clocks), `check_clocks.tcl` |
-| Middle band | no cut above about 80% of its capacity | placement: at most 70% of the M4 and M6 tracks (route_2: 107%); global route: 77% of the horizontal capacity (route_2: 110%) | route_3, `band_cut.tcl`, `congestion_map.py` |
-| Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | route_3 sign-off (mutants) |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches, no exclusion | route_3 sign-off (coverage) |
+| Clock, func and bist | 0.937 ns at SS, hold at FF | setup -12.2 ps at SS on one endpoint (`u_state_unit/u_adder.sum_q[241]`); every port path meets; hold met at SS, TT and FF | route_4 sign-off (slack) |
+| Scan modes | hold at every corner | met in scan_shift and scan_capture at SS, TT and FF | route_4 sign-off (slack) |
+| Compression | at most 45,000 cycles | 38,376 cycles | route_4 sign-off (bench) |
+| Product time | at most 150 cycles | 131 cycles | route_4 sign-off (bench) |
+| Memory BIST | under 30,000 cycles | 10,252 cycles | route_4 sign-off (bench) |
+| Outline | die at most 36,096 um2, aspect 1.0 to 1.5 | 217.026 x 166.32 um, 36,096 um2, aspect 1.30 | route_4 sign-off (goals) |
+| Placed cells | about 50,000 planned, corrected to about 81,000 | 81,521 standard cells (1.63 x 50,000): 57,302 logic cells, 10,744 flops, 86 clock gates, 8,418 hold buffers, 3,485 repair buffers, 1,486 clock-tree cells, besides 6,090 taps | route_4, `check_counts.py` |
+| Utilization | 52% at the start | 56.9% in the final database | route_4, `check_counts.py` |
+| Routing | M1 to M7, M8 and M9 power | 0 violations after pass 8, 703,223 um on M2 to M7, 904,902 vias | route_4 sign-off (routing) |
+| DRC and LVS | no class of error beyond a stock block's | drc 0 violations of 258 rules (75 of 374 windows); lvs 0 shorts, 0 opens | route_4 sign-off |
+| Electrical | slew, capacitance and fanout limits | every pin within its limits at SS, TT and FF (route_3: 35 slew pins at SS) | route_4 sign-off (electrical) |
+| Static IR drop | within 3% per rail | 0.82% on VSS, 0.77% on VDD, with the bump sources | route_4 sign-off (ir) |
+| Power | | 73.4 mW at TT over the bench workload | route_4 sign-off (power) |
+| SLVT share | at most 35% | 16.1% | route_4, `check_counts.py` |
+| Scan | at most 24 chains of 500 | 24 chains (22 of 463 flops, 452 and 102); flush passes on the final netlist | route_4, `check_scan_flush.py` |
+| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | sign-off: digest port registers up to 58.9 ps from the mean at SS (48 of 552 over 46.85 ps) and 48.8 ps at TT, register clock pins pass; own check: 4 clock-network pins over 60 ps at TT (worst 72.4 ps), 48 digest port registers outside the window at SS (worst +58.9 ps), clk skew 130.1 ps at SS | route_4 sign-off (clocks), `check_clocks.tcl` |
+| Middle band | no cut above about 80% of its capacity | placement: at most 68.5% of the M4 and M6 tracks | route_4, `band_cut.tcl` |
+| Equivalence to the RTL | | rtl: every compare point proved (route_3: undecided); equiv passes | route_4 sign-off (rtl) |
+| Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | route_4 sign-off (mutants) |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches, no exclusion | route_4 sign-off (coverage) |
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model (`model/`), the
-full RTL (`rtl/`, frozen), the top-level testbench (`tb/`, 10 runs, all
-passing), the sign-off configuration with the four modes, the constraints,
-the flow from RTL to GDS (the routed-database ECO is a stage of its own,
-whose rerouting is open),
-the mutant and coverage bars with a reason for each surviving mutant
-(`doc/mutants.rst`), the size check, the integration notes for the die
-(`doc/integration.rst`), the BIST register map and test sequence
-(`doc/bist.rst`), the scan description with the chain order of the route_3
-final netlist (`doc/scan.rst`, `doc/scan_chains.txt`), the hand-off views
-(`make handoff`), and a whole sign-off run of a design routed without
-violation, with its record (`runs/signoff.csv`, `runs/route_3.rst`).
+full RTL (`rtl/`, frozen), the top-level testbench (`tb/`, 10 runs in the
+sign-off list, all passing), the sign-off configuration with the four
+modes, the constraints, the flow from RTL to GDS, the mutant and coverage
+bars (`doc/mutants.rst`, with proofs for mutants 2, 27, 100 and 108), the
+size check, the integration notes for the die (`doc/integration.rst`), the
+BIST register map and test sequence (`doc/bist.rst`), the scan description
+(`doc/scan.rst`, `doc/scan_chains.txt`), the hand-off views (`make
+handoff`), and release 1.0 from one clean-checkout `make signoff`
+(`doc/release.rst`, `runs/route_4.rst`, `runs/signoff.csv`).
 
-The middle band no longer overflows: on the route_3 placement every
-vertical cut of the band carries at most 70% of its M4 and M6 tracks
-(route_2: 107%), its global route ends without overflow, and detailed
-routing ends on its own after pass 6 with no violation in 1 h 51 min
-(route_2: 3,517 after pass 3 in 2 h 27 min). The arrangement change had a
-design review of its own (`doc/design_review.rst`, section 3).
+Closed in route_4 against route_3: hold in every mode and corner (route_3:
+-2.0 ps at FF and -10.2 ps in the scan modes), the port setup paths (route_3:
+-17.0 ps from `leaf_data`), every slew and capacitance limit (route_3: 35
+pins at SS), and the rtl check, which now proves every compare point
+(route_3: undecided after random cycles), because synthesis keeps the
+lanes' `multiplicand_q` flops.
 
-Open, each listed in `signoff/pending` with route_3's figures:
+Open, each listed in `signoff/pending`:
 
-- slack: setup -17.0 ps at SS on port paths (`leaf_data` into the ingress
-  registers, `digest_ready`) and in the state adder, hold -2.0 ps at FF on
-  two scan-shift paths, and hold -10.2 ps in the scan modes from
-  `bist_mode` to its register, which the flow constraints left untimed
-  (fixed in the constraints from commit 2f71105, not yet run). The ECO
-  stage's repair read -14.8 ps and -2.0 ps with the flow's own extraction
-  and added 497 cells, but its rerouting broke down and was stopped
-  (`runs/route_3.rst`, section 8); finding why is the next step.
-- electrical: 35 pins over 0.32 ns at SS from routing detours, for the
-  ECO stage to repair once its rerouting works.
-- rtl: the sign-off check ended undecided, because its random runs moved
-  none of the 378 registers behind `[[retimed]]` in this netlist (route_2's
-  passed); the cause is not found.
-- `check_clocks`: six clock-network pins over 60 ps at TT (worst 94.6 ps,
-  behind a buffer that the repair after global routing put on a clock
-  net), and clk skew of 133.9 ps at SS. `flow/clock_balance.tcl` (commit
-  ba0ea02, not yet in a run) narrowed the spread of the arrivals from 73.6
-  to 43.2 ps on this tree in a trial; the trunk itself is still the
-  builder's.
-
-Listed weaknesses: rtl rests 383 of its 33,591 compare points on random
-cycles rather than a proof (`runs/route_1.rst`, section 4). The project's
-clock check cannot time the 9,470 flops behind clock gates in scan_shift,
-where OpenSTA passes no edge through a gate whose SE is held at 1. Sign-off
-does time them (its route_2 scan_shift report gives slacks at such a flop,
-and its clock check counts all 10,842 clock pins in that mode), so the
-check of record is sign-off's. Mutants 2, 10, 16 and 27 survive on
-reasons from the RTL and a trace comparison, not on proofs.
+- slack: setup -12.2 ps at SS in func and bist on one endpoint, the carry
+  path from `u_state_unit/u_adder.operand_propagate[124]` to `sum_q[241]`.
+  Every gate on it is already of the fastest threshold, except the launch
+  flop (`SDFHx1` of the regular threshold, 172.5 ps from clock to QN into
+  15.4 fF). A swap of threshold on the routed database changes no wire;
+  the ECO stage that would do it is not written, and the ECO stage's
+  rerouting is still broken (`runs/route_3.rst`, section 8).
+- clocks: the digest port registers spread up to 58.9 ps from the clk
+  mean at SS (48 of 552 port registers over the 46.85 ps window; latest
+  `u_digest_egress/digest_index[3]` at 506.9 ps against a mean of 448.1
+  ps) and 48.8 ps at TT, in func and bist. The egress strip sits at the
+  east edge, farthest from the clk pin, and the tree is still the
+  builder's with the slew repair.
+- `check_clocks` (project): four clock-network pins over 60 ps at TT (worst
+  72.4 ps at the input of `clkbuf_leaf_18_u_state_unit/g_state[1].state_clk`),
+  and 48 digest port registers outside the 46.9 ps window at SS (worst
+  +58.9 ps from the clk mean). clk skew is 130.1 ps at SS.
+- `bench_bist_reset_exit` (project): the new testbench run fails on the
+  frozen RTL. When a core reset ends in the cycle in which the hold of
+  `bist_mode` ends, `rtl/bist_controller.sv` starts a march with `running`
+  and `bist_active` low; its compare strobes turn window accesses to bank
+  2_2 into failing compares in the collar, and the next march on good
+  macros reports FAIL with FIRST_FAIL 12. The fix (no launch inside a
+  reset) passes the run on a copy, but changes the RTL, so it needs a new
+  run from synthesis.
+Listed weaknesses: the project's clock check cannot time the 9,392 flops
+behind clock gates in scan_shift, where OpenSTA passes no edge through a
+gate whose SE is held at 1; sign-off does time them, so the check of
+record is sign-off's. Mutant 10 is not equivalent (`doc/mutants.rst`,
+section 3.2) and survives until the BIST controller is fixed; mutant 16
+rests on a reason and a trace comparison, its proof being undecided.
 
 ## Tests
 
 The test command is `make ci` (run by `.ci/run`). It runs the model's
-pytest suite, the four-state reset check, the two proofs behind the
-surviving mutants' reasons (`tests/formal/run.sh`, sby, a few seconds),
+pytest suite, the four-state reset check, the six proofs behind the
+surviving mutants' reasons (`tests/formal/run.sh`, sby, about 2.5 minutes),
 `signoff run signoff/poseidon_engine.toml --only
 lock,design,bench,mutants,coverage`, the flow through placement (`make
 place`), `signoff run --early` on the placed database, `make check`, which
 holds the placed design to the floorplan and scan targets, and `make
 band-cut`, which holds every vertical cut of the middle band to 80% of its
-M4 and M6 tracks. The sign-off groups run beside the flow with `-j 6` and
-took 7.5 minutes on five cores (bench 94 s, mutants 444 s, coverage 97 s),
-so the flow to placement sets the length of the whole run, about 40
-minutes on 15 cores. The whole of `make ci` has not been timed since
-coverage and the band check joined it.
+M4 and M6 tracks. The sign-off groups run beside the flow with `-j 6`. A
+trial of `.ci/run` on a clean clone of commit 1ec5d3a, with an empty home
+folder, passed in 41 minutes (2,450 s) beside the route_4 run; the later
+commits add four proofs (2.5 minutes in all), one testbench run that is
+not in the bench list, and documents.
+
+The testbench run `bist_reset_exit` (`+test=bist_reset_exit`) fails on the
+frozen RTL and is listed in `signoff/pending`: a core reset that ends as
+the hold of `bist_mode` ends starts a march with `running` and
+`bist_active` low, and the next march on good macros reports FAIL with
+FIRST_FAIL 12. It stays out of the sign-off bench list until the RTL is
+changed (section Status).
 
 Unit benches of the lane, the core and the periphery are in `tests/unit/`,
 each with its own script; they are not part of `make ci`.
@@ -156,22 +166,25 @@ against its tracks. `scripts/congestion_map.py` draws the global-route
 demand and gives the worst band cut's share of the horizontal capacity,
 and `scripts/signoff_summary.py` tabulates a sign-off
 report for the run records, and `scripts/drc_map.py` tabulates and maps the
-router's violations. On the route_3 final database the flush, reset and
-count checks pass; the clock check fails on clock slew at TT (6
-clock-network pins over 60 ps, worst 94.6 ps at a leaf buffer's input;
-route_2: 45 pins, worst 204.1 ps).
+router's violations. In run route_4 the reset check passed, and on its
+final database the flush and count checks pass; the clock check fails on
+clock slew at TT (4 clock-network pins over 60 ps, worst 72.4 ps at a leaf
+buffer's input; route_3: 6 pins, worst 94.6 ps) and on the digest port
+registers at SS and TT.
 
 `make signoff` builds from a clean checkout to GDS, runs the whole
-sign-off and then
-the project's checks on the final database and the hand-off views with
-their checks. Run route_3 ran `make cts` and `make route` from synthesis
-in a build of its own, and its final stage through `make step` on a copy of
-the routed build, without the ECO stage; `make signoff` has not been run
-from a clean checkout to the end. The stages of route_3 took 3.3 minutes
-for synthesis, 1.5 for the floorplan, 24 for placement (8 threads), 16
-for the clock tree, 20 for global routing, 119.5 for detailed routing (13
-threads) and 7 for the final stage, and its sign-off 28.4 minutes (-j
-14), about 3 h 40 min in all.
+sign-off with the hand-off views and their checks beside it, and then the
+project's checks on the final database. Run route_4 is one `make signoff
+THREADS=12 SIGNOFF_ARGS=--record` on a clean clone of commit 1ec5d3a. Its
+stages took 4 minutes for synthesis, 2 for the floorplan, 30 for
+placement, 19 for the clock tree, 15 for global routing, 135 for detailed
+routing and 6 for the final stage, 3 h 32 min from the start to the final
+database. Its sign-off took 36 minutes (-j 12). The project's checks and
+the hand-off views were run beside the sign-off on the same database, with
+the commands of `make check-final` and `make check-handoff`, since the
+run's own sequence of commit 1ec5d3a would have ended after the time at
+which this record had to land (`runs/route_4.rst`, section 6). From commit
+6a0b94d on, `make signoff` runs them in parallel itself.
 
 ## Hand-off views
 
@@ -220,19 +233,17 @@ following limits of these models.
   arc, and the bound stands in the block's SDC only.
 - The SRAM views are typical only, so the figures are estimates.
 
-`make check-handoff` ran on the route_3 final database (views in a folder
-of their own, from the copy of the routed build that its sign-off read)
-with the results in the following table. On route_2's views the FF model
-had read two east outputs 9.92 and 9.40 ps early, over the tolerance.
+`make check-handoff` ran on the route_4 final database (views in a folder
+of their own, beside the sign-off) with the results in the following table.
 
 | Check | Result |
 |---|---|
 | GDS | `cmp` with `6_final.gds`: equal |
-| LEF (`check_handoff_lef.tcl`) | pass: 721 of 721 ports compared, the block's extent and the obstructions on 9 layers |
-| Netlists (`check_handoff_netlist.tcl`) | pass: 80,801 instances in the plain netlist and 192,895 with 385,790 supply connections in the physical one |
-| Liberty, SS | pass: 1,003 slacks, worst difference 5.74 ps, within 9.37 ps (1% of the core period) |
-| Liberty, TT | pass: worst difference 6.05 ps |
-| Liberty, FF | pass: worst difference 7.24 ps |
+| LEF (`check_handoff_lef.tcl`) | pass: 721 of 721 ports compared, the block's extent and the obstructions |
+| Netlists (`check_handoff_netlist.tcl`) | pass: 81,541 instances in the plain netlist and 193,302 with 386,604 supply connections in the physical one |
+| Liberty, SS | pass: 1,003 slacks, worst difference 6.00 ps, within 9.37 ps (1% of the core period) |
+| Liberty, TT | pass: worst difference 6.35 ps |
+| Liberty, FF | pass: worst difference 7.53 ps |
 | Netlist equivalence (sign-off `equiv`) | pass: 6 of 6 items, with scan_mode = 0 and scan_enable = 0 |
 
 The Liberty check times the handoff netlist with its SPEF, and the model in
@@ -254,8 +265,10 @@ the SPEF under a hierarchy path (`read_spef -path`) at the die.
 
 Required: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
-Verilator 5, KLayout with its Python module, and Python 3.11 with the
-packages in `model/requirements.txt`.
+SymbiYosys with abc and z3, Verilator 5, Icarus Verilog, KLayout with its
+Python module, and Python 3.11 with the packages in
+`model/requirements.txt`. The versions of release 1.0 are in
+`doc/release.rst`.
 
 ## Layout
 

@@ -15,7 +15,7 @@ function, ports and registers are given in the specification and the
 interface specification, and this document gives what the die must provide
 around each instance.
 
-Every figure here comes from the final database of run route_3 and its
+Every figure here comes from the final database of run route_4 and its
 sign-off, unless a row says otherwise. The block is not signed off. Section
 10 lists what is open and what was not checked.
 
@@ -61,7 +61,7 @@ The signal pins are placed by ``flow/pins.tcl`` in bit order along their edge.
 The west and east edges carry 274 pins each on M4, and the south edge 171 on
 M5. Each pin is 0.084 um deep from the outline and 0.024 um wide, and pins
 stand 0.096 um apart. The ports are listed in the following table, generated
-from the final database of run route_3, with the positions of the lowest and
+from the final database of run route_4, with the positions of the lowest and
 highest bit along the edge in block coordinates at R0.
 
 .. include:: pins.rst
@@ -141,30 +141,30 @@ in the sign-off configuration, written by ``flow/drop.tcl``). Both patterns
 are symmetric about the middle of the outline in y, so they hold under MX as
 well. Another bump placement was not analysed.
 
-The drop of run route_3 is given in the following table. Sign-off states it
+The drop of run route_4 is given in the following table. Sign-off states it
 against a 0.70 V supply, and the specification's limit at the slow corner is
 3% of 0.63 V, 18.9 mV.
 
-=====  ===========  ===============  ===========================================
+=====  ===========  ===============  ====================================================
 Rail   Worst drop   Share of 0.70 V  Place
-=====  ===========  ===============  ===========================================
-VDD    5.9 mV       0.85%            ``clkbuf_leaf_20_clk`` at (69.552, 2.430) um
-VSS    6.4 mV       0.92%            ``clock_split_2310916`` at (95.148, 127.980) um
-=====  ===========  ===============  ===========================================
+=====  ===========  ===============  ====================================================
+VDD    5.4 mV       0.77%            ``clock_split_0`` at (69.984, 146.610) um
+VSS    5.7 mV       0.82%            ``clkbuf_leaf_20_clk_regs`` at (94.932, 160.920) um
+=====  ===========  ===============  ====================================================
 
 The drop of the block adds to the drop of the die from its supply to the
-bumps. The 18.9 mV limit is split between the two, so the die has 12.9 mV on
-``VDD`` and 12.4 mV on ``VSS`` for its own part at each instance.
+bumps. The 18.9 mV limit is split between the two, so the die has 13.5 mV on
+``VDD`` and 13.1 mV on ``VSS`` for its own part at each instance.
 
 4.3 Power
 ---------
 
-Sign-off reads 73.9 mW for one instance at TT over the testbench's workload
-run, of which 58.95 mW is in the SRAM macros, 4.8 mW in the clock network and
-2.8 mW leakage. The macro figure rests on the analysis estimates of the
+The sign-off of run route_4 reads 73.4 mW for one instance at TT over the
+testbench's workload run, of which 58.95 mW is in the SRAM macros, 4.6 mW in
+the clock network and 2.7 mW leakage. The macro figure rests on the analysis estimates of the
 specification (2.5 mW for each 256x32 and 4 mW for each 256x64 macro) and the
 abstract SRAM views, so the total is an estimate. Eight instances draw about
-590 mW on that basis. Power during the memory test was not analysed.
+587 mW on that basis. Power during the memory test was not analysed.
 
 5 Clocks
 ========
@@ -200,37 +200,38 @@ own delay counts towards this skew, so ``ctrl_clk`` must be balanced against
 Both trees start at their south pins. The insertion delay from each pin to
 the registers and its spread are given in the following table, for the func
 mode with the extracted parasitics of each corner. The registers on the port
-paths are held within 5% of the period of the mean arrival, and the last
-column gives the worst of them.
+paths are to be held within 5% of the period (46.9 ps) of the mean arrival,
+and the last column gives the worst of them.
 
 ===========  ======  =========  ================  ============  =======  =================
 Tree         Corner  Sinks      Mean insertion    Range         Skew     Port registers,
                                                                          worst from mean
 ===========  ======  =========  ================  ============  =======  =================
-clk          SS      10,718     478.0 ps          431.3–565.2   133.9    +33.3 ps
-clk          TT      10,718     347.8 ps          310.3–418.4   108.2    +27.9 ps
-clk          FF      10,718     272.8 ps          238.2–332.2   94.0     +24.1 ps
-clk, SRAMs   SS      20         495.3 ps          475.1–527.0   51.9
-clk, SRAMs   TT      20         360.2 ps          340.8–379.3   38.5
-clk, SRAMs   FF      20         282.3 ps          264.1–295.4   31.3
-ctrl_clk     SS      104        486.0 ps          482.9–489.3   6.3      +3.3 ps
-ctrl_clk     TT      104        338.5 ps          335.5–341.6   6.1      +3.1 ps
-ctrl_clk     FF      104        254.7 ps          251.6–257.7   6.1      −3.1 ps
+clk          SS      10,640     448.1 ps          376.9–506.9   130.1    +58.9 ps
+clk          TT      10,640     325.3 ps          270.2–374.1   103.9    +48.8 ps
+clk          FF      10,640     255.1 ps          210.0–296.5   86.4     +41.3 ps
+clk, SRAMs   SS      20         444.5 ps          413.2–476.7   63.4
+clk, SRAMs   TT      20         321.5 ps          297.0–344.1   47.1
+clk, SRAMs   FF      20         251.2 ps          231.1–268.1   36.9
+ctrl_clk     SS      104        451.8 ps          448.9–456.2   7.3      −2.8 ps
+ctrl_clk     TT      104        314.5 ps          311.7–318.6   6.8      −2.8 ps
+ctrl_clk     FF      104        236.4 ps          233.6–240.3   6.7      −2.8 ps
 ===========  ======  =========  ================  ============  =======  =================
 
 The figures are from ``scripts/check_clocks.tcl`` on the final database of run
-route_3 with sign-off's SS, TT and FF parasitics, each corner in a session of
-its own. The mean insertions agree with the clock arrivals of the sign-off
-report of the same run, which are the same in all four modes. Range and skew
-are in ps. The figures will change with the closing run, and this table is
-the one place that carries them.
+route_4 with sign-off's SS, TT and FF parasitics, each corner in a session of
+its own. Range and skew are in ps. The digest registers miss the window in
+run route_4, 48 of 278 at SS and 16 at TT, the latest of them in
+``u_digest_egress`` (``digest_index[3]``). The leaf registers stay within it
+(worst −26.6 ps at SS). The figures will change with the closing run, and this
+table is the one place that carries them.
 
 The ports are timed against the mean arrival of their tree. The die must
 therefore treat each clock pin as a sink whose latency is the mean insertion
 of the table at the corner in question, so that its own flops on the far side
 of the port paths see the same edge as the block's port registers. The mean
-arrival of ``clk`` is 8.0 ps earlier than that of ``ctrl_clk`` at SS, and
-9.3 ps later at TT and 18.1 ps later at FF. The paths between the two clocks
+arrival of ``clk`` is 3.7 ps earlier than that of ``ctrl_clk`` at SS, and
+10.8 ps later at TT and 18.7 ps later at FF. The paths between the two clocks
 inside the block are timed with these trees as built, so the die need only
 hold the pin skew of section 5.1.
 
@@ -383,46 +384,46 @@ which ran against the testbench's behavioural models.
 10 Open and not checked
 =======================
 
-The sign-off of run route_3 ended SIGNOFF FAIL, with 21 checks passing. The
-routing, drc, lvs and clocks checks passed every item of their own and
-failed only because the configuration that the run read still listed them as
-open. Their figures and those of the checks that are open or stopped are
-given in the following table.
+The figures of the sign-off of run route_4 are given in the following table. The routing, drc, lvs, rtl and electrical checks passed every
+item of their own, and rtl and electrical failed only because the
+configuration that the run read still listed them as open. The sign-off ended
+SIGNOFF FAIL with 24 checks passing, failing on rtl, clocks and electrical and
+with slack open.
 
 ============  ==========================================================================
-Check         Figure in run route_3
+Check         Figure in run route_4
 ============  ==========================================================================
-routing       0 router violations, 0 shorts, 0 of 81,571 signal nets open
-drc           0 violations of the deck in the 75 windows of 374 that it ran, besides
-              55,814 markers in 18 rules that stock blocks also break
-lvs           0 shorts, 0 of 81,573 nets open
-clocks        Register clock pins at most 48.4 ps of slew at TT (limit 60 ps), and
-              every port register within its window
-slack         Setup at SS in func and bist on 59 endpoints: −17.0 ps from ``leaf_data``
-              (32), −9.8 ps from ``digest_ready`` (26) and −5.0 ps inside the state
-              unit's adder (1). Hold −2.0 ps at FF on two shift paths in every mode,
-              and hold −10.2 ps in the scan modes from ``bist_mode`` to its input
-              register
-electrical    Slew over 0.32 ns on 35 pins at SS (worst 0.340 ns), none at TT and FF
-rtl           Stopped with an error: the comparison of the retimed registers saw no
-              change behind 378 of them (``u_lane_0.product_carry_q`` among them) in
-              its random cycles
+routing       6 of 6 items passed
+drc           3 of 3 items passed in the 75 windows of 374 that the deck ran,
+              besides 55,772 markers in 17 rules that stock blocks also break
+lvs           7 of 7 items passed
+rtl           6 of 7 items passed, failing only on its open row
+electrical    25 of 26 items passed, failing only on its open row. The worst slew
+              at SS in func is 0.287 ns against the 0.32 ns limit
+clocks        Register clock pins at most 31.2 ps of slew at TT (limit 60 ps). In
+              func and bist 48 of 552 ``clk`` port registers are outside the
+              46.9 ps window at SS (worst +58.9 ps, ``u_digest_egress``
+              ``digest_index[3]``) and 16 at TT (+48.8 ps)
+slack         Open. Setup at SS in func and bist misses by 12.2 ps on one endpoint
+              inside the state unit's adder (``u_adder.operand_propagate[124]`` to
+              ``u_adder.sum_q[241]``). Hold is met in every mode at every corner
 ============  ==========================================================================
 
-The project's clock check (``scripts/check_clocks.tcl``, func mode) also fails
-on the clock network of run route_3. Six clock-network pins are over 60 ps of
-slew at TT, and the worst, the input of ``clkbuf_leaf_2_clk``, reads 94.6 ps
-at TT and 97.1 ps at SS, over the 75 ps that the constraints set on clock
-paths.
+The project's clock check (``scripts/check_clocks.tcl``, func mode) fails on
+the final database of run route_4. Four clock-network pins are over 60 ps of
+slew at TT, all leaf-buffer inputs on one branch of the state unit's
+``g_state[1]`` tree, the worst (``clkbuf_leaf_18``) at 72.4 ps at TT and
+80.1 ps at SS, over the 75 ps that the constraints set on clock paths. The
+digest port registers miss their window at SS (48 registers, worst +58.9 ps)
+and at TT (16 registers).
 
-Run route_3 is therefore not signed off. At SS its GDS misses the leaf input
-budget of section 7 by 17.0 ps and the ``digest_ready`` budget by 9.8 ps. The
-following were not checked at block level:
+Run route_4 is therefore not signed off. The following were not checked at
+block level:
 
 * antennas, for which the kit has no rules,
 * timing of the SRAM macros at SS and FF beyond the derated typical view,
 * wire parasitics at separate RC corners, since the SS, TT and FF
-  parasitics carry the same wire capacitance (133.7 pF),
+  parasitics carry the same wire capacitance (132.4 pF),
 * dynamic IR drop, electromigration and crosstalk,
 * power and IR drop during the memory test,
 * test pattern generation, fault coverage and capture simulation for scan,

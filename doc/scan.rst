@@ -6,8 +6,8 @@ poseidon_engine scan
 ========
 
 Every flop of the engine except the two synchronizer stages of each reset
-synchronizer is an SDFH scan flop. The final database of run route_3 holds
-10,822 flops, of which 10,818 are on 24 chains: 23 chains on ``clk`` and one
+synchronizer is an SDFH scan flop. The final database of run route_4 holds
+10,744 flops, of which 10,740 are on 24 chains: 23 chains on ``clk`` and one
 on ``ctrl_clk``, with no chain mixing the two clocks. The flow swaps the flops
 to SDFH after the floorplan and stitches them by location after global
 placement, in a serpentine through horizontal stripes of 10.8 um from the
@@ -36,16 +36,17 @@ Pin                Direction  Bits   x (um)              Function
 The scan stitch places a buffer of its own at each ``scan_in`` and
 ``scan_out`` pin and one on ``scan_mode`` for the output gates. The later
 repair steps add hold buffers and repeaters on these paths. The cells of the
-final database of run route_3 between each pin and its chain are given in
+final database of run route_4 between each pin and its chain are given in
 the following table.
 
 =====================================  ===================================================
-Path                                   Cells in run route_3
+Path                                   Cells in run route_4
 =====================================  ===================================================
 ``scan_in[n]`` to the SI pin of the    ``scan_in_buffer_n`` (``BUFx2_ASAP7_75t_R``, sized
-first flop of chain n                  to ``BUFx3_ASAP7_75t_R`` on chains 6, 11 and 22),
-                                       0 to 9 hold buffers before or after it, and 2 or 3
-                                       repeaters on 10 chains, 2 to 10 buffers in all
+first flop of chain n                  to ``BUFx3_ASAP7_75t_R`` on chains 6, 11, 12, 17,
+                                       20 and 22), 0 to 5 hold buffers before or after
+                                       it, and 2 or 3 repeaters on 14 chains, 3 to 7
+                                       buffers in all
 QN of the last flop of chain n to      0 to 9 repeaters, then ``scan_out_gate_n``
 ``scan_out[n]``                        (``AND2x2_ASAP7_75t_R``), then
                                        ``scan_out_buffer_n`` (``BUFx2_ASAP7_75t_R``)
@@ -79,15 +80,15 @@ that budget.
 3 Chains
 ========
 
-The chains of the final database of run route_3 are listed in the following
+The chains of the final database of run route_4 are listed in the following
 table. Each unit is given with the number of its flops on the chain, in the
 order in which the chain first reaches it. The order of every flop is in
 ``scan_chains.txt``.
 
 .. include:: scan_chains.rst
 
-The 24 chains hold 10,818 flops. Chains 0 to 21 have 466 flops, chain 22 has
-464 and chain 23 has 102, against the specification's limit of 500.
+The 24 chains hold 10,740 flops. Chains 0 to 21 have 463 flops, chain 22 has
+452 and chain 23 has 102, against the specification's limit of 500.
 
 ``scan_chains.txt`` has the format of the interface specification, section
 11, with one more field at the end of each chain line, ``upright`` or
@@ -101,8 +102,8 @@ final netlist, written by ``write_verilog`` from the final database.
 
 An SDFH flop takes SI (in shift) or D (in capture) and drives only QN, which
 is the captured value inverted. Each flop of a chain therefore inverts the
-data once. The flush check traced 6 to 317 buffers and inverters on each
-chain of run route_3, pin buffers, hold buffers and repeaters included, with
+data once. The flush check traced 12 to 408 buffers and inverters on each
+chain of run route_4, pin buffers, hold buffers and repeaters included, with
 no inversion outside the flops, and every one of them is a buffer in the
 netlist. For a chain of length L with its flops numbered k = 1 at
 ``scan_in`` to k = L at ``scan_out``, the inversions are given in the
@@ -119,9 +120,10 @@ Value captured by flop k to ``scan_out``      L − k + 1
 To load value v into flop k, the bit shifted in for it is v inverted k − 1
 times. After capture, the first bit at ``scan_out`` is the value captured by
 flop L, inverted once, and the value captured by flop k appears after L − k
-further shifts, inverted L − k + 1 times. Every chain of run route_3 has an
-even length, so each ``scan_out`` repeats its ``scan_in`` stream upright, L
-shifts later.
+further shifts, inverted L − k + 1 times. In run route_4 chains 0 to 21 have
+463 flops, an odd length, so their ``scan_out`` repeats the ``scan_in`` stream
+inverted, 463 shifts later. Chains 22 and 23 have even lengths (452 and 102)
+and repeat it upright.
 
 5 Shift and capture
 ===================
@@ -162,50 +164,51 @@ such care.
 7 Verification
 ==============
 
-The flush simulation was run on the final database of run route_3 with this
-command, and ``scan_chains.txt`` is the description that it wrote:
+The flush simulation was run on the final database of run route_4 with this
+command:
 
 .. code-block:: text
 
    python3 scripts/check_scan_flush.py \
-       build/flow3f/results/asap7/poseidon_engine/base/6_final.odb \
-       --out build/checks/route_3/scan_flush \
-       --description build/checks/route_3/6_final_scan_chains.txt
+       build/flow/results/asap7/poseidon_engine/base/6_final.odb \
+       --out build/checks/scan_flush \
+       --description build/flow/results/asap7/poseidon_engine/base/6_final_scan_chains.txt
+
+The description that it wrote is ``scan_chains.txt``, and ``scan_chains.rst``
+is generated from it by ``scripts/scan_order.py``.
 
 It writes the netlist from the database, traces each chain from its
 ``scan_in`` to its ``scan_out`` through buffers and the output gate, and
 shifts a random stream through all chains at once in Icarus with
 ``scan_mode`` and ``scan_enable`` at 1 and both resets at 1. It passed with no
-failing item in 102 seconds. It found 24 chains covering 10,818 of 10,818
-SDFH flops with none twice, one clock on each chain, no inversion outside the
-flops, and every ``scan_out`` equal to its ``scan_in`` stream L shifts later
-over 530 shift cycles (65 bits compared on each chain of 466 flops, 67 on
-chain 22 and 429 on chain 23).
+failing item in 102 to 108 seconds. It found 24 chains covering 10,740 of
+10,740 SDFH flops with none twice, one clock on each chain, no inversion
+outside the flops, and every ``scan_out`` equal to its ``scan_in`` stream L
+shifts later, inverted on the chains of 463 flops and upright on chains 22
+and 23, over 527 shift cycles (65 bits compared on each chain of 463 flops,
+76 on chain 22 and 426 on chain 23).
 
 The flow times ``scan_in`` for hold, so its repair buffers the paths from
 the pins to the chain heads. The hold slack of these paths in the sign-off of
-run route_3, for both scan modes, is given in the following table, with the
+run route_4, for both scan modes, is given in the following table, with the
 minimum input delay of 0 that the constraints assume at every ``scan_in``
 pin.
 
 ======  ===================================  ==============================
 Corner  Least hold slack, ``scan_in`` paths  Worst hold slack, whole mode
 ======  ===================================  ==============================
-SS      +55.0 ps (``scan_in[23]``)           −10.2 ps
-TT      +23.9 ps (``scan_in[15]``)           −8.5 ps
-FF      +0.4 ps (``scan_in[15]``)            −8.2 ps
+SS      +58.7 ps (``scan_in[23]``)           +36.2 ps
+TT      +30.5 ps (``scan_in[14]``)           +18.6 ps
+FF      +1.9 ps (``scan_in[14]``)            +1.9 ps
 ======  ===================================  ==============================
 
 The die's path to a ``scan_in`` pin therefore needs no added delay, but the
-margin at FF is small. At every corner the worst miss of the mode is the path
-from the ``bist_mode`` pin to its input register
-(``u_control_regs/bist_mode_reg``). Until it is repaired, ``bist_mode`` must
-be held constant in the scan modes or change at least 10.2 ps later than the
-minimum input delay of 0. At FF two shift paths between flops also miss, into
-``u_bank_0_0/addr_q[6]`` (−2.0 ps) and ``u_lane_1/a_words[149]`` (−1.2 ps),
-and the func and bist modes miss on the same two SI pins. These misses are
-open in sign-off. Setup in both scan modes is met by 4.45 ns at SS, 4.57 ns
-at TT and 4.65 ns at FF.
+margin at FF is small, and at FF the ``scan_in[14]`` path is the worst hold
+path of the mode. Both scan modes meet hold at every corner in run route_4,
+the path from the ``bist_mode`` pin to its input register
+(``u_control_regs/bist_mode_reg``) by 14.3 ps at FF. Setup in both scan modes is met by 4.41 ns at SS, 4.56 ns at TT and
+4.64 ns at FF, the least of them on the path from
+``u_queue_data_0/addr_q[6]`` to ``scan_out[22]``.
 
 No test pattern generation, fault coverage or capture simulation has been
 run at block level.

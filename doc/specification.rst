@@ -319,27 +319,28 @@ enables are forced on while the logic reset of their domain is asserted, to let
 the synchronous resets act.
 
 The clock trees are built to the budgets in the following table. The
-measured column gives the tree of run route_3 at placement, with estimated
-wires, from ``scripts/check_clocks.tcl``.
+measured column gives the tree of run route_4 after clock tree synthesis, with
+estimated wires, from ``scripts/check_clocks.tcl`` in func mode.
 
 ========================  ==================================================  ==================  ==================
-Quantity                  Budget and its reason                               Value               Measured, route_3
+Quantity                  Budget and its reason                               Value               Measured, route_4
 ========================  ==================================================  ==================  ==================
-Clock-pin slew, TT        Sign-off limit at every clock pin                   60 ps               1 pin over
-Clock-pin slew, SS        60 ps at TT times the library's SS to TT ratio of   75 ps in the SDC,   28 pins over 60 ps,
-                          1.4 to 1.6, with room for wire slew that does not   65 ps repaired      worst 76.2 ps
+Clock-pin slew, TT        Sign-off limit at every clock pin                   60 ps               0 pins over,
+                                                                                                  worst 57.3 ps
+Clock-pin slew, SS        60 ps at TT times the library's SS to TT ratio of   75 ps in the SDC,   5 pins over 60 ps,
+                          1.4 to 1.6, with room for wire slew that does not   65 ps repaired      worst 63.1 ps
                           scale
 Leaf cluster              Registers a leaf buffer drives, within a diameter   16 in 25 um         16 in 25 um
                           that keeps its wire under 10 fF
-Skew, clk at SS           Well inside the port-register window, so that       about 50 ps         140.9 ps
+Skew, clk at SS           Well inside the port-register window, so that       about 50 ps         141.7 ps
                           hold repair stays on real paths
-Port registers            5% of the period from the mean arrival              46.9 ps (clk)       20 digest registers
+Port registers            5% of the period from the mean arrival              46.9 ps (clk)       144 digest registers
                                                                                                   outside at SS
-Insertion delay, clk      No bound of its own; the port budgets count from    none                483.5 ps mean at SS
+Insertion delay, clk      No bound of its own; the port budgets count from    none                454.9 ps mean at SS
                           the mean arrival
-ctrl_clk against clk      Delayed at its pin to the mean arrival of clk,      within 20 ps        494.0 against
-                          since the two pins may differ by 20 ps                                  483.5 ps at SS
-SRAM clock pins           Hung on the register tree at register depth         skew under clk's    52.5 ps at SS
+ctrl_clk against clk      Delayed at its pin to the mean arrival of clk,      within 20 ps        460.6 against
+                          since the two pins may differ by 20 ps                                  454.9 ps at SS
+SRAM clock pins           Hung on the register tree at register depth         skew under clk's    59.0 ps at SS
 ========================  ==================================================  ==================  ==================
 
 The tree builder makes an H-tree over each clock's sinks, with gated

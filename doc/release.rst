@@ -5,8 +5,8 @@ poseidon_engine release 1.0
 1 Release
 =========
 
-Release 1.0 of ``poseidon_engine`` is the commit of this repository that
-adds this note. Its figures come from run route_4, one ``make signoff`` on
+Release 1.0 of ``poseidon_engine`` is commit 52223e2 of this repository,
+with this note added in the commit after it. Its figures come from run route_4, one ``make signoff`` on
 a clean clone of commit 1ec5d3a with an empty home folder (01:22 to 05:31
 UTC on 2026-12-27 for the flow and the sign-off, 12 threads), from
 synthesis to the hand-off views. The project's checks and the hand-off

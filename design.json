@@ -63,7 +63,8 @@
       "+test=bist_midtraffic",
       "+test=constants",
       "+test=noncanonical",
-      "+test=queue_full"
+      "+test=queue_full",
+      "+test=bist_reset_exit"
     ]
   },
   "spec": "doc/specification.rst",

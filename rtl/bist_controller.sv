@@ -57,8 +57,10 @@ module bist_controller (
   // Start and stop
   // ==========================================================================
   // Start on the rising edge of bist_mode or of a start request, which is
-  // held for a whole ctrl_clk cycle.
-  assign launch = bist_mode && !running && ((!mode_q) || (start && !start_q));
+  // held for a whole ctrl_clk cycle. No start while reset is held: mode_q
+  // reads 0 under reset, and a launch in a reset cycle would set
+  // sequencing while running stays low (testbench run bist_reset_exit).
+  assign launch = !reset && bist_mode && !running && ((!mode_q) || (start && !start_q));
   assign abort  = running && !bist_mode;
 
   always_ff @(posedge clk) begin

@@ -85,6 +85,11 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Port registers against the mean arrival (report)
+# ----------------------------------------------------------------------------
+source flow/clock_ports.tcl
+
+# ----------------------------------------------------------------------------
 # Balance ctrl_clk to clk
 # ----------------------------------------------------------------------------
 # The two trees are built apart, and the small ctrl_clk tree arrives far

@@ -18,6 +18,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set clock_slew_limit 65.0
 set clock_buffer_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Buffer at the clk pin
@@ -34,12 +35,19 @@ puts [format "Clock slew: clk pin buffer at (%.1f %.1f)" {*}$location]
 # ----------------------------------------------------------------------------
 # Drivers over the limit
 # ----------------------------------------------------------------------------
+# The clock gates count as drivers too: on route_4 the worst clock pin at
+# TT (72.4 ps) was a leaf buffer's input on the net of an ICGx1.
 proc clock_drivers {} {
   set drivers {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend drivers $inst
+      continue
+    }
     if {![regexp {^(clkbuf|delaybuf|clk_pin_buffer|clock_split)|/(clkbuf|delaybuf)} $name]} continue
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![string match BUF* $master]} continue
     lappend drivers $inst
   }
   return $drivers
@@ -83,6 +91,24 @@ proc place_at {inst point} {
   $inst setPlacementStatus PLACED
 }
 
+proc dict_get_default {dictionary key default} {
+  if {[dict exists $dictionary $key]} { return [dict get $dictionary $key] }
+  return $default
+}
+
+# A clock buffer whose loads are all clock buffers or gates
+proc trunk_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  set loads [output_loads $inst]
+  if {![llength $loads]} { return 0 }
+  foreach load $loads {
+    set master [[[$load getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} { return 0 }
+  }
+  return 1
+}
+set ::clock_pulls [dict create]
+
 # A trunk wire too long for the largest buffer gets a repeater halfway to
 # its slowest load. The resizer needs parasitics that match the database,
 # so repeaters go in first in a round, after the estimate.
@@ -101,6 +127,17 @@ proc add_repeater {inst index} {
   set load_box [$worst_inst getBBox]
   set x [expr {([$driver_box xMin] + [$load_box xMin]) / 2.0 / $units}]
   set y [expr {([$driver_box yMin] + [$load_box yMin]) / 2.0 / $units}]
+  # A slow load that is itself a trunk buffer (all its loads clock buffers
+  # or gates) is moved halfway towards its driver instead, up to twice: a
+  # repeater adds a level to that branch alone. In run route_4 two
+  # repeaters in front of a clone at the east edge put the digest
+  # registers 58.9 ps after the clk mean at SS.
+  if {[trunk_buffer $worst_inst] && [dict_get_default $::clock_pulls [$worst_inst getName] 0] < 2} {
+    dict incr ::clock_pulls [$worst_inst getName]
+    $worst_inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    puts [format "Clock slew: %s at its largest size, its load %s (%.1f ps) moved halfway towards it" [$inst getName] [$worst_inst getName] $worst_slew]
+    return
+  }
   insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -load_pins $worst_load -location [list $x $y] \
     -buffer_name clock_split_$index -net_name clock_split_net_$index
   puts [format "Clock slew: %s at its largest size, repeater clock_split_%d to %s (%.1f ps)" [$inst getName] $index [get_full_name $worst_load] $worst_slew]
@@ -134,7 +171,8 @@ for {set round 0} {$round < 6} {incr round} {
     set ys [lmap load $loads { [[$load getInst] getBBox] yMin }]
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] >= 4 && max($span_x, $span_y) > $clock_split_span && $name ne "clk_pin_buffer"} {
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    if {!$gate && [llength $loads] >= 4 && max($span_x, $span_y) > $clock_split_span && $name ne "clk_pin_buffer"} {
       # Split along the longer side at the median load
       set axis [expr {$span_x >= $span_y ? 0 : 1}]
       set ordered [lsort -integer -index 0 [lmap load $loads {
@@ -159,12 +197,15 @@ for {set round 0} {$round < 6} {incr round} {
       puts [format "Clock slew: %s (%.1f ps) split, %d loads kept and %d to clock_split_%d" $name $slew [llength $near] [llength $far] $split_count]
       incr split_count
     } else {
-      set size [lsearch -exact $clock_buffer_sizes [[$inst getMaster] getName]]
-      if {$size < 0 || $size == [llength $clock_buffer_sizes] - 1} {
+      # A clock gate is sized up, never cloned, and gets a repeater at its
+      # largest size.
+      set sizes [expr {$gate ? $clock_gate_sizes : $clock_buffer_sizes}]
+      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $sizes] - 1} {
         lappend repeaters $inst
         continue
       }
-      set master [lindex $clock_buffer_sizes [expr {$size + 1}]]
+      set master [lindex $sizes [expr {$size + 1}]]
       replace_cell $name $master
       puts [format "Clock slew: %s (%.1f ps) sized up to %s" $name $slew $master]
     }

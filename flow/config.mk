@@ -94,14 +94,18 @@ export CTS_ARGS                 = -sink_clustering_enable -sink_clustering_size 
 export PRE_CTS_TCL              = flow/clock.tcl
 export POST_CTS_TCL             = flow/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
-# Margins (ps) over the estimates of global routing, from route_3: repair
-# after global routing ended at +0.0 ps of setup and +10.0 ps of hold, and
+# Margins (ps) over the estimates of global routing. route_3: repair after
+# global routing ended at +0.0 ps of setup and +10.0 ps of hold, and
 # sign-off read -17.0 ps of setup at SS and -2.0 ps of hold at FF on the
-# routed, extracted layout. Each margin covers that loss with some room.
-# Hold stays at 15 ps, since every picosecond of hold margin on the scan
-# shift paths costs hundreds of buffers.
+# routed, extracted layout. route_4, with a setup margin of 20: +20.3 ps
+# after global routing and -12.2 ps at sign-off, a loss of 32.5 ps, so the
+# setup margin is 30 and the threshold-voltage ECO of the final stage
+# (flow/vt_swap.tcl) takes the rest. Hold stays at 15 ps (route_4: +5.2
+# ps after global routing, +6.6 ps at FF in func and +1.9 ps in scan shift
+# at sign-off), since every picosecond of hold margin on the scan shift
+# paths costs hundreds of buffers.
 export HOLD_SLACK_MARGIN        = 15
-export SETUP_SLACK_MARGIN       = 20
+export SETUP_SLACK_MARGIN       = 30
 
 # ----------------------------------------------------------------------------
 # Routing and reports

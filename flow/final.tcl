@@ -81,3 +81,10 @@ if {[dict size $removed]} {
   filler_placement [dict keys $fillers]
   global_connect
 }
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage ECO
+# ----------------------------------------------------------------------------
+# Setup paths still under the target on the extracted layout get SLVT
+# twins of their cells, with no change to placement or wires.
+source flow/vt_swap.tcl

@@ -1,0 +1,173 @@
+# ============================================================================
+# vt_swap.tcl
+# Threshold-voltage ECO on the routed, filled database
+# ============================================================================
+#
+# Sourced by flow/final.tcl, on the routed and filled database, before the
+# final database and GDS are written. The routed layout is extracted here,
+# and every cell on a path whose setup slack at the slow corner is under
+# the target is swapped to its SLVT twin. The twins share the footprint and
+# the pin shapes of the RVT and LVT cells, so no wire and no placement
+# changes: only the master, and with it the GDS's implant layers.
+#
+# A cell is swapped only if the hold slack through its output, at every
+# corner, leaves the hold guard: the faster cell takes that much off the
+# hold paths that it starts or passes. After the swaps, the design is
+# timed again; a round that made the worst hold slack worse than both the
+# guard and its value before is undone.
+#
+# Summary in $REPORTS_DIR/6_vt_swap.rpt.
+
+set vt_target_ps [expr {[info exists ::env(VT_SWAP_TARGET)] ? $::env(VT_SWAP_TARGET) : 12.0}]
+set vt_hold_guard_ps [expr {[info exists ::env(VT_SWAP_HOLD_GUARD)] ? $::env(VT_SWAP_HOLD_GUARD) : 8.0}]
+set vt_rounds 6
+set vt_block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed layout
+# ----------------------------------------------------------------------------
+# The extraction rules hold one process model, so one extraction serves
+# both corners.
+set vt_spef $::env(OBJECTS_DIR)/6_vt_swap.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $vt_spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $vt_spef
+}
+set_propagated_clock [all_clocks]
+
+proc vt_worst {corner side} {
+  expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}
+}
+proc vt_figures {} {
+  set line {}
+  foreach corner $::env(CORNERS) {
+    lappend line [format "setup %s %.1f ps, hold %s %.1f ps" $corner [vt_worst $corner max] $corner [vt_worst $corner min]]
+  }
+  join $line "; "
+}
+
+# The SLVT twin of a master, or "" where there is none or it is one
+proc vt_twin {master_name} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> stem]} { return "" }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  if {$twin eq "NULL"} { return "" }
+  set master [[ord::get_db] findMaster $master_name]
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} { return "" }
+  return [$twin getName]
+}
+
+# Worst hold slack, over every corner, through the outputs of an instance
+proc vt_hold_through {sta_inst {directions output}} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $sta_inst] {
+    if {[sta::pin_direction $pin] ni $directions} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+set slow [lindex $::env(CORNERS) 0]
+set vt_report [list "Vt swap ECO: target $vt_target_ps ps of setup at $slow, hold guard $vt_hold_guard_ps ps" \
+  "  before: [vt_figures]"]
+puts [lindex $vt_report end]
+set vt_swapped {}
+for {set round 1} {$round <= $vt_rounds} {incr round} {
+  set hold_before [expr {min([vt_worst slow min], [vt_worst fast min])}]
+  set ends [find_timing_paths -path_delay max -scenes $slow -group_path_count 2000 -endpoint_path_count 1 \
+              -slack_max $vt_target_ps -sort_by_slack]
+  if {![llength $ends]} break
+  set candidates [dict create]
+  set refused 0
+  # The path ends belong to the timer's search and go with its next query,
+  # so the pins are read off all of them first. The path's pins run from
+  # the endpoint back to the clock source; the data part ends at the
+  # launching register, and the clock network beyond it stays as the tree
+  # was built.
+  set path_pins {}
+  foreach end $ends {
+    set names {}
+    # The capturing register comes first: an SLVT twin has a shorter
+    # setup time. Its hold is judged at its inputs and its output.
+    set capture [lindex [[$end path] pins] 0]
+    if {![$capture is_top_level_port]} {
+      lappend names [list [sta::sta_to_db_inst [$capture instance]] [$capture instance] capture]
+    }
+    foreach pin [lrange [[$end path] pins] 1 end] {
+      if {[$pin is_top_level_port]} break
+      lappend names [list [sta::sta_to_db_inst [$pin instance]] [$pin instance] [sta::pin_direction $pin]]
+    }
+    lappend path_pins $names
+  }
+  set end_count [llength $ends]
+  foreach names $path_pins {
+    foreach entry $names {
+      lassign $entry inst sta_inst direction
+      set inst_name [$inst getName]
+      set launch [expr {[[$inst getMaster] isSequential] && $direction eq "input"}]
+      if {[dict exists $candidates $inst_name]} { if {$launch} break; continue }
+      if {[[$inst getMaster] isBlock]} { if {$direction eq "capture"} continue; break }
+      set twin [vt_twin [[$inst getMaster] getName]]
+      if {$direction eq "capture"} {
+        if {$twin eq ""} continue
+        if {[vt_hold_through $sta_inst {input output}] < $vt_hold_guard_ps} { incr refused; continue }
+        dict set candidates $inst_name [list $inst [[$inst getMaster] getName] $twin]
+        continue
+      }
+      if {$launch} {
+        if {$twin ne "" && [vt_hold_through $sta_inst] >= $vt_hold_guard_ps} {
+          dict set candidates $inst_name [list $inst [[$inst getMaster] getName] $twin]
+        }
+        break
+      }
+      if {$twin eq ""} continue
+      if {[vt_hold_through $sta_inst] < $vt_hold_guard_ps} { incr refused; continue }
+      dict set candidates $inst_name [list $inst [[$inst getMaster] getName] $twin]
+    }
+  }
+  if {![dict size $candidates]} {
+    lappend vt_report "  round $round: $end_count endpoints under the target, no cell left to swap ($refused refused by the hold guard)"
+    puts [lindex $vt_report end]
+    break
+  }
+  # The database swap tells the timer, and the twin's pins lie where the
+  # old master's did, so the wires stay connected. Swaps go one at a time,
+  # and one that takes the worst hold slack below both the guard and its
+  # value before the round goes back.
+  set kept 0
+  set undone 0
+  dict for {inst_name entry} $candidates {
+    lassign $entry inst old_master new_master
+    $inst swapMaster [[ord::get_db] findMaster $new_master]
+    set hold_after [expr {min([vt_worst slow min], [vt_worst fast min])}]
+    if {$hold_after < $vt_hold_guard_ps && $hold_after < $hold_before} {
+      $inst swapMaster [[ord::get_db] findMaster $old_master]
+      incr undone
+      continue
+    }
+    lappend vt_swapped "$inst_name $old_master to $new_master"
+    incr kept
+  }
+  if {!$kept} {
+    lappend vt_report "  round $round: $end_count endpoints under the target, all $undone swaps undone for hold"
+    puts [lindex $vt_report end]
+    break
+  }
+  lappend vt_report [format "  round %d: %d endpoints under %.1f ps, %d cells to SLVT (%d refused by the hold guard, %d undone for hold); %s" \
+    $round $end_count $vt_target_ps $kept $refused $undone [vt_figures]]
+  puts [lindex $vt_report end]
+}
+lappend vt_report "  after: [vt_figures]" "  cells swapped: [llength $vt_swapped]"
+foreach inst_name [lsort $vt_swapped] {
+  lappend vt_report "    $inst_name"
+}
+set stream [open $::env(REPORTS_DIR)/6_vt_swap.rpt w]
+puts $stream [join $vt_report \n]
+close $stream
+puts [lindex $vt_report end-[expr {[llength $vt_swapped] + 1}]]
+puts "Vt swap ECO: [llength $vt_swapped] cells swapped, summary in $::env(REPORTS_DIR)/6_vt_swap.rpt"

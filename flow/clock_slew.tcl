@@ -7,16 +7,18 @@
 # limit: a branch buffer driving leaf buffers up to 90 um apart, and the
 # wire from the clk pin to the two roots. The clk pin gets a buffer beside
 # it, so that the die's driver sees a short wire. A driver whose loads
-# exceed 65 ps at SS (10 ps under the SDC, for the moves of the detailed
-# placement that follows) is cloned, each copy taking the loads on one
-# side of the median and sitting at their middle, so the level count
+# exceed the limit below at SS is cloned, each copy taking the loads on
+# one side of the median and sitting at their middle, so the level count
 # stays. A driver of fewer than four loads, or of loads that lie close, is
-# sized up instead, since a clone would double the load on a trunk wire,
-# and a trunk driver already at the largest size gets a repeater.
+# sized up instead, since a clone would double the load on a trunk wire.
+# A trunk driver already at the largest size has its slow load moved
+# towards it, or else gets a repeater.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set clock_slew_limit 65.0
+# 55 ps at SS on placement estimates: route_4, repaired to 65 ps, read 36
+# clock-network pins over 60 ps at SS and 4 at TT after routing.
+set clock_slew_limit 55.0
 set clock_buffer_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 

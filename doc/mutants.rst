@@ -15,8 +15,8 @@ and verdicts. Mutants 26 and 94 are marked equivalent by the tool itself.
 ===================
 
 The surviving mutants, the reason why each would change no output, and the
-evidence are given in the following table. Mutant 10 is not equivalent, and
-the proof for mutant 16 is undecided, as section 3 describes.
+evidence are given in the following table. The proof for mutant 16 is
+undecided, as section 3 describes.
 
 ======  =======  ============================================  ==========================================================  ============================
 Mutant  Draw     Change                                        Reason                                                      Evidence
@@ -25,11 +25,11 @@ Mutant  Draw     Change                                        Reason           
                  enable                                        can hold other values in digit 0 and in the adder, state    trace comparison
                                                                and accumulator registers fed from it, but no lane reads
                                                                one of them before an addition has rewritten it (proved).
-10      all      Read-data gate of u_bank_2_2 always open      Not equivalent. Every sequencer read of the register        Proofs bank_read_gate and
-                                                               follows a read edge, where the gate is open in both         bank_read_reload, check
-                                                               versions (proved). The BIST compare can differ after a      bank_read_compare fails
-                                                               march that starts inside a core reset and runs with
-                                                               bist_active low.
+10      all      Read-data gate of u_bank_2_2 always open      Every sequencer read of the register follows a read edge,   Proofs bank_read_gate,
+                                                               where the gate is open in both versions, and every BIST     bank_read_reload and
+                                                               compare in the collar sees the same word in both (proved,   bank_read_compare, trace
+                                                               on the BIST controller that starts no march inside a        comparison
+                                                               core reset).
 16      all      Lane 0 constant done no longer needs a valid  The extra done comes at a round-constant done. The lane 0   Trace comparison, probe,
                  constant tag                                  constant is then valid or loading, and the next consume     proof constant_done
                                                                is at least 130 cycles later, after the real done.          undecided
@@ -120,7 +120,7 @@ repository, with a result controller for each wrapper and bist_hold changing
 only on ctrl_clk edges, ends with bit 12 of BIST_FAIL_MAP set in the mutant
 only.
 
-Mutant 10 is therefore not equivalent. The testbench run bist_reset_exit
+Mutant 10 was therefore not equivalent on the RTL frozen at commit 681de91. The testbench run bist_reset_exit
 takes the engine through that sequence from the ports: the core reset ends as
 the hold of bist_mode ends, window accesses reach bank 2_2 while the stray
 march runs, and bist_mode then rises again. It fails on the unmutated RTL as
@@ -129,9 +129,16 @@ well, because the stray march leaves a failing compare in the collar of bank
 document (section 10) gives clear results. The run gives the same errors with
 the mutant, so it does not tell the two apart. On a copy of the RTL whose BIST
 controller does not launch inside a reset, the run passes with and without
-the mutant. The run is not in the sign-off bench list while it fails on the
-RTL, and mutant 10 stays alive until the RTL is changed and the question is
-asked again on the changed design.
+the mutant.
+
+Commit 6253ec2 changes the BIST controller so that no march starts while the
+core reset is held (``launch`` is gated by ``reset``), with the failing run as
+its reason. The run bist_reset_exit then passes and joins the sign-off bench
+list. On the changed RTL, bank_read_compare passes (abc pdr, 2 s): no march
+runs with ``bist_active`` low, a collar compares only the words of its own
+march's reads, and the two versions' ``bist_fail`` agree in every cycle. With
+the three proofs, mutant 10 is equivalent at the ports and registers that a
+read of bank 2_2 reaches.
 
 3.3 Mutant 16
 -------------
@@ -241,8 +248,8 @@ drain_count, and with it every output, is unchanged.
 
 The proofs are run from the repository root with ``tests/formal/run.sh``,
 which prints PASS or FAIL for each and fails on any FAIL or missing proof. Its
-default list holds the six proofs that pass. ``bank_read_compare`` and
-``constant_done`` can be run by name and are left out of it. Every check
+default list holds the seven proofs that pass. ``constant_done`` can be run
+by name and is left out of it. Every check
 starts its flops anywhere and makes its claim from the first reset edge on.
 The results and run times on this machine are listed in the following table.
 
@@ -255,7 +262,7 @@ product_longest         27      smtbmc z3, k-induction      7 s           Pass
 round_constant_reset    2       abc dc2, scorr and pdr      33 s          Pass
 bank_read_reload        10      abc pdr                     10 s          Pass
 bank_read_gate          10      abc pdr, two clock phases   77 s          Pass
-bank_read_compare       10      abc pdr, two clock phases   14 s          Fails at step 525
+bank_read_compare       10      abc pdr, two clock phases   2 s           Pass
 constant_done           16      abc pdr                     over 20 min   Undecided
 ======================  ======  ==========================  ============  =====================
 
@@ -279,6 +286,8 @@ round_constant_reset    The first digit of a round-constant fetch is tagged as a
 bank_read_reload        The fetch engine starts at digit 2 and skips digit 1                Fails at step 16
 bank_read_gate          The read gate of ``sram_256x32.sv`` opens on ``ce_q`` instead of    Fails at step 13
                         ``read_q``
+bank_read_compare       The BIST controller of the RTL frozen at commit 681de91, which      Fails at step 525, about 262
+                        launches a march inside a core reset                                cycles
 ======================  ==================================================================  ===============================
 
 The trace comparison is not kept in the repository, because it builds on the

@@ -9,8 +9,7 @@
 # each register on a port path to within 5% of the period of that mean at
 # every corner. In run route_4 the digest egress at the east edge sat up
 # to 58.9 ps after the mean at SS: its leaves hung below two repeaters and
-# a split that the slew repair put on the long east branch
-# (flow/clock_slew.tcl now moves such a trunk buffer instead).
+# a split that the slew repair put on the long east branch.
 #
 # This step reports, on placement estimates at the slow corner, how far
 # the registers on port paths lie from the mean, before timing repair.

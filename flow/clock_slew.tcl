@@ -10,15 +10,15 @@
 # exceed the limit below at SS is cloned, each copy taking the loads on
 # one side of the median and sitting at their middle, so the level count
 # stays. A driver of fewer than four loads, or of loads that lie close, is
-# sized up instead, since a clone would double the load on a trunk wire.
-# A trunk driver already at the largest size has its slow load moved
-# towards it, or else gets a repeater.
+# sized up instead, since a clone would double the load on a trunk wire,
+# and a trunk driver already at the largest size gets a repeater.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-# 55 ps at SS on placement estimates: route_4, repaired to 65 ps, read 36
-# clock-network pins over 60 ps at SS and 4 at TT after routing.
-set clock_slew_limit 55.0
+# 60 ps at SS on placement estimates: route_4, repaired to 65 ps with the
+# clock gates left out, read 36 clock-network pins over 60 ps at SS and 4
+# at TT after routing.
+set clock_slew_limit 60.0
 set clock_buffer_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 
@@ -93,24 +93,6 @@ proc place_at {inst point} {
   $inst setPlacementStatus PLACED
 }
 
-proc dict_get_default {dictionary key default} {
-  if {[dict exists $dictionary $key]} { return [dict get $dictionary $key] }
-  return $default
-}
-
-# A clock buffer whose loads are all clock buffers or gates
-proc trunk_buffer {inst} {
-  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
-  set loads [output_loads $inst]
-  if {![llength $loads]} { return 0 }
-  foreach load $loads {
-    set master [[[$load getInst] getMaster] getName]
-    if {![string match BUF* $master] && ![string match ICG* $master]} { return 0 }
-  }
-  return 1
-}
-set ::clock_pulls [dict create]
-
 # A trunk wire too long for the largest buffer gets a repeater halfway to
 # its slowest load. The resizer needs parasitics that match the database,
 # so repeaters go in first in a round, after the estimate.
@@ -129,17 +111,6 @@ proc add_repeater {inst index} {
   set load_box [$worst_inst getBBox]
   set x [expr {([$driver_box xMin] + [$load_box xMin]) / 2.0 / $units}]
   set y [expr {([$driver_box yMin] + [$load_box yMin]) / 2.0 / $units}]
-  # A slow load that is itself a trunk buffer (all its loads clock buffers
-  # or gates) is moved halfway towards its driver instead, up to twice: a
-  # repeater adds a level to that branch alone. In run route_4 two
-  # repeaters in front of a clone at the east edge put the digest
-  # registers 58.9 ps after the clk mean at SS.
-  if {[trunk_buffer $worst_inst] && [dict_get_default $::clock_pulls [$worst_inst getName] 0] < 2} {
-    dict incr ::clock_pulls [$worst_inst getName]
-    $worst_inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    puts [format "Clock slew: %s at its largest size, its load %s (%.1f ps) moved halfway towards it" [$inst getName] [$worst_inst getName] $worst_slew]
-    return
-  }
   insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -load_pins $worst_load -location [list $x $y] \
     -buffer_name clock_split_$index -net_name clock_split_net_$index
   puts [format "Clock slew: %s at its largest size, repeater clock_split_%d to %s (%.1f ps)" [$inst getName] $index [get_full_name $worst_load] $worst_slew]

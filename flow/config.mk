@@ -99,13 +99,15 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 # sign-off read -17.0 ps of setup at SS and -2.0 ps of hold at FF on the
 # routed, extracted layout. route_4, with a setup margin of 20: +20.3 ps
 # after global routing and -12.2 ps at sign-off, a loss of 32.5 ps, so the
-# setup margin is 30 and the threshold-voltage ECO of the final stage
-# (flow/vt_swap.tcl) takes the rest. Hold stays at 15 ps (route_4: +5.2
+# setup margin is 25 and the threshold-voltage ECO of the final stage
+# (flow/vt_swap.tcl) takes the rest (on route_4's routed database it
+# recovered 11.1 ps). The hold repair inserts no buffer where setup is
+# under its margin, so the setup margin is kept below the loss. Hold stays at 15 ps (route_4: +5.2
 # ps after global routing, +6.6 ps at FF in func and +1.9 ps in scan shift
 # at sign-off), since every picosecond of hold margin on the scan shift
 # paths costs hundreds of buffers.
 export HOLD_SLACK_MARGIN        = 15
-export SETUP_SLACK_MARGIN       = 30
+export SETUP_SLACK_MARGIN       = 25
 
 # ----------------------------------------------------------------------------
 # Routing and reports

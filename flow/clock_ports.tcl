@@ -1,88 +1,113 @@
 # ============================================================================
 # clock_ports.tcl
-# Port registers against the mean clock arrival
+# Port registers brought into their window around the mean clock arrival
 # ============================================================================
 #
 # Sourced by flow/clock_repair.tcl once the tree is built, its slew
 # repaired and the constraints read with the built tree. Port budgets
 # count from the mean clock arrival of clk's registers, and sign-off holds
 # each register on a port path to within 5% of the period of that mean at
-# every corner. In run route_4 the digest egress at the east edge sat up
-# to 58.9 ps after the mean at SS: its leaves hung below two repeaters and
-# a split that the slew repair put on the long east branch.
+# every corner.
 #
-# This step reports, on placement estimates at the slow corner, how far
-# the registers on port paths lie from the mean, before timing repair.
-# The registers are found by walking the netlist from the data ports, so
-# the set is wider than sign-off's (mode pins are free here).
+# The registers on the leaf_* and digest_* ports are found as sign-off's
+# clock check finds them: the endpoints that an input reaches and the
+# startpoints of the paths to an output. A leaf buffer whose port
+# registers come earlier than the mean less the target (slow corner,
+# placement estimates) gets a delay buffer in front of its input, and the
+# round is measured again, up to four rounds. Late port registers are
+# reported only: no buffer can make a register earlier.
+#
+# In route_5's tree-stage trials the builder's trunk buffering (trial 5c)
+# brought the digest registers within -39.4 ps but left the leaf
+# registers up to -67.0 ps early at SS (85 outside); with this step 47
+# delay buffers took all 552 port registers to -9.3 to +30.4 ps (5c with
+# delays, placement estimates).
 
 set port_block       [ord::get_db_block]
 set port_corner      [lindex $::env(CORNERS) 0]
+set port_target_ps   [expr {[info exists ::env(PORT_EARLY_TARGET)] ? $::env(PORT_EARLY_TARGET) : 20.0}]
+set port_delay_cell  BUFx4_ASAP7_75t_R
 
-# Registers at the far end of the paths from the data inputs and to the
-# outputs, found by walking the netlist through combinational cells; the
-# clock, scan and test ports are left out.
-proc port_register_names {} {
-  set block [ord::get_db_block]
-  set names [dict create]
-  foreach bterm [$block getBTerms] {
-    set port [$bterm getName]
-    if {[regexp {^(clk|ctrl_clk|scan_|test_)} $port]} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set todo [list $net]
-    set seen [dict create]
-    for {set depth 0} {$depth < 40 && [llength $todo]} {incr depth} {
-      set next {}
-      foreach net $todo {
-        if {[dict exists $seen [$net getName]] || [$net getSigType] in {CLOCK POWER GROUND}} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-          if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-          set inst [$iterm getInst]
-          set master [$inst getMaster]
-          if {[$master isBlock]} continue
-          if {[$master isSequential]} {
-            dict set names [$inst getName] 1
-            continue
-          }
-          foreach other [$inst getITerms] {
-            if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
-            if {[$other getNet] ne "NULL"} { lappend next [$other getNet] }
-          }
-        }
+proc port_register_cells {} {
+  set registers_all [dict create]
+  foreach cell [all_registers -cells] { dict set registers_all [get_full_name $cell] 1 }
+  set found [dict create]
+  foreach pattern {leaf_* digest_*} {
+    foreach port [get_ports $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -only_cells]
+      } else {
+        set cells [get_fanin -to $port -startpoints_only -only_cells]
       }
-      set todo $next
+      foreach cell $cells {
+        set name [get_full_name $cell]
+        if {[dict exists $registers_all $name]} { dict set found [sta::sta_to_db_inst $cell] 1 }
+      }
     }
   }
-  return $names
+  return [dict keys $found]
 }
 
-# Offsets (ps) of clk's port registers from the mean at the slow corner
-proc port_offsets {registers corner} {
+# Offsets (ps) from the mean at the slow corner, by odb instance name
+proc port_offsets {corner} {
   lassign [::clock_arrival::measure clk] name pins means
   set mean [dict get $means $corner]
   set offsets [dict create]
   dict for {pin corners} $pins {
-    set inst [[sta::sta_to_db_inst [$pin instance]] getName]
-    if {![dict exists $registers $inst] || ![dict exists $corners $corner]} continue
-    dict set offsets $inst [expr {([dict get $corners $corner] - $mean) * 1e12}]
+    if {![dict exists $corners $corner]} continue
+    dict set offsets [[sta::sta_to_db_inst [$pin instance]] getName] [expr {([dict get $corners $corner] - $mean) * 1e12}]
   }
   return [list [expr {$mean * 1e12}] $offsets]
 }
 
-proc port_summary {offsets} {
-  set values [dict values $offsets]
-  if {![llength $values]} { return "no port register" }
-  format "%d port registers, %+.1f to %+.1f ps from the mean" [llength $values] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+proc port_driver {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
 }
 
-set port_registers [port_register_names]
-lassign [port_offsets $port_registers $port_corner] port_mean port_offsets_now
-puts [format "Clock ports: %s (mean %.1f ps at %s, placement estimates)" [port_summary $port_offsets_now] $port_mean $port_corner]
-set late [lsort -real -decreasing -stride 2 -index 1 $port_offsets_now]
-foreach {inst_name offset} [lrange $late 0 9] {
-  puts [format "Clock ports:   %+.1f ps %s" $offset $inst_name]
+set port_insts [port_register_cells]
+set port_delays 0
+for {set round 0} {$round <= 4} {incr round} {
+  lassign [port_offsets $port_corner] port_mean offsets
+  # Earliest port register of each leaf, and the spread of all
+  set leaves [dict create]
+  set low 1e9
+  set high -1e9
+  foreach inst $port_insts {
+    set name [$inst getName]
+    if {![dict exists $offsets $name]} continue
+    set offset [dict get $offsets $name]
+    set low [expr {min($low, $offset)}]
+    set high [expr {max($high, $offset)}]
+    set leaf [port_driver [[$inst findITerm CLK] getNet]]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    set key [$leaf getName]
+    if {![dict exists $leaves $key] || $offset < [lindex [dict get $leaves $key] 1]} {
+      dict set leaves $key [list $leaf $offset]
+    }
+  }
+  puts [format "Clock ports: round %d, %d port registers from %+.1f to %+.1f ps of the clk mean (%.1f ps at %s)" \
+    $round [llength $port_insts] $low $high $port_mean $port_corner]
+  if {$round == 4} break
+  set early {}
+  dict for {key entry} $leaves {
+    if {[lindex $entry 1] < -$port_target_ps} { lappend early [lindex $entry 0] }
+  }
+  if {![llength $early]} break
+  foreach leaf $early {
+    set input [[$leaf findITerm A] getNet]
+    lassign [$leaf getLocation] x y
+    set units [$port_block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $port_delay_cell -load_pins [get_pins [$leaf getName]/A] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name port_delay_$port_delays -net_name port_delay_net_$port_delays
+    [[$leaf findITerm A] getNet] setSigType CLOCK
+    incr port_delays
+  }
+  puts "Clock ports: round $round, delay buffers before [llength $early] leaves"
+  estimate_parasitics -placement
 }
+puts "Clock ports: $port_delays delay buffers"

@@ -85,7 +85,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Port registers against the mean arrival (report)
+# Port registers into their window around the mean arrival
 # ----------------------------------------------------------------------------
 source flow/clock_ports.tcl
 

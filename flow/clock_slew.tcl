@@ -7,17 +7,20 @@
 # limit: a branch buffer driving leaf buffers up to 90 um apart, and the
 # wire from the clk pin to the two roots. The clk pin gets a buffer beside
 # it, so that the die's driver sees a short wire. A driver whose loads
-# exceed 65 ps at SS (10 ps under the SDC, for the moves of the detailed
-# placement that follows) is cloned, each copy taking the loads on one
-# side of the median and sitting at their middle, so the level count
+# exceed the limit below at SS is cloned, each copy taking the loads on
+# one side of the median and sitting at their middle, so the level count
 # stays. A driver of fewer than four loads, or of loads that lie close, is
 # sized up instead, since a clone would double the load on a trunk wire,
 # and a trunk driver already at the largest size gets a repeater.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set clock_slew_limit 65.0
+# 60 ps at SS on placement estimates: route_4, repaired to 65 ps with the
+# clock gates left out, read 36 clock-network pins over 60 ps at SS and 4
+# at TT after routing.
+set clock_slew_limit 60.0
 set clock_buffer_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Buffer at the clk pin
@@ -34,12 +37,19 @@ puts [format "Clock slew: clk pin buffer at (%.1f %.1f)" {*}$location]
 # ----------------------------------------------------------------------------
 # Drivers over the limit
 # ----------------------------------------------------------------------------
+# The clock gates count as drivers too: on route_4 the worst clock pin at
+# TT (72.4 ps) was a leaf buffer's input on the net of an ICGx1.
 proc clock_drivers {} {
   set drivers {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend drivers $inst
+      continue
+    }
     if {![regexp {^(clkbuf|delaybuf|clk_pin_buffer|clock_split)|/(clkbuf|delaybuf)} $name]} continue
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![string match BUF* $master]} continue
     lappend drivers $inst
   }
   return $drivers
@@ -134,7 +144,8 @@ for {set round 0} {$round < 6} {incr round} {
     set ys [lmap load $loads { [[$load getInst] getBBox] yMin }]
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] >= 4 && max($span_x, $span_y) > $clock_split_span && $name ne "clk_pin_buffer"} {
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    if {!$gate && [llength $loads] >= 4 && max($span_x, $span_y) > $clock_split_span && $name ne "clk_pin_buffer"} {
       # Split along the longer side at the median load
       set axis [expr {$span_x >= $span_y ? 0 : 1}]
       set ordered [lsort -integer -index 0 [lmap load $loads {
@@ -159,12 +170,15 @@ for {set round 0} {$round < 6} {incr round} {
       puts [format "Clock slew: %s (%.1f ps) split, %d loads kept and %d to clock_split_%d" $name $slew [llength $near] [llength $far] $split_count]
       incr split_count
     } else {
-      set size [lsearch -exact $clock_buffer_sizes [[$inst getMaster] getName]]
-      if {$size < 0 || $size == [llength $clock_buffer_sizes] - 1} {
+      # A clock gate is sized up, never cloned, and gets a repeater at its
+      # largest size.
+      set sizes [expr {$gate ? $clock_gate_sizes : $clock_buffer_sizes}]
+      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $sizes] - 1} {
         lappend repeaters $inst
         continue
       }
-      set master [lindex $clock_buffer_sizes [expr {$size + 1}]]
+      set master [lindex $sizes [expr {$size + 1}]]
       replace_cell $name $master
       puts [format "Clock slew: %s (%.1f ps) sized up to %s" $name $slew $master]
     }

@@ -87,10 +87,15 @@ export CAP_MARGIN               = 30
 # Leaf clusters of at most 16 registers within 25 um, each driven by a
 # buffer beside them, and gated subtrees balanced in levels against the
 # free ones. The builder's default list holds only BUFx24, which loaded
-# the leaves and crowded the middle band.
+# the leaves and crowded the middle band. The builder buffers its own
+# trunk every 50 um: in route_5's tree-stage trial 5c that took the digest
+# port registers from up to +82.9 ps after the clk mean at SS (trial 5b,
+# repeaters of the slew repair on the long east branch) to within -39.4 ps,
+# on placement estimates.
 export CTS_ARGS                 = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
                                   -balance_levels -repair_clock_nets -root_buf BUFx24_ASAP7_75t_R \
-                                  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+                                  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+                                  -distance_between_buffers 50
 export PRE_CTS_TCL              = flow/clock.tcl
 export POST_CTS_TCL             = flow/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
@@ -99,15 +104,15 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 # sign-off read -17.0 ps of setup at SS and -2.0 ps of hold at FF on the
 # routed, extracted layout. route_4, with a setup margin of 20: +20.3 ps
 # after global routing and -12.2 ps at sign-off, a loss of 32.5 ps, so the
-# setup margin is 25 and the threshold-voltage ECO of the final stage
+# setup margin is 30 and the threshold-voltage ECO of the final stage
 # (flow/vt_swap.tcl) takes the rest (on route_4's routed database it
-# recovered 11.1 ps). The hold repair inserts no buffer where setup is
-# under its margin, so the setup margin is kept below the loss. Hold stays at 15 ps (route_4: +5.2
+# recovered 11.1 ps). With this margin the tree-stage trial 5c of route_5
+# ended hold repair at +3.9 ps after 7,418 buffers. Hold stays at 15 ps (route_4: +5.2
 # ps after global routing, +6.6 ps at FF in func and +1.9 ps in scan shift
 # at sign-off), since every picosecond of hold margin on the scan shift
 # paths costs hundreds of buffers.
 export HOLD_SLACK_MARGIN        = 15
-export SETUP_SLACK_MARGIN       = 25
+export SETUP_SLACK_MARGIN       = 30
 
 # ----------------------------------------------------------------------------
 # Routing and reports

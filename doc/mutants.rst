@@ -10,13 +10,16 @@ runs the top-level testbench on each. The run recorded as route_2, and a run
 of the groups lock, design, bench, mutants and coverage on the same RTL and
 bench, caught 26 of 30 (bar 85%) and 18 of 20 (bar 70%), with the same draw
 and verdicts. Mutants 26 and 94 are marked equivalent by the tool itself.
+On the RTL of commit 6253ec2, whose BIST controller starts no march inside
+a core reset, and with the bench run bist_reset_exit added, a run of the
+same groups drew the same mutants and caught 26 of 30 and 18 of 20 again,
+with the same six survivors.
 
 2 Surviving mutants
 ===================
 
 The surviving mutants, the reason why each would change no output, and the
-evidence are given in the following table. The proof for mutant 16 is
-undecided, as section 3 describes.
+evidence are given in the following table.
 
 ======  =======  ============================================  ==========================================================  ============================
 Mutant  Draw     Change                                        Reason                                                      Evidence
@@ -30,9 +33,10 @@ Mutant  Draw     Change                                        Reason           
                                                                compare in the collar sees the same word in both (proved,   bank_read_compare, trace
                                                                on the BIST controller that starts no march inside a        comparison
                                                                core reset).
-16      all      Lane 0 constant done no longer needs a valid  The extra done comes at a round-constant done. The lane 0   Trace comparison, probe,
-                 constant tag                                  constant is then valid or loading, and the next consume     proof constant_done
-                                                               is at least 130 cycles later, after the real done.          undecided
+16      all      Lane 0 constant done no longer needs a valid  The extra done comes at a round-constant done. The lane 0   Proof constant_done, trace
+                 constant tag                                  constant is then valid or loading, and the next consume     comparison, probe
+                                                               is at least 130 cycles later, after the real done
+                                                               (proved).
 27      all      Lane 2 longest-product compare reads an       All lanes take 131 cycles from start to done, and lane 2    Proof product_longest, trace
                  index that does not exist                     never finishes a first product before lane 1, so the        comparison, coverage
                                                                lane 2 term never sets PERF_PRODUCT (proved).
@@ -146,40 +150,67 @@ read of bank 2_2 reaches.
 Change: rtl/round_sequencer.sv:395, tag_done_constant[0] becomes tag_digit[3] == 7.
 
 Lane 0's fetch tags carry digit 7 in tag stage 3 for exactly one cycle per
-fetch, and only constant and round-constant fetches reach digit 7 (an AXI
-window access never runs while the engine is busy, so its digit is 0). The
-mutant therefore adds a done at each round-constant done, which sets
-constant_valid[0] and clears constant_loading[0]. A round-constant fetch
-starts only when lane 0 does not start a constant fetch, that is while its
-constant is valid or loading (lane 0's constant list ends only after the
-last round constant has been fetched). If valid, the extra done changes
-nothing unless a consume of that constant falls in the same cycle, since the
-done takes priority. If loading, the constant reads valid up to eight cycles
-before its last digit lands. Both would matter only if an ISSUE that uses
-lane 0 came within about a dozen cycles of a round-constant fetch, but such
-an ISSUE follows an ADD or DRAIN by a few cycles, before the round constant
-fetched after that ADD is done, and the next one comes a whole product time
-later. From the conversion ADD to the push, the
-schedule of one compression is the same for every input (window accesses are
-refused while BUSY, and the lane and adder times are fixed). Before that ADD,
-the only variable waits are MAIN_LEFT and MAIN_RIGHT, and by then lane 0 has
-finished both fetches and waits with its constant and round constant valid. A
-probe on the unchanged RTL (workload, ready_random and queue_full runs) counted
+fetch, and only constant and round-constant fetches reach digit 7 (a window
+access runs only while the engine is idle, so its digit is 0). The mutant
+therefore adds a done at each round-constant done. The done is read only by
+constant_valid[0] and constant_loading[0], so the extra done can set the first
+and clear the second. A round-constant fetch starts only when lane 0 does not
+start a constant fetch, that is while its constant is valid or loading, since
+lane 0's list ends only after the last round constant has been fetched. If it
+is valid, the extra done changes nothing unless a consume of that constant
+falls in the same cycle, since the done takes priority. If it is loading, the
+constant reads valid up to eight cycles before its last digit lands. Both
+would matter only if an ISSUE that uses lane 0 came within about a dozen
+cycles of a round-constant done. A round-constant fetch starts at most nine
+cycles after the ADD that consumed the previous one, or after the compression
+start. The ISSUE that follows such an ADD comes five cycles after it, before
+the done, and the next ISSUE comes a whole product (131 cycles) later. A probe
+on the unchanged RTL (workload, ready_random and queue_full runs) counted
 every round-constant done: 54, 72 and 36 with the constant valid, 189, 252 and
-126 with it loading, none with it idle or consumed in the same cycle, and
-at least 130 cycles from such an early valid to the next consume.
+126 with it loading, none with it idle or consumed in the same cycle, and at
+least 130 cycles from such an early valid to the next consume.
 
-The miter tests/formal/constant_done.sby runs the original sequencer and a
-copy whose tag_done_constant[0] the sby script replaces by tag_digit[3] = 7,
-with the three lanes (gates open, operands out of the cone), the state unit's
-adder valid stages for the drain, and free port inputs, and compares every
-sequencer output. abc pdr ran for 21 minutes without closing any of its 17
-outputs. A second run, with the outputs merged into one claim and dc2 and
-scorr ahead of pdr, was stopped after 14 minutes at frame 148. The proof
-therefore stays undecided and is not in the default list of
-tests/formal/run.sh. It needs the solver to relate the fetch engine's digit
-count to the lane's operation count, because the reason rests on a fetch of
-at most about 21 cycles being much shorter than a product.
+The proof tests/formal/constant_done.sby runs the unchanged sequencer with
+the three lanes (gates open, operands out of the cone), the state unit's
+adder valid stages for the drain, and free port inputs. A shadow in the check
+follows the mutant's constant_valid[0] and constant_loading[0], using the
+mutated done. The claims are that, from the first reset edge on, the lane 0
+fetch start and every start decision computed with the shadow equal those of
+the sequencer. These two are the only logic that reads the two registers, so
+in every cycle the mutant loads the same value as the original into every
+other register, and every sequencer output is the same. The bank address and
+write data registers have no reset, but each is loaded by the request that
+the bank sees in the next cycle.
+
+The claims close by k-induction (smtbmc yices, depth 6). No sum wider than
+eight bits is left in the cone, because the lane and adder data paths drive
+no claim. The same check with smtbmc z3 also passes, in about 6 minutes, and
+is not in the default list for its time. The invariants that make the claims inductive are the following.
+
+* Lane timing as in section 3.4. A lane of the last start decision is
+  pending exactly as long as the cycles since that decision are at most 131,
+  so an ISSUE, ADD, DRAIN or PUSH comes at least 132 cycles after it.
+* Fetch timing. A constant fetch of lanes 1 and 2 starts in the cycle after
+  its consume, and one of lane 0 at most eight cycles after it, behind a
+  round-constant fetch. A fetch runs eight cycles in the engine and four in
+  the tags, and constant_loading and round_constant_loading are set exactly
+  while the fetch is in the engine or its last digit is in a tag stage. So no
+  fetch is loading at an ISSUE.
+* Round-constant timing. A round-constant fetch starts at most nine cycles
+  after the consume or the compression start. The drain after a
+  round-constant ADD lasts four cycles, so an ISSUE that meets a
+  round-constant fetch comes at most five cycles after the consume, and the
+  fetch's done at least twelve cycles after it.
+* Schedule counts. The round-constant count and lane 0's cursor position
+  equal the number consumed by the schedule up to its stage, round, step and
+  add count, plus one while one is valid or loading. So no round constant is
+  loading once lane 0 has started its last fetch.
+
+A miter of the original sequencer against a copy whose
+tag_done_constant[0] was replaced, with every sequencer output compared,
+did not close under abc pdr in 21 minutes, and neither did a second run with
+the outputs merged and dc2 and scorr ahead of pdr (stopped at frame 148). The
+check above took its place.
 
 3.4 Mutant 27
 -------------
@@ -248,9 +279,8 @@ drain_count, and with it every output, is unchanged.
 
 The proofs are run from the repository root with ``tests/formal/run.sh``,
 which prints PASS or FAIL for each and fails on any FAIL or missing proof. Its
-default list holds the seven proofs that pass. ``constant_done`` can be run
-by name and is left out of it. Every check
-starts its flops anywhere and makes its claim from the first reset edge on.
+default list holds all eight proofs. Every check starts its flops anywhere and
+makes its claim from the first reset edge on.
 The results and run times on this machine are listed in the following table.
 
 ======================  ======  ==========================  ============  =====================
@@ -263,7 +293,7 @@ round_constant_reset    2       abc dc2, scorr and pdr      33 s          Pass
 bank_read_reload        10      abc pdr                     10 s          Pass
 bank_read_gate          10      abc pdr, two clock phases   77 s          Pass
 bank_read_compare       10      abc pdr, two clock phases   2 s           Pass
-constant_done           16      abc pdr                     over 20 min   Undecided
+constant_done           16      smtbmc yices, k-induction   73 s          Pass
 ======================  ======  ==========================  ============  =====================
 
 A check with two clock phases toggles ``clk`` at every solver step, so that
@@ -288,7 +318,19 @@ bank_read_gate          The read gate of ``sram_256x32.sv`` opens on ``ce_q`` in
                         ``read_q``
 bank_read_compare       The BIST controller of the RTL frozen at commit 681de91, which      Fails at step 525, about 262
                         launches a march inside a core reset                                cycles
+constant_done           The mutant's change, ``tag_done_constant[0]`` set to                Induction fails where a
+                        ``tag_digit[3] == 7`` in ``round_sequencer.sv``                     round-constant done clears
+                                                                                            constant_loading[0] during a
+                                                                                            lane 0 fetch
+constant_done           Lanes of 4 operations instead of 128 in ``montgomery_lane.sv``      abc bmc3 fails at step 131 on
+                        (7-cycle product, run with PRODUCT_TIME 7), head valid and digest   the start decision claim
+                        ready held, no window access
 ======================  ==================================================================  ===============================
+
+On the same copy with short lanes, the earlier miter of section 3.3, run
+from outside the repository, finds a different lane_start at step 132 and
+passes 200 steps without the mutant, so that failure is the mutant's own
+effect.
 
 The trace comparison is not kept in the repository, because it builds on the
 sign-off tool's mutated netlist. The bench was built with Verilator against
@@ -301,5 +343,4 @@ start that the tool uses and from a random start. Every survivor's trace is
 identical to the unmutated one in all 20 runs (12,420 output changes in the
 workload run). As a control, caught mutant 30 changes the trace in 5 of the 10
 runs from each start. For mutant 10 the comparison shows only that
-no bench run reaches the case in section 3.2, and mutant 16 rests on its
-reason and this comparison, not on a proof.
+no bench run reaches the case in section 3.2.

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/../.."
 out=${FORMAL_OUT:-build/formal}
 mkdir -p "$out"
 
-proofs=${*:-"bist_sequence lane_gate product_longest round_constant_reset bank_read_reload bank_read_gate bank_read_compare"}
+proofs=${*:-"bist_sequence lane_gate product_longest round_constant_reset bank_read_reload bank_read_gate bank_read_compare constant_done"}
 status=0
 for proof in $proofs; do
   if [ ! -f "tests/formal/$proof.sby" ]; then

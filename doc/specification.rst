@@ -319,36 +319,46 @@ enables are forced on while the logic reset of their domain is asserted, to let
 the synchronous resets act.
 
 The clock trees are built to the budgets in the following table. The
-measured column gives the tree of run route_4 after clock tree synthesis, with
-estimated wires, from ``scripts/check_clocks.tcl`` in func mode.
+measured columns give the trees of runs route_4 and route_5 after clock tree
+synthesis, with estimated wires, from ``scripts/check_clocks.tcl`` in func
+mode.
 
-========================  ==================================================  ==================  ==================
-Quantity                  Budget and its reason                               Value               Measured, route_4
-========================  ==================================================  ==================  ==================
-Clock-pin slew, TT        Sign-off limit at every clock pin                   60 ps               0 pins over,
-                                                                                                  worst 57.3 ps
-Clock-pin slew, SS        60 ps at TT times the library's SS to TT ratio of   75 ps in the SDC,   5 pins over 60 ps,
-                          1.4 to 1.6, with room for wire slew that does not   65 ps repaired      worst 63.1 ps
-                          scale
-Leaf cluster              Registers a leaf buffer drives, within a diameter   16 in 25 um         16 in 25 um
+========================  ==================================================  ==================  ==================  ==================
+Quantity                  Budget and its reason                               Value               Measured, route_4   Measured, route_5
+========================  ==================================================  ==================  ==================  ==================
+Clock-pin slew, TT        Sign-off limit at every clock pin                   60 ps               0 pins over,        0 pins over,
+                                                                                                  worst 57.3 ps       worst 53.1 ps
+Clock-pin slew, SS        60 ps at TT times the library's SS to TT ratio of   75 ps in the SDC,   5 pins over 60 ps,  0 pins over 60 ps,
+                          1.4 to 1.6, with room for wire slew that does not   60 ps repaired      worst 63.1 ps       worst 59.2 ps
+                          scale                                               (route_4: 65 ps)
+Leaf cluster              Registers a leaf buffer drives, within a diameter   16 in 25 um         16 in 25 um         16 in 25 um
                           that keeps its wire under 10 fF
-Skew, clk at SS           Well inside the port-register window, so that       about 50 ps         141.7 ps
+Trunk                     Buffered by the builder at a fixed spacing, so      every 50 um         none                every 50 um
+                          that no branch takes repeaters of its own
+Skew, clk at SS           Well inside the port-register window, so that       about 50 ps         141.7 ps            167.2 ps
                           hold repair stays on real paths
-Port registers            5% of the period from the mean arrival              46.9 ps (clk)       144 digest registers
-                                                                                                  outside at SS
-Insertion delay, clk      No bound of its own; the port budgets count from    none                454.9 ps mean at SS
-                          the mean arrival
-ctrl_clk against clk      Delayed at its pin to the mean arrival of clk,      within 20 ps        460.6 against
-                          since the two pins may differ by 20 ps                                  454.9 ps at SS
-SRAM clock pins           Hung on the register tree at register depth         skew under clk's    59.0 ps at SS
-========================  ==================================================  ==================  ==================
+Port registers            5% of the period from the mean arrival, with        46.9 ps (clk)       144 digest          552 within, +11.4
+                          delay buffers before early leaves                                       registers outside   (leaf) and +30.4
+                                                                                                  at SS               ps (digest) at SS
+Insertion delay, clk      No bound of its own; the port budgets count from    none                454.9 ps mean at    506.8 ps mean at
+                          the mean arrival                                                        SS                  SS
+ctrl_clk against clk      Delayed at its pin to the mean arrival of clk,      within 20 ps        460.6 against       528.1 against
+                          since the two pins may differ by 20 ps                                  454.9 ps at SS      506.8 ps at SS
+SRAM clock pins           Hung on the register tree at register depth         skew under clk's    59.0 ps at SS       125.8 ps at SS
+========================  ==================================================  ==================  ==================  ==================
 
 The tree builder makes an H-tree over each clock's sinks, with gated
-branches as sinks of their own. Its branch nets can spread leaf buffers up
-to 90 um apart, and ``flow/clock_slew.tcl`` splits, sizes up or repeats them
-until every load is within 65 ps at SS. The repeaters on trunk wires delay
-their subtrees, which is most of the measured skew, so the trunk is to be
-designed rather than left to the builder.
+branches as sinks of their own, and buffers its trunk every 50 um. Its
+branch nets can spread leaf buffers up to 90 um apart, and
+``flow/clock_slew.tcl`` splits, sizes up or repeats them, and sizes up the
+clock gates, until every load is within 60 ps at SS. In route_4, without
+the trunk buffering, the slew repair's repeaters on the long east branch
+put the digest registers up to 58.9 ps after the clk mean at sign-off.
+``flow/clock_ports.tcl`` then delays the leaves of early port registers
+(47 delay buffers in route_5). The skew of the whole tree is not yet
+designed down: in route_5 the ctrl_clk mean stands 21 ps after clk's at SS
+on estimates, outside its 20 ps budget, and the SRAM clock pins spread
+125.8 ps.
 
 10 Resets
 =========

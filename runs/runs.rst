@@ -38,6 +38,13 @@ route_4 (record below)        681de91     place      +13.1   n/r     not run   n
 route_4                       681de91     cts        +20.3   n/r     +9.2      n/a    n/a      80,915       n/r
 route_4                       681de91     grt        +20.3   n/r     +5.2      0      n/a      81,569       n/r
 route_4                       681de91     final      -12.2   -12     +6.6      0      0        81,521       11,163
+route_5 (record below)        6253ec2     place      +13.6   n/r     not run   n/a    n/a      n/r          n/r
+route_5a (stopped)            6253ec2     cts        n/r     n/r     -8.3      n/a    n/a      n/r          n/r
+route_5b (stopped)            6253ec2     cts        +30.2   n/r     -74.7     n/a    n/a      n/r          n/r
+route_5r (stopped)            6253ec2     cts        n/r     n/r     -96.4     n/a    n/a      n/r          n/r
+route_5c (trial)              6253ec2     cts        +30.6   n/r     +3.9      n/a    n/a      n/r          n/r
+route_5                       6253ec2     cts        +30.6   n/r     +6.4      n/a    n/a      n/r          n/r
+route_5                       6253ec2     grt        +30.0   n/r     +3.9      0      n/a      n/r          n/r
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -63,6 +70,11 @@ write-data registers.
   out of repair after global routing, the lane modulus table mapped to
   logic before synthesis merges it, and the first whole ``make signoff``
   from a clean checkout; with the stopped attempt route_4a.
+* ``route_5.rst``: the BIST controller fix, the threshold-voltage ECO of
+  the final stage and its trial on route_4's routed database, the
+  clock-tree attempts route_5a, 5b, 5r and 5c judged at the tree stage, and
+  the run with the builder's trunk buffering and delays before early port
+  registers.
 
 The clock-tree row of place_52 is from a fresh timing session at SS (setup)
 and FF (hold) on estimated parasitics; the flow's own report at the end of
@@ -98,3 +110,12 @@ of 20 and 15 ps, so hold of +9.2 and +5.2 ps is short of the margin but
 positive. The route_4a row is the first hold slack that repair after the
 clock tree reported, and the run was stopped in that stage (``route_4.rst``, section 2). The
 route_4 final row is from its sign-off run (hold at FF in func).
+
+The route_5 rows up to global routing are the flow's own reports over the
+slow and fast corners, against its margins of 30 ps (setup) and 15 ps
+(hold), from the logs of the placement (margin 20 ps there), clock-tree and
+global-route stages. route_5a, 5b, 5r and 5c are tree-stage attempts from
+the same placement (``route_5.rst``, section 3): 5a and 5b ran to the end
+of hold repair, 5r was stopped in it at the figure given, and 5c ran in a
+scratch clone. The RTL column of route_5 gives the RTL commit; its flow
+commits are given in the record.

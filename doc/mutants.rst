@@ -281,7 +281,9 @@ The proofs are run from the repository root with ``tests/formal/run.sh``,
 which prints PASS or FAIL for each and fails on any FAIL or missing proof. Its
 default list holds all eight proofs. Every check starts its flops anywhere and
 makes its claim from the first reset edge on.
-The results and run times on this machine are listed in the following table.
+The results and run times on this machine, on the RTL of commit 6253ec2,
+are listed in the following table; the machine was running a detailed
+route on 12 threads at the time.
 
 ======================  ======  ==========================  ============  =====================
 Proof                   Mutant  Engine                      Time          Result
@@ -289,12 +291,18 @@ Proof                   Mutant  Engine                      Time          Result
 bist_sequence           108     abc pdr                     1 s           Pass
 lane_gate               100     abc pdr, two clock phases   2 s           Pass
 product_longest         27      smtbmc z3, k-induction      7 s           Pass
-round_constant_reset    2       abc dc2, scorr and pdr      33 s          Pass
-bank_read_reload        10      abc pdr                     10 s          Pass
-bank_read_gate          10      abc pdr, two clock phases   77 s          Pass
+round_constant_reset    2       abc dc2, scorr and pdr      100 s         Pass
+bank_read_reload        10      abc pdr                     13 s          Pass
+bank_read_gate          10      abc pdr, two clock phases   86 s          Pass
 bank_read_compare       10      abc pdr, two clock phases   2 s           Pass
-constant_done           16      smtbmc yices, k-induction   73 s          Pass
+constant_done           16      smtbmc yices, k-induction   84 s          Pass
 ======================  ======  ==========================  ============  =====================
+
+abc's pdr gives up on an output after a time and retries it later, so its
+run time depends on the load of the machine: a run of round_constant_reset
+started beside a clock-tree stage and three trial runs (some 25 threads on
+15 cores) had not ended after 50 minutes and was stopped. Its earlier
+figure on a quieter machine was 33 s.
 
 A check with two clock phases toggles ``clk`` at every solver step, so that
 the latch in each clock gate is modelled, and its steps are half cycles.

@@ -9,22 +9,29 @@ digest with its tree index out of the east edge. Constants sit in fifteen
 256x32 SRAMs loaded over AXI4-Lite; a March C- controller tests all 20 SRAMs,
 and every flop but the reset synchronizers is on one of 24 scan chains.
 
-The design is **not signed off**. Release 1.0 (`doc/release.rst`) comes
-from run route_4 (`runs/route_4.rst`): one `make signoff` on a clean clone
-of commit 1ec5d3a, with the frozen RTL (commit 681de91), from synthesis to
-the hand-off views, all four modes at SS, TT and FF. Its sign-off ended
-SIGNOFF FAIL with 24 checks passing. Two of its three failing checks, rtl
-and electrical, pass every item of their own and failed only on pending
-rows left from route_3, which are now removed. Open: one endpoint misses
-setup by 12.2 ps at SS in func and bist, on a carry path inside the state
-unit's adder, and the digest port registers spread up to 58.9 ps from the
-clk mean at SS against a 46.85 ps window. Hold passes in every mode and
-corner, and every routing, deck, electrical and IR check passes. Two items
-of the project's own are open: its clock check (four
-clock-network pins over 60 ps at TT and digest port registers outside
-their window at SS) and the testbench run `bist_reset_exit`, which shows a
-fault of the frozen BIST controller. The figures below come from route_4
-and its sign-off unless a row says otherwise.
+The design is **not signed off**. The last whole sign-off is that of run
+route_4 (release 1.0, `doc/release.rst`, `runs/route_4.rst`): one `make
+signoff` on a clean clone of commit 1ec5d3a, with the RTL of commit
+681de91, from synthesis to the hand-off views, all four modes at SS, TT
+and FF. It ended SIGNOFF FAIL with 24 checks passing; open were one
+endpoint 12.2 ps short of setup at SS in func and bist, and the digest port
+registers up to 58.9 ps from the clk mean at SS against a 46.85 ps window.
+Hold, routing, the deck, the electrical limits and IR drop passed.
+
+Since route_4 the BIST controller starts no march inside a core reset
+(commit 6253ec2, with the failing testbench run `bist_reset_exit` as its
+reason), every surviving mutant is proved equivalent, the final stage
+has a threshold-voltage ECO, and the clock tree is new: the builder
+buffers its trunk every 50 um, the slew repair includes the clock gates,
+and leaves of early port registers get delay buffers. Run route_5
+(`runs/route_5.rst`) builds that design from commit 4fce862. Its tree
+stage passes the project's clock check in func at SS, TT and FF (all 552
+port registers within +30.4 ps of the clk mean at SS, no clock pin over 60
+ps at TT), and its global route has no overflow, with +30.0 ps of setup
+and +3.9 ps of hold. Its detailed routing had not ended when this state
+was recorded, so no sign-off has read the new tree; `runs/route_5.rst`
+says how far it went. The figures below come from route_4 and its
+sign-off unless a row says otherwise.
 
 ![Final routed database of run route_4, cells coloured by unit](runs/route_4.png)
 
@@ -35,8 +42,12 @@ brown, BIST pink, SRAM wrappers and repair grey, macros hatched.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 681de91; `rtl/` has not changed since. Later
-RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 681de91. It has changed once since, at commit
+6253ec2: the BIST controller no longer starts a march while the core reset
+is held. The reason is the failing testbench run `bist_reset_exit`
+(section Tests). Every figure of route_4 and of release 1.0 comes from the
+RTL of commit 681de91. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Synthesis of the frozen RTL (run route_1) gives 68,409 cells with 10,822
 flops and 20 SRAM macros. With the scan flops swapped in, the standard
@@ -66,7 +77,7 @@ goal on die_area_um2.
 | Power | | 73.4 mW at TT over the bench workload | route_4 sign-off (power) |
 | SLVT share | at most 35% | 16.1% | route_4, `check_counts.py` |
 | Scan | at most 24 chains of 500 | 24 chains (22 of 463 flops, 452 and 102); flush passes on the final netlist | route_4, `check_scan_flush.py` |
-| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | sign-off: digest port registers up to 58.9 ps from the mean at SS (48 of 552 over 46.85 ps) and 48.8 ps at TT, register clock pins pass; own check: 4 clock-network pins over 60 ps at TT (worst 72.4 ps), 48 digest port registers outside the window at SS (worst +58.9 ps), clk skew 130.1 ps at SS | route_4 sign-off (clocks), `check_clocks.tcl` |
+| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | sign-off: digest port registers up to 58.9 ps from the mean at SS (48 of 552 over 46.85 ps) and 48.8 ps at TT, register clock pins pass; own check: 4 clock-network pins over 60 ps at TT (worst 72.4 ps), 48 digest port registers outside the window at SS (worst +58.9 ps), clk skew 130.1 ps at SS. route_5's tree stage, own check on estimates: all 552 port registers within +30.4 ps at SS, worst clock pin 53.1 ps at TT, clk skew 167.2 ps at SS | route_4 sign-off (clocks), `check_clocks.tcl`; route_5 tree stage |
 | Middle band | no cut above about 80% of its capacity | placement: at most 68.5% of the M4 and M6 tracks | route_4, `band_cut.tcl` |
 | Equivalence to the RTL | | rtl: every compare point proved (route_3: undecided); equiv passes | route_4 sign-off (rtl) |
 | Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | route_4 sign-off (mutants) |
@@ -75,12 +86,14 @@ goal on die_area_um2.
 ## Status
 
 Closed: the specification (`doc/`), the reference model (`model/`), the
-full RTL (`rtl/`, frozen), the top-level testbench (`tb/`, 10 runs in the
+full RTL (`rtl/`, changed once since its freeze, for the BIST fault that
+`bist_reset_exit` showed), the top-level testbench (`tb/`, 11 runs in the
 sign-off list, all passing), the sign-off configuration with the four
 modes, the constraints, the flow from RTL to GDS, the mutant and coverage
-bars (`doc/mutants.rst`, with proofs for mutants 2, 27, 100 and 108), the
-size check, the integration notes for the die (`doc/integration.rst`), the
-BIST register map and test sequence (`doc/bist.rst`), the scan description
+bars (`doc/mutants.rst`, with a proof of equivalence for each of the six
+surviving mutants 2, 10, 16, 27, 100 and 108), the size check, the
+integration notes for the die (`doc/integration.rst`), the BIST register
+map and test sequence (`doc/bist.rst`), the scan description
 (`doc/scan.rst`, `doc/scan_chains.txt`), the hand-off views (`make
 handoff`), and release 1.0 from one clean-checkout `make signoff`
 (`doc/release.rst`, `runs/route_4.rst`, `runs/signoff.csv`).
@@ -94,43 +107,33 @@ lanes' `multiplicand_q` flops.
 
 Open, each listed in `signoff/pending`:
 
-- slack: setup -12.2 ps at SS in func and bist on one endpoint, the carry
-  path from `u_state_unit/u_adder.operand_propagate[124]` to `sum_q[241]`.
-  Every gate on it is already of the fastest threshold, except the launch
-  flop (`SDFHx1` of the regular threshold, 172.5 ps from clock to QN into
-  15.4 fF). A swap of threshold on the routed database changes no wire;
-  the ECO stage that would do it is not written, and the ECO stage's
-  rerouting is still broken (`runs/route_3.rst`, section 8).
-- clocks: the digest port registers spread up to 58.9 ps from the clk
-  mean at SS (48 of 552 port registers over the 46.85 ps window; latest
-  `u_digest_egress/digest_index[3]` at 506.9 ps against a mean of 448.1
-  ps) and 48.8 ps at TT, in func and bist. The egress strip sits at the
-  east edge, farthest from the clk pin, and the tree is still the
-  builder's with the slew repair.
-- `check_clocks` (project): four clock-network pins over 60 ps at TT (worst
-  72.4 ps at the input of `clkbuf_leaf_18_u_state_unit/g_state[1].state_clk`),
-  and 48 digest port registers outside the 46.9 ps window at SS (worst
-  +58.9 ps from the clk mean). clk skew is 130.1 ps at SS.
-- `bench_bist_reset_exit` (project): the new testbench run fails on the
-  frozen RTL. When a core reset ends in the cycle in which the hold of
-  `bist_mode` ends, `rtl/bist_controller.sv` starts a march with `running`
-  and `bist_active` low; its compare strobes turn window accesses to bank
-  2_2 into failing compares in the collar, and the next march on good
-  macros reports FAIL with FIRST_FAIL 12. The fix (no launch inside a
-  reset) passes the run on a copy, but changes the RTL, so it needs a new
-  run from synthesis.
-Listed weaknesses: the project's clock check cannot time the 9,392 flops
-behind clock gates in scan_shift, where OpenSTA passes no edge through a
-gate whose SE is held at 1; sign-off does time them, so the check of
-record is sign-off's. Mutant 10 is not equivalent (`doc/mutants.rst`,
-section 3.2) and survives until the BIST controller is fixed; mutant 16
-rests on a reason and a trace comparison, its proof being undecided.
+- slack: in route_4, setup -12.2 ps at SS in func and bist on one
+  endpoint, the carry path from `u_state_unit/u_adder.operand_propagate[124]`
+  to `sum_q[241]`. The final stage's threshold-voltage ECO
+  (`flow/vt_swap.tcl`) took route_4's routed database from -12.2 to -1.1
+  ps in a trial (`runs/route_5.rst`, section 2); route_5 carries it and a
+  setup margin of 30 ps.
+- clocks: in route_4, the digest port registers spread up to 58.9 ps from
+  the clk mean at SS (48 of 552 over the 46.85 ps window) and 48.8 ps at
+  TT. route_5's tree brings all 552 within +30.4 ps at SS on the tree
+  stage's estimates; no sign-off has read it yet.
+- `check_clocks` (project): in route_4, four clock-network pins over 60 ps
+  at TT (worst 72.4 ps) and the digest port registers outside their
+  window. route_5's tree passes the check in func at SS, TT and FF on
+  estimates.
+
+Listed weaknesses: the project's clock check cannot time the flops behind
+clock gates in scan_shift, where OpenSTA passes no edge through a gate
+whose SE is held at 1; sign-off does time them, so the check of record is
+sign-off's. The clk tree's skew is 167.2 ps at SS on route_5's estimates,
+and hold repair after the tree spends about 7,500 buffers, mostly on
+scan-shift paths between flops of different clock gates.
 
 ## Tests
 
 The test command is `make ci` (run by `.ci/run`). It runs the model's
-pytest suite, the four-state reset check, the six proofs behind the
-surviving mutants' reasons (`tests/formal/run.sh`, sby, about 2.5 minutes),
+pytest suite, the four-state reset check, the eight proofs behind the
+surviving mutants' reasons (`tests/formal/run.sh`, sby, about 5 minutes),
 `signoff run signoff/poseidon_engine.toml --only
 lock,design,bench,mutants,coverage`, the flow through placement (`make
 place`), `signoff run --early` on the placed database, `make check`, which
@@ -138,16 +141,28 @@ holds the placed design to the floorplan and scan targets, and `make
 band-cut`, which holds every vertical cut of the middle band to 80% of its
 M4 and M6 tracks. The sign-off groups run beside the flow with `-j 6`. A
 trial of `.ci/run` on a clean clone of commit 1ec5d3a, with an empty home
-folder, passed in 41 minutes (2,450 s) beside the route_4 run; the later
-commits add four proofs (2.5 minutes in all), one testbench run that is
-not in the bench list, and documents.
+folder, passed in 41 minutes (2,450 s) beside the route_4 run, and CI
+passed on commit 6c1f0b9 in 3,120 s. No whole trial of `.ci/run` was made
+on the later commits. Their parts were run apart: the function groups on
+commit 6253ec2 (the last RTL and bench change), `make check`, `make
+band-cut` and `make early` on route_5's placement (all pass; lock reads
+n/a outside the project's folder), the model's tests and the reset check
+(pass), and the proofs by name (all eight pass). One proof,
+`round_constant_reset`, depends on the machine's load: abc's pdr gives up
+on an output after a time and retries, so its path through the proof
+changes. A run beside route_5's detailed routing took 101 s, while one
+started beside route_5's tree stage and three trial runs was stopped after
+50 minutes without an end. In `.ci/run` the proofs run before the flow and
+the sign-off groups, on an otherwise idle machine.
 
-The testbench run `bist_reset_exit` (`+test=bist_reset_exit`) fails on the
-frozen RTL and is listed in `signoff/pending`: a core reset that ends as
-the hold of `bist_mode` ends starts a march with `running` and
-`bist_active` low, and the next march on good macros reports FAIL with
-FIRST_FAIL 12. It stays out of the sign-off bench list until the RTL is
-changed (section Status).
+The testbench run `bist_reset_exit` (`+test=bist_reset_exit`) failed on
+the RTL of commit 681de91: a core reset that ended as the hold of
+`bist_mode` ended started a march with `running` and `bist_active` low,
+and the next march on good macros reported FAIL with FIRST_FAIL 12. With
+the BIST controller of commit 6253ec2 it passes, and it is now the 11th run
+of the sign-off bench list. `signoff run --only
+lock,design,bench,mutants,coverage` passed on commit 6253ec2 (bench 15 of 15
+items with all 11 runs, mutants 2 of 2 items).
 
 Unit benches of the lane, the core and the periphery are in `tests/unit/`,
 each with its own script; they are not part of `make ci`.
@@ -184,7 +199,7 @@ the hand-off views were run beside the sign-off on the same database, with
 the commands of `make check-final` and `make check-handoff`, since the
 run's own sequence of commit 1ec5d3a would have ended after the time at
 which this record had to land (`runs/route_4.rst`, section 6). From commit
-6a0b94d on, `make signoff` runs them in parallel itself.
+96de2d1 on, `make signoff` runs them in parallel itself.
 
 ## Hand-off views
 
@@ -295,6 +310,12 @@ reroutes the nets it touched and writes `5_4_eco.odb`. Its repair ran on a
 copy of the route_2 database (1,578 slew pins to none, setup -98.6 to 0.0
 ps at SS, hold -20.5 to +5.1 ps at FF, before rerouting) and on route_3's
 (497 cells added), but its rerouting on route_3's database broke down in
-the first pass, so the final stage does not take its database yet.
+the first pass, so the final stage does not take its database yet. The
+final stage has an ECO of its own that changes no wire
+(`flow/vt_swap.tcl`, sourced by `flow/final.tcl`): it extracts the routed
+layout, and cells on paths under 12 ps of setup slack at SS take their
+SLVT twins, which share footprint and pins, each swap kept only if hold
+stays clear. On route_4's routed database it took setup at SS from -12.2
+to -1.1 ps with 21 swaps (`runs/route_5.rst`, section 2).
 `make route-continue LAST=N` adds passes 0 to N of detailed routing that
 start from the routed database's own wires (`flow/route_continue.tcl`).

@@ -24,7 +24,7 @@ route_4 are:
   the next march on good macros reported FAIL with FIRST_FAIL 12. The run
   passes on the changed RTL and joins the bench list in ``design.json``.
   ``signoff run --only lock,design,bench,mutants,coverage`` passes on it
-  (bench 15 of 15 runs, mutants 2 of 2 items), and the formal check
+  (bench 15 of 15 items with all 11 runs, mutants 2 of 2 items), and the formal check
   ``bank_read_compare`` now passes (``doc/mutants.rst``, section 3.2).
 * Clock tree (commit 4fce862, from the trials of section 3). The builder
   buffers its own trunk every 50 um (``-distance_between_buffers 50``).
@@ -129,6 +129,19 @@ The stops of 5r and 5c with delays, made because the worst endpoint had
 not moved for some 2,400 iterations, were premature: 5c's log shows that
 the repair reaches such an endpoint late. The run of record takes 5c with
 the delays.
+
+A further trial, 5s, ran beside the run of record in a scratch clone on
+2 threads, from placement, with commit 4fce862 and the scan chains stitched
+in groups by clock gate (the flops of each gate, and the free flops,
+follow one another in the serpentine order of their groups' centres; 87
+groups on ``clk``; the script is not committed). Its hold repair after the
+tree began on 1,947 endpoints at -112.9 ps with a total of -19,950 ps,
+against 3,970 endpoints and -33,334 ps in the run of record, and had
+reached -11.5 ps after 3,748 buffers when this record was written. Its
+tree, built on a placement that differs only in the scan connections, put
+the digest registers up to +69.2 ps after the clk mean at SS: the delay
+step only helps early registers, so the port windows are not yet robust
+to the tree's shape.
 
 4 Run of record
 ===============

@@ -136,8 +136,10 @@ in groups by clock gate (the flops of each gate, and the free flops,
 follow one another in the serpentine order of their groups' centres; 87
 groups on ``clk``; the script is not committed). Its hold repair after the
 tree began on 1,947 endpoints at -112.9 ps with a total of -19,950 ps,
-against 3,970 endpoints and -33,334 ps in the run of record, and had
-reached -11.5 ps after 3,748 buffers when this record was written. Its
+against 3,970 endpoints and -33,334 ps in the run of record. It ended
+after 3,748 hold buffers (the run of record: 7,518) at -11.5 ps
+(RSZ-0064), on the leaf input ``u_leaf_ingress/queue_data_wdata[90]``,
+where setup limits it, with setup at +30.1 ps. Its
 tree, built on a placement that differs only in the scan connections, put
 the digest registers up to +69.2 ps after the clk mean at SS: the delay
 step only helps early registers, so the port windows are not yet robust
@@ -183,7 +185,10 @@ cells resized), took the 139 endpoints under the setup margin to +30.0 ps
 repair on 837 endpoints; it added 668 hold buffers and ended at +3.9 ps of
 hold (RSZ-0064, margin 15 ps) on
 ``u_leaf_ingress/queue_data_wdata[179]``. Detailed routing started at
-09:46 UTC; this record was written while it ran.
+09:46 UTC. Pass 0 ended with 31,152 violations (route_4: 30,646) and pass
+1 with 5,525 (route_4: 5,552); pass 2 was still running at 11:50 UTC,
+when this record had to be written, so the run has no final database,
+ECO or sign-off yet.
 
 5 Stage times
 =============
@@ -199,13 +204,16 @@ Floorplan           2
 Placement           29
 Clock tree          29
 Global routing      21
+Detailed routing    over 124 (passes 0 and 1: 95)
 ==================  ==========
 
 6 Open
 ======
 
 Detailed routing, the final stage with its ECO, and the sign-off of this
-tree. The skew of the whole tree (167.2 ps at SS on estimates) is not
+tree. The stage hashes of this run's build match commit 4fce862 and every
+later commit of this record, so a ``make signoff`` in that build continues
+from its last finished stage. The skew of the whole tree (167.2 ps at SS on estimates) is not
 designed down, and hold repair still spends some 7,500 buffers after the
 tree, mostly on scan-shift paths between flops of different clock gates;
 the scan chains are stitched by location across the gates' branches. The

@@ -178,6 +178,15 @@ Clock-network pins, worst      59.2 ps         53.1 ps (0      52.2 ps
                                                over 60 ps)
 =============================  ==============  ==============  ==============
 
+The tree stage's database is shown in the following picture (written by
+``scripts/picture_dump.tcl`` and ``scripts/picture_render.py``): lanes 1
+and 2 orange and olive at the west, state unit blue in the middle, lane 0
+red and the egress purple at the east, sequencer cyan, ingress green,
+control brown, BIST pink, SRAM wrappers, clock and repair buffers grey,
+macros hatched.
+
+.. image:: route_5_cts.png
+
 Global routing ended with no overflow (24.9% of the M2 to M7 capacity
 used). Its repair fixed 57 slew violations (104 buffers in 52 nets, 5
 cells resized), took the 139 endpoints under the setup margin to +30.0 ps

@@ -195,9 +195,10 @@ repair on 837 endpoints; it added 668 hold buffers and ended at +3.9 ps of
 hold (RSZ-0064, margin 15 ps) on
 ``u_leaf_ingress/queue_data_wdata[179]``. Detailed routing started at
 09:46 UTC. Pass 0 ended with 31,152 violations (route_4: 30,646) and pass
-1 with 5,525 (route_4: 5,552); pass 2 was still running at 11:50 UTC,
-when this record had to be written, so the run has no final database,
-ECO or sign-off yet.
+1 with 5,525 (route_4: 5,552) and pass 2 with 4,805 (route_4: 4,293).
+Pass 3 was running at 12:01 UTC, when this record had to be written, and
+the run was stopped there, so it has no routed or final database, ECO or
+sign-off.
 
 5 Stage times
 =============
@@ -213,7 +214,7 @@ Floorplan           2
 Placement           29
 Clock tree          29
 Global routing      21
-Detailed routing    over 124 (passes 0 and 1: 95)
+Detailed routing    over 135 (stopped in pass 3)
 ==================  ==========
 
 6 Open

@@ -16,6 +16,10 @@
 # timed again; a round that made the worst hold slack worse than both the
 # guard and its value before is undone.
 #
+# First the clock network: drivers of clock pins whose slew is over the
+# limit at the slow corner get their SLVT twins too (section Clock-network
+# slew).
+#
 # Summary in $REPORTS_DIR/6_vt_swap.rpt.
 
 set vt_target_ps [expr {[info exists ::env(VT_SWAP_TARGET)] ? $::env(VT_SWAP_TARGET) : 12.0}]
@@ -68,6 +72,121 @@ proc vt_hold_through {sta_inst {directions output}} {
   }
   return $worst
 }
+
+# ----------------------------------------------------------------------------
+# Clock-network slew
+# ----------------------------------------------------------------------------
+# The clock tree is built and repaired for slew on placement estimates; on
+# the routed layout its far pins read higher. Route_4's worst clock pin
+# read 80.1 ps at SS and 72.4 ps at TT with sign-off's parasitics (the
+# same pin, a ratio of 0.904), against 60 ps at TT in the requirements.
+# Every input pin of the clock network (clock buffers, inverters and
+# clock gates walked from the clock ports, as scripts/check_clocks.tcl
+# does, and the registers' and SRAMs' clock pins) whose slew at the slow
+# corner is over the limit below gets its net's driver swapped to the
+# SLVT twin: 64 ps at SS stands for 57.9 ps at TT by that ratio. The
+# faster driver brings its branch's clock earlier, so each swap is timed,
+# and undone if it takes the worst hold below the guard and its value
+# before, or the worst setup below zero and more than 1 ps below its value
+# before. Swapping the driver's own driver was tried on route_4's database
+# and left the far pins' slew unchanged (72.0 ps at SS), since the rest is
+# the wire's; it is not done.
+set vt_clock_limit_ps [expr {[info exists ::env(VT_SWAP_CLOCK_SLEW)] ? $::env(VT_SWAP_CLOCK_SLEW) : 64.0}]
+
+proc vt_clock_input_pins {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {clk ctrl_clk} {
+    lappend nets [get_nets [[[$block findBTerm $port] getNet] getName]]
+  }
+  set seen [dict create]
+  set pins {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} continue
+      lappend pins $pin
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} continue
+      if {[string match ICG* $master] && [get_property $pin lib_pin_name] ne "CLK"} continue
+      foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $out]
+        if {[llength $next] && $next ne "NULL"} { lappend nets $next }
+      }
+    }
+  }
+  return $pins
+}
+
+# Pins over the limit (the worst corner's slew, the slow one's), worst
+# first, as {slew pin}
+proc vt_clock_over {limit} {
+  set over {}
+  foreach pin [vt_clock_input_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} { lappend over [list $slew $pin] }
+  }
+  return [lsort -real -decreasing -index 0 $over]
+}
+
+proc vt_clock_worst {over} {
+  if {![llength $over]} { return "" }
+  format ", worst %.1f ps at %s" [lindex $over 0 0] [get_full_name [lindex $over 0 1]]
+}
+
+set vt_clock_report {}
+set vt_clock_swapped {}
+set vt_clock_over [vt_clock_over $vt_clock_limit_ps]
+lappend vt_clock_report [format "Clock-network slew: limit %.1f ps at %s, %d input pins over it%s" \
+  $vt_clock_limit_ps [lindex $::env(CORNERS) 0] [llength $vt_clock_over] [vt_clock_worst $vt_clock_over]]
+puts [lindex $vt_clock_report end]
+set vt_clock_tried [dict create]
+for {set round 1} {$round <= 3 && [llength $vt_clock_over]} {incr round} {
+  set drivers {}
+  foreach entry $vt_clock_over {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [lindex $entry 1]] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {[lsearch -exact $drivers $inst] < 0 && ![dict exists $vt_clock_tried [$inst getName]]} { lappend drivers $inst }
+    }
+  }
+  if {![llength $drivers]} break
+  set kept 0
+  set undone 0
+  set none 0
+  foreach inst $drivers {
+    dict set vt_clock_tried [$inst getName] 1
+    set old_master [[$inst getMaster] getName]
+    set twin [vt_twin $old_master]
+    if {$twin eq ""} { incr none; continue }
+    set setup_before [vt_worst slow max]
+    set hold_before [expr {min([vt_worst slow min], [vt_worst fast min])}]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    set setup_after [vt_worst slow max]
+    set hold_after [expr {min([vt_worst slow min], [vt_worst fast min])}]
+    if {($hold_after < $vt_hold_guard_ps && $hold_after < $hold_before) ||
+        ($setup_after < 0 && $setup_after < $setup_before - 1.0)} {
+      $inst swapMaster [[ord::get_db] findMaster $old_master]
+      incr undone
+      continue
+    }
+    lappend vt_clock_swapped "[$inst getName] $old_master to $twin"
+    incr kept
+  }
+  set vt_clock_over [vt_clock_over $vt_clock_limit_ps]
+  lappend vt_clock_report [format "  round %d: %d drivers, %d to SLVT, %d undone for timing, %d without a twin; %d pins over the limit%s; %s" \
+    $round [llength $drivers] $kept $undone $none [llength $vt_clock_over] [vt_clock_worst $vt_clock_over] [vt_figures]]
+  puts [lindex $vt_clock_report end]
+}
+foreach entry [lrange $vt_clock_over 0 9] {
+  lappend vt_clock_report [format "    left: %.1f ps at %s" [lindex $entry 0] [get_full_name [lindex $entry 1]]]
+}
+lappend vt_clock_report "  clock drivers swapped: [llength $vt_clock_swapped]"
+foreach line [lsort $vt_clock_swapped] { lappend vt_clock_report "    $line" }
 
 # ----------------------------------------------------------------------------
 # Rounds
@@ -167,7 +286,7 @@ foreach inst_name [lsort $vt_swapped] {
   lappend vt_report "    $inst_name"
 }
 set stream [open $::env(REPORTS_DIR)/6_vt_swap.rpt w]
-puts $stream [join $vt_report \n]
+puts $stream [join [concat $vt_clock_report $vt_report] \n]
 close $stream
 puts [lindex $vt_report end-[expr {[llength $vt_swapped] + 1}]]
 puts "Vt swap ECO: [llength $vt_swapped] cells swapped, summary in $::env(REPORTS_DIR)/6_vt_swap.rpt"

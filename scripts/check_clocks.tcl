@@ -8,6 +8,22 @@ set modes      [expr {[info exists ::env(CHECK_MODES)] ? $::env(CHECK_MODES) : "
 set corners    [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : "ss ff tt"}]
 set port_share 0.05
 set slew_limit 60.0
+# The SDC's clock-path slew limit (set_max_transition -clock_path), read
+# from the constraints; the check fails where it is not found.
+set sdc_clock_slew ""
+set sdc_file [expr {[info exists ::env(CHECK_CLOCK_SDC)] ? $::env(CHECK_CLOCK_SDC) : "constraints/clocks.sdc"}]
+if {[file exists $sdc_file]} {
+  set stream [open $sdc_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path} $line -> value]} { set sdc_clock_slew $value }
+  }
+  close $stream
+}
+if {$sdc_clock_slew eq ""} {
+  puts [format "%-4s %-28s %s" FAIL sdc_clock_slew "no set_max_transition -clock_path in $sdc_file"]
+  puts "check_clocks: FAIL (1 failing items)"
+  exit 1
+}
 
 # ----------------------------------------------------------------------------
 # One session for each mode and corner
@@ -259,7 +275,20 @@ set text [format "%d pins on the clock network, worst %.1f ps at %s, %d over %.0
 if {$corner eq "tt"} {
   verdict [expr {[llength $pins] > 0 && ![llength $over]}] clock_slew/$tag $text
 } else {
-  puts [format "INFO %-28s %s (judged at tt only)" clock_slew/$tag $text]
+  puts [format "INFO %-28s %s (sign-off's limit, judged at tt)" clock_slew/$tag $text]
+}
+# The SDC's clock-path limit holds at every corner and mode; the
+# requirements ask that every clock-network pin be read against it.
+set sdc_over {}
+foreach pin $pins {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $sdc_clock_slew} { lappend sdc_over [list $slew $pin] }
+}
+verdict [expr {[llength $pins] > 0 && ![llength $sdc_over]}] clock_slew_sdc/$tag \
+  [format "%d pins on the clock network, worst %.1f ps, %d over the SDC's clock-path limit of %.0f ps" \
+    [llength $pins] $worst [llength $sdc_over] $sdc_clock_slew]
+foreach entry [lrange [lsort -real -decreasing -index 0 $sdc_over] 0 4] {
+  puts [format "    %8.1f ps  %s" [lindex $entry 0] [get_full_name [lindex $entry 1]]]
 }
 
 # Worst pins with the cell that drives their net

@@ -173,7 +173,8 @@ database, with the chain description), `scripts/check_reset_x.py` (four-state
 Icarus run: no control output unknown after reset), `scripts/check_counts.py`
 (cells by class against the planned 50,000, SLVT share, utilization) and
 `scripts/check_clocks.tcl` (skew and insertion delay per mode and corner,
-port registers against the mean arrival, clock-pin slew), run by `make
+port registers against the mean arrival, clock-pin slew against sign-off's
+60 ps at TT and against the SDC's clock-path limit at every corner), run by `make
 check-scan`, `check-reset`, `check-counts` and `check-clocks`, and on the
 final database by `make check-final`. `scripts/band_cut.tcl` (`make
 band-cut`) counts the nets across each vertical cut of the middle band

@@ -31,11 +31,31 @@ set vt_block [ord::get_db_block]
 # Parasitics of the routed layout
 # ----------------------------------------------------------------------------
 # The extraction rules hold one process model, so one extraction serves
-# both corners.
+# both corners. The extraction runs in a session of its own, on a copy of
+# the database: extract_parasitics orders each net's wire in the database
+# it reads, and that rewrite drops the router's patch rectangles (the M2
+# end caps at stacked V1 and V2 vias, among others). In run route_6, whose
+# final stage extracted in this session, the GDS lost them, and sign-off's
+# DRC read 19,649 V1.M2.EN.2 markers with M2.S.6, M3.S.6, M4.S.2 and
+# V1.S.3, which route_4's GDS, written without an extraction, did not have.
 set vt_spef $::env(OBJECTS_DIR)/6_vt_swap.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $vt_spef
+set vt_copy $::env(OBJECTS_DIR)/6_vt_swap_extract.odb
+set vt_extract_tcl $::env(OBJECTS_DIR)/6_vt_swap_extract.tcl
+write_db $vt_copy
+set stream [open $vt_extract_tcl w]
+puts $stream [join [list \
+  "read_db $vt_copy" \
+  "define_process_corner -ext_model_index 0 X" \
+  "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
+  "write_spef $vt_spef"] \n]
+close $stream
+file delete -force $vt_spef
+set vt_openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+if {[catch {exec $vt_openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $vt_extract_tcl \
+              > $::env(LOG_DIR)/6_vt_swap_extract.log 2>@1} message] || ![file exists $vt_spef]} {
+  error "vt_swap.tcl: the extraction session failed ($message), see $::env(LOG_DIR)/6_vt_swap_extract.log"
+}
+file delete -force $vt_copy
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $vt_spef
 }

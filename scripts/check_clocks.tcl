@@ -144,6 +144,19 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 puts [format "INFO %-28s %s" parasitics/$tag $parasitics]
 
+# In scan_shift the SDC holds scan_enable at 1. With SE held at 1, OpenSTA
+# passes no edge through an ICG, although the gate is open in the silicon,
+# and the 9,392 flops behind the clock gates had no arrival. The check
+# releases that case analysis for its clock measurement: on the clock
+# network scan_enable reaches only the gates' SE pins (buffers and
+# inverters have the clock as their one input), so no arc of the network
+# changes, and the gated flops get the arrival through the open gate's CLK
+# to GCLK arc. scan_mode stays held.
+if {$mode eq "scan_shift"} {
+  unset_case_analysis [get_ports scan_enable]
+  puts [format "INFO %-28s %s" case/$tag "scan_enable released for the clock measurement (the gates' SE pins)"]
+}
+
 # ----------------------------------------------------------------------------
 # Clock sinks
 # ----------------------------------------------------------------------------

@@ -347,6 +347,18 @@ ctrl_clk against clk      Delayed at its pin to the mean arrival of clk,      wi
 SRAM clock pins           Hung on the register tree at register depth         skew under clk's    59.0 ps at SS       125.8 ps at SS
 ========================  ==================================================  ==================  ==================  ==================
 
+On the final database of run route_6, with sign-off's extracted
+parasitics, the same check reads in func: clk insertion 498.0 ps mean at SS
+with a skew of 180.1 ps over the 10,640 flops, SRAM clock pins spread
+142.2 ps, port registers -10.3 to +20.0 ps of the clk mean, ctrl_clk's mean
+28.6 ps after clk's, and the worst clock-network pin at 63.9 ps at SS and
+56.8 ps at TT (none over the SDC's 75 ps, none over 60 ps at TT). Routed
+clock pins read higher than the estimates: in route_4 the worst pin read
+80.1 ps at SS and 72.4 ps at TT, a ratio of 0.90 where the library's buffer
+tables give 1.4 to 1.6, because the rest of that slew is the wire's. The
+final stage therefore swaps the drivers of clock pins over 64 ps at SS to
+SLVT (two in route_6).
+
 The tree builder makes an H-tree over each clock's sinks, with gated
 branches as sinks of their own, and buffers its trunk every 50 um. Its
 branch nets can spread leaf buffers up to 90 um apart, and

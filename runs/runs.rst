@@ -45,6 +45,10 @@ route_5r (stopped)            6253ec2     cts        n/r     n/r     -96.4     n
 route_5c (trial)              6253ec2     cts        +30.6   n/r     +3.9      n/a    n/a      n/r          n/r
 route_5                       6253ec2     cts        +30.6   n/r     +6.4      n/a    n/a      n/r          n/r
 route_5                       6253ec2     grt        +30.0   n/r     +3.9      0      n/a      n/r          n/r
+route_6 (record below)        6253ec2     grt        +30.0   n/r     +3.9      0      n/a      n/r          n/r
+route_6                       6253ec2     drt        n/r     n/r     n/r       0      0        n/r          n/r
+route_6a (patches lost)       6253ec2     final      +16.5   n/r     +8.1      0      22,239   82,702       11,269
+route_6                       6253ec2     final      +16.5   0       +8.1      0      0        82,702       11,269
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -75,6 +79,9 @@ write-data registers.
   clock-tree attempts route_5a, 5b, 5r and 5c judged at the tree stage, and
   the run with the builder's trunk buffering and delays before early port
   registers.
+* ``route_6.rst``: route_5's tree routed to the router's own end, the
+  final stage's clock-slew swaps, the patches that the ECO's extraction
+  dropped (route_6a) and the fix, and the SIGNOFF PASS of record.
 
 The clock-tree row of place_52 is from a fresh timing session at SS (setup)
 and FF (hold) on estimated parasitics; the flow's own report at the end of
@@ -119,3 +126,10 @@ the same placement (``route_5.rst``, section 3): 5a and 5b ran to the end
 of hold repair, 5r was stopped in it at the figure given, and 5c ran in a
 scratch clone. The RTL column of route_5 gives the RTL commit; its flow
 commits are given in the record.
+
+The route_6 rows up to detailed routing are the flow's own reports (the
+same global route as route_5's, margins 30 and 15 ps). Its final rows are
+from its two sign-off runs, setup at SS and hold at FF in func: route_6a
+read the database whose patches the ECO's extraction had dropped, and its
+DRC column gives the deck's judged markers; the route_6 row is the
+sign-off of record. TNS is 0 there because no endpoint misses.

@@ -9,33 +9,30 @@ digest with its tree index out of the east edge. Constants sit in fifteen
 256x32 SRAMs loaded over AXI4-Lite; a March C- controller tests all 20 SRAMs,
 and every flop but the reset synchronizers is on one of 24 scan chains.
 
-The design is **not signed off**. The last whole sign-off is that of run
-route_4 (release 1.0, `doc/release.rst`, `runs/route_4.rst`): one `make
-signoff` on a clean clone of commit 1ec5d3a, with the RTL of commit
-681de91, from synthesis to the hand-off views, all four modes at SS, TT
-and FF. It ended SIGNOFF FAIL with 24 checks passing; open were one
-endpoint 12.2 ps short of setup at SS in func and bist, and the digest port
-registers up to 58.9 ps from the clk mean at SS against a 46.85 ps window.
-Hold, routing, the deck, the electrical limits and IR drop passed.
+Sign-off of record: run route_6 (`runs/route_6.rst`), **SIGNOFF PASS**, 28
+checks passing and none failing or pending, in all four modes at SS, TT and
+FF. It is one build of the design of commit 6253ec2 (RTL) with the clock
+tree of commit 4fce862, routed at commit 556b381, whose final stage and
+whole sign-off ran again at commit 6d3578c after the fix of commit ad43575
+(`runs/route_6.rst`, section 4). Its stages up to the clock tree are those
+of run route_5 in the same build folder, which the stage hashes kept; it
+is not one `make signoff` from a clean checkout. Setup is +16.5 ps at SS
+and hold +8.1 ps at FF; routing, DRC and LVS are clean; every port register
+is within 20.0 ps of its clock's mean arrival (window 46.85 ps) and every
+register clock pin within 32.0 ps of slew at TT.
 
-Since route_4 the BIST controller starts no march inside a core reset
-(commit 6253ec2, with the failing testbench run `bist_reset_exit` as its
-reason), every surviving mutant is proved equivalent, the final stage
-has a threshold-voltage ECO, and the clock tree is new: the builder
-buffers its trunk every 50 um, the slew repair includes the clock gates,
-and leaves of early port registers get delay buffers. Run route_5
-(`runs/route_5.rst`) builds that design from commit 4fce862. Its tree
-stage passes the project's clock check in func at SS, TT and FF (all 552
-port registers within +30.4 ps of the clk mean at SS, no clock pin over 60
-ps at TT), and its global route has no overflow, with +30.0 ps of setup
-and +3.9 ps of hold. Its detailed routing had not ended when this state
-was recorded, so no sign-off has read the new tree; `runs/route_5.rst`
-says how far it went. The figures below come from route_4 and its
-sign-off unless a row says otherwise.
+The project's own checks on that final database: reset, counts, scan flush
+and the clock check in all four modes pass, the flush and the clock check
+in scan_shift after commit 6701bbb (models of the larger clock gates, and
+scan_enable released for the clock measurement). Among the hand-off
+checks, the Liberty model at FF differs from the block's own timing by
+10.05 ps on one port (`digest_index[11]`, setup) against a tolerance of
+9.37 ps; it is listed in `signoff/pending`, and the hand-off views are not
+released. The figures below come from route_6 unless a row says otherwise.
 
-![Final routed database of run route_4, cells coloured by unit](runs/route_4.png)
+![Final routed database of run route_6, cells coloured by unit](runs/route_6.png)
 
-Final database of run route_4 (217.0 x 166.3 um die): lanes 1 and 2
+Final database of run route_6 (217.0 x 166.3 um die): lanes 1 and 2
 orange and olive at the west, state unit blue in the middle, lane 0 red and
 the egress purple at the east, sequencer cyan, ingress green, control
 brown, BIST pink, SRAM wrappers and repair grey, macros hatched.
@@ -62,26 +59,26 @@ goal on die_area_um2.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock, func and bist | 0.937 ns at SS, hold at FF | setup -12.2 ps at SS on one endpoint (`u_state_unit/u_adder.sum_q[241]`); every port path meets; hold met at SS, TT and FF | route_4 sign-off (slack) |
-| Scan modes | hold at every corner | met in scan_shift and scan_capture at SS, TT and FF | route_4 sign-off (slack) |
-| Compression | at most 45,000 cycles | 38,376 cycles | route_4 sign-off (bench) |
-| Product time | at most 150 cycles | 131 cycles | route_4 sign-off (bench) |
-| Memory BIST | under 30,000 cycles | 10,252 cycles | route_4 sign-off (bench) |
-| Outline | die at most 36,096 um2, aspect 1.0 to 1.5 | 217.026 x 166.32 um, 36,096 um2, aspect 1.30 | route_4 sign-off (goals) |
-| Placed cells | about 50,000 planned, corrected to about 81,000 | 81,521 standard cells (1.63 x 50,000): 57,302 logic cells, 10,744 flops, 86 clock gates, 8,418 hold buffers, 3,485 repair buffers, 1,486 clock-tree cells, besides 6,090 taps | route_4, `check_counts.py` |
-| Utilization | 52% at the start | 56.9% in the final database | route_4, `check_counts.py` |
-| Routing | M1 to M7, M8 and M9 power | 0 violations after pass 8, 703,223 um on M2 to M7, 904,902 vias | route_4 sign-off (routing) |
-| DRC and LVS | no class of error beyond a stock block's | drc 0 violations of 258 rules (75 of 374 windows); lvs 0 shorts, 0 opens | route_4 sign-off |
-| Electrical | slew, capacitance and fanout limits | every pin within its limits at SS, TT and FF (route_3: 35 slew pins at SS) | route_4 sign-off (electrical) |
-| Static IR drop | within 3% per rail | 0.82% on VSS, 0.77% on VDD, with the bump sources | route_4 sign-off (ir) |
-| Power | | 73.4 mW at TT over the bench workload | route_4 sign-off (power) |
-| SLVT share | at most 35% | 16.1% | route_4, `check_counts.py` |
-| Scan | at most 24 chains of 500 | 24 chains (22 of 463 flops, 452 and 102); flush passes on the final netlist | route_4, `check_scan_flush.py` |
-| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | sign-off: digest port registers up to 58.9 ps from the mean at SS (48 of 552 over 46.85 ps) and 48.8 ps at TT, register clock pins pass; own check: 4 clock-network pins over 60 ps at TT (worst 72.4 ps), 48 digest port registers outside the window at SS (worst +58.9 ps), clk skew 130.1 ps at SS. route_5's tree stage, own check on estimates: all 552 port registers within +30.4 ps at SS, worst clock pin 53.1 ps at TT, clk skew 167.2 ps at SS | route_4 sign-off (clocks), `check_clocks.tcl`; route_5 tree stage |
+| Clock, func and bist | 0.937 ns at SS, hold at FF | setup +16.5 ps at SS, +107.9 at TT, +153.0 at FF; hold +23.1 ps at SS, +15.4 at TT, +8.1 at FF | route_6 sign-off (slack) |
+| Scan modes | hold at every corner | hold +23.1 ps at SS, +15.4 at TT, +8.1 at FF in scan_shift and scan_capture | route_6 sign-off (slack) |
+| Compression | at most 45,000 cycles | 38,376 cycles | route_6 sign-off (bench) |
+| Product time | at most 150 cycles | 131 cycles | route_6 sign-off (bench) |
+| Memory BIST | under 30,000 cycles | 10,252 cycles | route_6 sign-off (bench) |
+| Outline | die at most 36,096 um2, aspect 1.0 to 1.5 | 217.026 x 166.32 um, 36,096 um2, aspect 1.30 | route_6 sign-off (goals) |
+| Placed cells | about 50,000 planned, corrected to about 81,000 | 82,702 standard cells (1.65 x 50,000, 2.1% over 81,000): 57,300 logic cells, 10,744 flops, 86 clock gates, 9,558 hold buffers, 3,440 repair buffers, 1,574 clock-tree cells, besides 6,090 taps | route_6, `check_counts.py` |
+| Utilization | 52% at the start | 57.2% in the final database | route_6, `check_counts.py` |
+| Routing | M1 to M7, M8 and M9 power | 0 violations after pass 5, 713,399 um on M2 to M7, 914,854 vias | route_6 sign-off (routing) |
+| DRC and LVS | no class of error beyond a stock block's | drc 0 violations of 258 rules (75 of 374 windows), no wire of the database missing from the GDS; lvs 0 shorts, 0 of 83,462 nets open | route_6 sign-off |
+| Electrical | slew, capacitance and fanout limits | every pin within its limits at SS, TT and FF (worst slew 0.299 ns at SS against 0.32) | route_6 sign-off (electrical) |
+| Static IR drop | within 3% per rail | 1.42% on VSS, 0.90% on VDD, with the bump sources | route_6 sign-off (ir) |
+| Power | | 73.8 mW at TT over the bench workload | route_6 sign-off (power) |
+| SLVT share | at most 35% | 16.0% | route_6, `check_counts.py` |
+| Scan | at most 24 chains of 500 | 24 chains (22 of 466 flops, 464 and 102); flush passes on the final netlist | route_6, `check_scan_flush.py` |
+| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | sign-off: port registers within 19.97 ps at SS, 18.1 at TT, 16.7 at FF (window 46.85 ps), register clock pins at most 32.0 ps at TT; own check (func): port registers -10.3 to +20.0 ps at SS, worst clock-network pin 56.8 ps at TT and 63.9 ps at SS (SDC limit 75 ps), clk skew 180.1 ps at SS | route_6 sign-off (clocks), `check_clocks.tcl` |
 | Middle band | no cut above about 80% of its capacity | placement: at most 68.5% of the M4 and M6 tracks | route_4, `band_cut.tcl` |
-| Equivalence to the RTL | | rtl: every compare point proved (route_3: undecided); equiv passes | route_4 sign-off (rtl) |
-| Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | route_4 sign-off (mutants) |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches, no exclusion | route_4 sign-off (coverage) |
+| Equivalence to the RTL | | rtl: every compare point proved; equiv passes | route_6 sign-off (rtl, equiv) |
+| Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | route_6 sign-off (mutants) |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches, no exclusion | route_6 sign-off (coverage) |
 
 ## Status
 
@@ -95,39 +92,36 @@ surviving mutants 2, 10, 16, 27, 100 and 108), the size check, the
 integration notes for the die (`doc/integration.rst`), the BIST register
 map and test sequence (`doc/bist.rst`), the scan description
 (`doc/scan.rst`, `doc/scan_chains.txt`), the hand-off views (`make
-handoff`), and release 1.0 from one clean-checkout `make signoff`
-(`doc/release.rst`, `runs/route_4.rst`, `runs/signoff.csv`).
+handoff`), release 1.0 from one clean-checkout `make signoff`
+(`doc/release.rst`, `runs/route_4.rst`), and the SIGNOFF PASS of run
+route_6 (`runs/route_6.rst`, `runs/signoff.csv`).
 
-Closed in route_4 against route_3: hold in every mode and corner (route_3:
--2.0 ps at FF and -10.2 ps in the scan modes), the port setup paths (route_3:
--17.0 ps from `leaf_data`), every slew and capacitance limit (route_3: 35
-pins at SS), and the rtl check, which now proves every compare point
-(route_3: undecided after random cycles), because synthesis keeps the
-lanes' `multiplicand_q` flops.
+Closed in route_6 against route_4: setup at SS (route_4: -12.2 ps on one
+endpoint; route_6 +16.5 ps, with the final stage's threshold-voltage ECO),
+the port registers' window (route_4: digest registers up to +58.9 ps at
+SS; route_6 within 20.0 ps, with the trunk buffering and the delays before
+early port leaves), and the project's clock check on the final database
+(route_4: four clock-network pins over 60 ps at TT; route_6 worst 56.8 ps,
+with the clock-slew swaps of the final stage).
 
 Open, each listed in `signoff/pending`:
 
-- slack: in route_4, setup -12.2 ps at SS in func and bist on one
-  endpoint, the carry path from `u_state_unit/u_adder.operand_propagate[124]`
-  to `sum_q[241]`. The final stage's threshold-voltage ECO
-  (`flow/vt_swap.tcl`) took route_4's routed database from -12.2 to -1.1
-  ps in a trial (`runs/route_5.rst`, section 2); route_5 carries it and a
-  setup margin of 30 ps.
-- clocks: in route_4, the digest port registers spread up to 58.9 ps from
-  the clk mean at SS (48 of 552 over the 46.85 ps window) and 48.8 ps at
-  TT. route_5's tree brings all 552 within +30.4 ps at SS on the tree
-  stage's estimates; no sign-off has read it yet.
-- `check_clocks` (project): in route_4, four clock-network pins over 60 ps
-  at TT (worst 72.4 ps) and the digest port registers outside their
-  window. route_5's tree passes the check in func at SS, TT and FF on
-  estimates.
+- hand-off Liberty model (project check, `make check-handoff`): at FF the
+  model's setup slack on `digest_index[11]` reads 10.05 ps more than the
+  block's own timing, against a tolerance of 9.37 ps (1% of the period);
+  SS and TT agree within 7.03 and 8.47 ps. The views are not released.
+- A confirming `make signoff` from a clean checkout of the current commit.
+  route_6 reused route_5's stages up to the clock tree and reran its final
+  stage and sign-off after a fix; no stage input changed in between except
+  the final stage's.
 
-Listed weaknesses: the project's clock check cannot time the flops behind
-clock gates in scan_shift, where OpenSTA passes no edge through a gate
-whose SE is held at 1; sign-off does time them, so the check of record is
-sign-off's. The clk tree's skew is 167.2 ps at SS on route_5's estimates,
-and hold repair after the tree spends about 7,500 buffers, mostly on
-scan-shift paths between flops of different clock gates.
+Listed weaknesses: the clk tree's skew is 180.1 ps at SS on the final
+database (ctrl_clk's mean stands 28.6 ps after clk's against a budget of
+20 ps), and hold repair spends 9,558 buffers, most of them on scan-shift
+paths between flops of different clock gates. The clock nets are routed
+mostly on M2 to M4 while the tree is built with wires estimated on M5; a
+clock layer range at global routing did not help (`runs/route_6.rst`,
+section 2.2).
 
 ## Tests
 
@@ -186,7 +180,12 @@ router's violations. In run route_4 the reset check passed, and on its
 final database the flush and count checks pass; the clock check fails on
 clock slew at TT (4 clock-network pins over 60 ps, worst 72.4 ps at a leaf
 buffer's input; route_3: 6 pins, worst 94.6 ps) and on the digest port
-registers at SS and TT.
+registers at SS and TT. In run route_6 the reset and count checks pass,
+the flush passes with the clock-gate models of commit 6701bbb, and the
+clock check passes in func, bist and scan_capture at SS, TT and FF; in
+scan_shift it failed (9,392 gated flops without an arrival) until commit
+6701bbb released scan_enable for its measurement (`runs/route_6.rst`,
+section 6).
 
 `make signoff` builds from a clean checkout to GDS, runs the whole
 sign-off with the hand-off views and their checks beside it, and then the
@@ -201,6 +200,16 @@ the commands of `make check-final` and `make check-handoff`, since the
 run's own sequence of commit 1ec5d3a would have ended after the time at
 which this record had to land (`runs/route_4.rst`, section 6). From commit
 96de2d1 on, `make signoff` runs them in parallel itself.
+
+Run route_6 is `make signoff THREADS=12 SIGNOFF_ARGS=--record` in route_5's
+clone, whose stages up to the clock tree it took unchanged. Global routing
+took 20 minutes, detailed routing 126 (0 violations after pass 5), the
+final stage 11 and the sign-off 48 (-j 12). Its first final stage lost the
+router's patches to the ECO's extraction; after the fix the final stage
+took 9 minutes again and the sign-off 41, with the project's checks 4
+minutes after it and the hand-off views beside it. With route_5's times
+from synthesis to the clock tree (65 minutes), a clean-checkout `make
+signoff` takes about 4 h 30 min on 12 threads.
 
 ## Hand-off views
 
@@ -317,6 +326,10 @@ final stage has an ECO of its own that changes no wire
 layout, and cells on paths under 12 ps of setup slack at SS take their
 SLVT twins, which share footprint and pins, each swap kept only if hold
 stays clear. On route_4's routed database it took setup at SS from -12.2
-to -1.1 ps with 21 swaps (`runs/route_5.rst`, section 2).
+to -1.1 ps with 21 swaps (`runs/route_5.rst`, section 2), and in route_6
+from +1.7 to +16.5 ps with 7. Before those swaps, the drivers of clock
+pins over 64 ps at SS take their SLVT twins (2 in route_6). The extraction
+runs in a session of its own on a copy of the database, since
+`extract_parasitics` drops the router's patches from the database it reads.
 `make route-continue LAST=N` adds passes 0 to N of detailed routing that
 start from the routed database's own wires (`flow/route_continue.tcl`).

@@ -16,8 +16,11 @@ interface specification, and this document gives what the die must provide
 around each instance.
 
 Every figure here comes from the final database of run route_4 and its
-sign-off, unless a row says otherwise. The block is not signed off. Section
-10 lists what is open and what was not checked.
+sign-off, unless a row says otherwise; the die's pins, outline and supply
+points are the same in later runs. Run route_6 (``runs/route_6.rst``) is
+the sign-off of record: SIGNOFF PASS, with the figures of section 10. Its
+hand-off Liberty models are not released (section 10), and the figures of
+sections 4 to 7 have not been brought to route_6's database.
 
 2 Outline and placement
 =======================
@@ -383,6 +386,16 @@ which ran against the testbench's behavioural models.
 
 10 Open and not checked
 =======================
+
+Run route_6 ended SIGNOFF PASS with 28 checks passing: setup +16.5 ps at SS
+and hold +8.1 ps at FF in every mode, every ``clk`` port register within
+20.0 ps of the mean arrival at SS (window 46.9 ps), register clock pins at
+most 32.0 ps of slew at TT, routing, drc and lvs clean, IR drop 1.42% on
+VSS and 0.90% on VDD, 73.8 mW at TT. The project's clock check passes in
+every mode and corner on its final database (worst clock-network pin 56.8
+ps at TT). Its hand-off Liberty model at FF differs from the block's own
+timing by 10.05 ps on ``digest_index[11]`` (tolerance 9.37 ps), so the
+models of that run are not released. The rest of this section gives route_4.
 
 The figures of the sign-off of run route_4 are given in the following table. The routing, drc, lvs, rtl and electrical checks passed every
 item of their own, and rtl and electrical failed only because the

@@ -5,10 +5,12 @@ Routed sign-off of the route_5 tree, with clock-slew swaps (route_6)
 1 Setup
 =======
 
-Run route_6 is one ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` in the
+Run route_6 is ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` in the
 clone of run route_5 (``route_5.rst``), taken forward by ``git pull`` to
 commit 556b381 before the run started at 12:46 UTC and to commit aa630bd
-during its detailed routing. The stages are keyed on the contents of their
+during its detailed routing, and started a second time at commit 6d3578c
+after the fix of section 4, when it reran only the final stage and the
+sign-off. The stages are keyed on the contents of their
 inputs, and no commit after 4fce862 changes an input of the stages up to
 the clock tree, so the run reported synthesis, floorplan, placement and
 clock tree unchanged and took route_5's clock-tree database (its figures are
@@ -290,9 +292,10 @@ SDC clock-path limit (75 ps)   0 over          0 over          0 over
   tolerance of 9.37 ps. The check is the project's and its tolerance stays;
   the models are not released.
 
-The scan flush, the count check and the clock check in all four modes were
-then run with ``make check-final`` at the commit of this record, in the
-same build (section 8).
+``make check-final`` then ran in the same build at commit 41e96c2, which
+carries both check changes (17:18 to 17:23 UTC, the stages reported
+unchanged): counts PASS, scan flush PASS (108 s), and the clock check PASS
+in func, bist, scan_shift and scan_capture at SS, TT and FF (330 s).
 
 7 Stage times
 =============
@@ -322,7 +325,8 @@ stage, 41 of sign-off and a few minutes of checks.
 * The hand-off Liberty model at FF is 0.68 ps outside the check's
   tolerance on one port (section 6); the views are not released.
 * The sign-off of record is not one ``make signoff`` from a clean
-  checkout: it took route_5's stages up to the clock tree, and its final
+  checkout, and ``make signoff``'s own sequence failed on the hand-off
+  check and, before commit 6701bbb, on the flush and the clock check: it took route_5's stages up to the clock tree, and its final
   stage and sign-off ran twice around the fix of section 4. A clean run of
   the commit of record repeats every stage's inputs and is still to be made.
 * The clk tree's skew (180.1 ps at SS) is not designed down; ctrl_clk's mean

@@ -22,9 +22,10 @@ is within 20.0 ps of its clock's mean arrival (window 46.85 ps) and every
 register clock pin within 32.0 ps of slew at TT.
 
 The project's own checks on that final database: reset, counts, scan flush
-and the clock check in all four modes pass, the flush and the clock check
-in scan_shift after commit 6701bbb (models of the larger clock gates, and
-scan_enable released for the clock measurement). Among the hand-off
+and the clock check in all four modes pass (`make check-final` at commit
+41e96c2 in the run's build), the flush and the clock check in scan_shift
+since commit 6701bbb (models of the larger clock gates, and scan_enable
+released for the clock measurement). Among the hand-off
 checks, the Liberty model at FF differs from the block's own timing by
 10.05 ps on one port (`digest_index[11]`, setup) against a tolerance of
 9.37 ps; it is listed in `signoff/pending`, and the hand-off views are not

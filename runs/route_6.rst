@@ -290,7 +290,13 @@ SDC clock-path limit (75 ps)   0 over          0 over          0 over
   (8.47 ps) and fails at FF: ``digest_index[11]`` reads 555.89 ps of setup
   slack in the model against 545.84 ps in the block, 10.05 ps against a
   tolerance of 9.37 ps. The check is the project's and its tolerance stays;
-  the models are not released.
+  the models are not released. The model is optimistic on the east-edge
+  outputs at every corner, more so at the fast one: the five largest
+  differences are ``digest_index[11]``, ``digest_data[246]``,
+  ``digest_index[0]``, ``digest_data[252]`` and ``digest_valid`` or
+  ``digest_data[251]``, 5.2 to 7.0 ps at SS, 5.3 to 8.5 ps at TT and 6.5 to
+  10.1 ps at FF (route_4: worst 6.00, 6.35 and 7.53 ps). Its cause is not
+  yet found.
 
 ``make check-final`` then ran in the same build at commit 41e96c2, which
 carries both check changes (17:18 to 17:23 UTC, the stages reported

@@ -137,8 +137,10 @@ band-cut`, which holds every vertical cut of the middle band to 80% of its
 M4 and M6 tracks. The sign-off groups run beside the flow with `-j 6`. A
 trial of `.ci/run` on a clean clone of commit 1ec5d3a, with an empty home
 folder, passed in 41 minutes (2,450 s) beside the route_4 run, and CI
-passed on commit 6c1f0b9 in 3,120 s. No whole trial of `.ci/run` was made
-on the later commits. Their parts were run apart: the function groups on
+passed on commit 6c1f0b9 in 3,120 s. A trial of `.ci/run` on a clean
+clone of commit 449addb, with an empty home folder, passed in 46 minutes
+on an otherwise idle machine (the later commits change only the records).
+Before that, on the commits after 6c1f0b9, the parts were run apart: the function groups on
 commit 6253ec2 (the last RTL and bench change), `make check`, `make
 band-cut` and `make early` on route_5's placement (all pass; lock reads
 n/a outside the project's folder), the model's tests and the reset check

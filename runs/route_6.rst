@@ -295,8 +295,22 @@ SDC clock-path limit (75 ps)   0 over          0 over          0 over
   differences are ``digest_index[11]``, ``digest_data[246]``,
   ``digest_index[0]``, ``digest_data[252]`` and ``digest_valid`` or
   ``digest_data[251]``, 5.2 to 7.0 ps at SS, 5.3 to 8.5 ps at TT and 6.5 to
-  10.1 ps at FF (route_4: worst 6.00, 6.35 and 7.53 ps). Its cause is not
-  yet found.
+  10.1 ps at FF (route_4: worst 6.00, 6.35 and 7.53 ps).
+
+  Cause, found afterwards on the same hand-off views (both sides timed with
+  the check's own script and a report_checks added, excerpts in
+  ``route_6_handoff_FF.txt``): the output buffer ``output687``
+  (BUFx2_ASAP7_75t_L) stands at (209.3, 139.9) um beside its register,
+  while the pin is at (216.9, 95.6) um. The block times 18.5 ps through
+  the buffer and then 29.7 ps of wire to the pin (slew 57 to 103 ps); the
+  model gives 38.2 ps from the buffer's input to the pin with the load
+  lumped (slew 51 ps), 10.0 ps less. The digest pins are kept in bit order
+  side by side in the middle of the east edge, while their registers and
+  buffers spread over the egress strip, so every east output buffer drove
+  a long wire. The fix moves each output port buffer to its pin before
+  legalization (``flow/detail_place.tcl``, commit 57f6ccf), so that the
+  long wire lies inside the block, ahead of the buffer, where the model
+  times it; route_7 is the run with it.
 
 ``make check-final`` then ran in the same build at commit 41e96c2, which
 carries both check changes (17:18 to 17:23 UTC, the stages reported

@@ -17,10 +17,11 @@ around each instance.
 
 Every figure here comes from the final database of run route_4 and its
 sign-off, unless a row says otherwise; the die's pins, outline and supply
-points are the same in later runs. Run route_6 (``runs/route_6.rst``) is
-the sign-off of record: SIGNOFF PASS, with the figures of section 10. Its
-hand-off Liberty models are not released (section 10), and the figures of
-sections 4 to 7 have not been brought to route_6's database.
+points are the same in later runs. Run route_7 (``runs/route_7.rst``) is
+the sign-off of record: SIGNOFF PASS from one ``make signoff`` on a clean
+checkout, with the figures of section 10. Every hand-off check passes on
+its views. The figures of sections 4 to 7 have not been brought to
+route_7's database.
 
 2 Outline and placement
 =======================
@@ -387,15 +388,29 @@ which ran against the testbench's behavioural models.
 10 Open and not checked
 =======================
 
-Run route_6 ended SIGNOFF PASS with 28 checks passing: setup +16.5 ps at SS
-and hold +8.1 ps at FF in every mode, every ``clk`` port register within
-20.0 ps of the mean arrival at SS (window 46.9 ps), register clock pins at
-most 32.0 ps of slew at TT, routing, drc and lvs clean, IR drop 1.42% on
-VSS and 0.90% on VDD, 73.8 mW at TT. The project's clock check passes in
-every mode and corner on its final database (worst clock-network pin 56.8
-ps at TT). Its hand-off Liberty model at FF differs from the block's own
-timing by 10.05 ps on ``digest_index[11]`` (tolerance 9.37 ps), so the
-models of that run are not released. The rest of this section gives route_4.
+Run route_7 ended SIGNOFF PASS with 28 checks passing. Its figures are:
+
+* setup +12.2 ps at SS and hold +1.1 ps at FF in every mode;
+* every ``clk`` port register within 28.1 ps of the mean arrival at SS
+  (window 46.9 ps);
+* register clock pins at most 35.5 ps of slew at TT;
+* routing, drc and lvs clean;
+* IR drop 1.39% on VSS and 1.20% on VDD;
+* 73.8 mW at TT.
+
+The project's clock check passes in every mode and corner on its final
+database, with the worst clock-network pin at 55.6 ps at TT.
+
+Its hand-off Liberty models agree with the block's own timing within
+1.76 ps at SS, 1.69 ps at TT and 1.66 ps at FF (tolerance 9.37 ps). Each
+output port's buffer stands at its pin, a median of 4.5 um away and at most
+8.3 um, so the die sees a BUFx2 driving the port.
+
+The input from ``leaf_valid`` has only 1.1 ps of hold at FF inside the
+block, under the constraints' minimum input delay of 0 ps. The die must
+not let this pin change before the clock edge that it is timed against.
+
+The rest of this section gives route_4.
 
 The figures of the sign-off of run route_4 are given in the following table. The routing, drc, lvs, rtl and electrical checks passed every
 item of their own, and rtl and electrical failed only because the

@@ -448,8 +448,15 @@ free of macros. The macros block M1 to M4 only, so signals may cross them on
 M5 to M7.
 
 The queue macros take the west ends of both rows, with the ingress strip (about
-15 um) between them and the west pins. The leaf input registers and the
-``leaf_ready`` register sit within about 10 um of their pins. The constant banks
+15 um) between them and the west pins. The plan is for the leaf input
+registers and the ``leaf_ready`` register to sit within about 10 um of their
+pins. In run route_7, 90% of the leaf input registers stand within 16.9 um
+and all within 27.9 um, because the pins of each edge stand side by side
+between y = 70 and 96 um. ``flow/pins.tcl`` asks for the whole edge, but
+its ``-group -order`` keeps a group's pins together. Each output port's
+buffer is moved to its pin before legalization (``flow/detail_place.tcl``),
+so that the wire from the buffer to the pin is short. A Liberty model of
+the block lumps that wire into the load. The constant banks
 feed the state unit through the sequencer on 32-bit buses, so their place along
 the rows does not follow their lanes.
 

@@ -49,6 +49,11 @@ route_6 (record below)        6253ec2     grt        +30.0   n/r     +3.9      0
 route_6                       6253ec2     drt        n/r     n/r     n/r       0      0        n/r          n/r
 route_6a (patches lost)       6253ec2     final      +16.5   n/r     +8.1      0      22,239   82,702       11,269
 route_6                       6253ec2     final      +16.5   0       +8.1      0      0        82,702       11,269
+route_7 (record below)        6253ec2     place      +13.6   n/r     not run   n/a    n/a      n/r          n/r
+route_7                       6253ec2     cts        +30.1   n/r     +6.0      n/a    n/a      n/r          n/r
+route_7                       6253ec2     grt        +30.0   n/r     +4.0      0      n/a      n/r          n/r
+route_7                       6253ec2     drt        n/r     n/r     n/r       0      0        n/r          n/r
+route_7                       6253ec2     final      +12.2   0       +1.1      0      0        82,843       11,278
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -82,6 +87,10 @@ write-data registers.
 * ``route_6.rst``: route_5's tree routed to the router's own end, the
   final stage's clock-slew swaps, the patches that the ECO's extraction
   dropped (route_6a) and the fix, and the SIGNOFF PASS of record.
+* ``route_7.rst``: the output port buffers moved to their pins, which
+  brings the hand-off Liberty model within 1.8 ps of the block's timing,
+  and the SIGNOFF PASS of record from one ``make signoff`` on a clean
+  checkout, with every project check passing.
 
 The clock-tree row of place_52 is from a fresh timing session at SS (setup)
 and FF (hold) on estimated parasitics; the flow's own report at the end of
@@ -133,3 +142,10 @@ from its two sign-off runs, setup at SS and hold at FF in func: route_6a
 read the database whose patches the ECO's extraction had dropped, and its
 DRC column gives the deck's judged markers; the route_6 row is the
 sign-off of record. TNS is 0 there because no endpoint misses.
+
+The route_7 rows up to global routing are the flow's own reports, against
+the same margins as route_5's, from the logs of the placement (margin 0 ps
+there, before the port buffers moved), clock-tree and global-route stages.
+Its final row is from its sign-off of record (hold at FF in func). route_7
+is one ``make signoff`` on a clean clone of commit 57f6ccf; the RTL column
+gives the RTL commit.

@@ -9,31 +9,33 @@ digest with its tree index out of the east edge. Constants sit in fifteen
 256x32 SRAMs loaded over AXI4-Lite; a March C- controller tests all 20 SRAMs,
 and every flop but the reset synchronizers is on one of 24 scan chains.
 
-Sign-off of record: run route_6 (`runs/route_6.rst`), **SIGNOFF PASS**, 28
+Sign-off of record: run route_7 (`runs/route_7.rst`), **SIGNOFF PASS**, 28
 checks passing and none failing or pending, in all four modes at SS, TT and
-FF. It is one build of the design of commit 6253ec2 (RTL) with the clock
-tree of commit 4fce862, routed at commit 556b381, whose final stage and
-whole sign-off ran again at commit 6d3578c after the fix of commit ad43575
-(`runs/route_6.rst`, section 4). Its stages up to the clock tree are those
-of run route_5 in the same build folder, which the stage hashes kept; it
-is not one `make signoff` from a clean checkout. Setup is +16.5 ps at SS
-and hold +8.1 ps at FF; routing, DRC and LVS are clean; every port register
-is within 20.0 ps of its clock's mean arrival (window 46.85 ps) and every
-register clock pin within 32.0 ps of slew at TT.
+FF. It is one `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a clean
+clone of commit 57f6ccf, from synthesis to the project's checks in 4 h 5
+min, and that `make signoff` exited with status 0. The results are as
+follows:
 
-The project's own checks on that final database: reset, counts, scan flush
-and the clock check in all four modes pass (`make check-final` at commit
-41e96c2 in the run's build), the flush and the clock check in scan_shift
-since commit 6701bbb (models of the larger clock gates, and scan_enable
-released for the clock measurement). Among the hand-off
-checks, the Liberty model at FF differs from the block's own timing by
-10.05 ps on one port (`digest_index[11]`, setup) against a tolerance of
-9.37 ps; it is listed in `signoff/pending`, and the hand-off views are not
-released. The figures below come from route_6 unless a row says otherwise.
+- Setup is +12.2 ps at SS and hold +1.1 ps at FF.
+- Routing, DRC and LVS are clean.
+- Every port register is within 28.1 ps of its clock's mean arrival
+  (window 46.85 ps).
+- Every register clock pin is within 35.5 ps of slew at TT.
 
-![Final routed database of run route_6, cells coloured by unit](runs/route_6.png)
+The same run's project checks all pass on its final database:
 
-Final database of run route_6 (217.0 x 166.3 um die): lanes 1 and 2
+- reset, counts and scan flush;
+- the clock check in all four modes at SS, TT and FF;
+- every hand-off check. The Liberty models agree with the block's own
+  timing within 1.76 ps at SS, 1.69 ps at TT and 1.66 ps at FF (tolerance
+  9.37 ps).
+
+The figures below come from route_7 unless a row says otherwise. The
+commits after 57f6ccf change only the records and the documents.
+
+![Final routed database of run route_7, cells coloured by unit](runs/route_7.png)
+
+Final database of run route_7 (217.0 x 166.3 um die): lanes 1 and 2
 orange and olive at the west, state unit blue in the middle, lane 0 red and
 the egress purple at the east, sequencer cyan, ingress green, control
 brown, BIST pink, SRAM wrappers and repair grey, macros hatched.
@@ -60,26 +62,26 @@ goal on die_area_um2.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock, func and bist | 0.937 ns at SS, hold at FF | setup +16.5 ps at SS, +107.9 at TT, +153.0 at FF; hold +23.1 ps at SS, +15.4 at TT, +8.1 at FF | route_6 sign-off (slack) |
-| Scan modes | hold at every corner | hold +23.1 ps at SS, +15.4 at TT, +8.1 at FF in scan_shift and scan_capture | route_6 sign-off (slack) |
-| Compression | at most 45,000 cycles | 38,376 cycles | route_6 sign-off (bench) |
-| Product time | at most 150 cycles | 131 cycles | route_6 sign-off (bench) |
-| Memory BIST | under 30,000 cycles | 10,252 cycles | route_6 sign-off (bench) |
-| Outline | die at most 36,096 um2, aspect 1.0 to 1.5 | 217.026 x 166.32 um, 36,096 um2, aspect 1.30 | route_6 sign-off (goals) |
-| Placed cells | about 50,000 planned, corrected to about 81,000 | 82,702 standard cells (1.65 x 50,000, 2.1% over 81,000): 57,300 logic cells, 10,744 flops, 86 clock gates, 9,558 hold buffers, 3,440 repair buffers, 1,574 clock-tree cells, besides 6,090 taps | route_6, `check_counts.py` |
-| Utilization | 52% at the start | 57.2% in the final database | route_6, `check_counts.py` |
-| Routing | M1 to M7, M8 and M9 power | 0 violations after pass 5, 713,399 um on M2 to M7, 914,854 vias | route_6 sign-off (routing) |
-| DRC and LVS | no class of error beyond a stock block's | drc 0 violations of 258 rules (75 of 374 windows), no wire of the database missing from the GDS; lvs 0 shorts, 0 of 83,462 nets open | route_6 sign-off |
-| Electrical | slew, capacitance and fanout limits | every pin within its limits at SS, TT and FF (worst slew 0.299 ns at SS against 0.32) | route_6 sign-off (electrical) |
-| Static IR drop | within 3% per rail | 1.42% on VSS, 0.90% on VDD, with the bump sources | route_6 sign-off (ir) |
-| Power | | 73.8 mW at TT over the bench workload | route_6 sign-off (power) |
-| SLVT share | at most 35% | 16.0% | route_6, `check_counts.py` |
-| Scan | at most 24 chains of 500 | 24 chains (22 of 466 flops, 464 and 102); flush passes on the final netlist | route_6, `check_scan_flush.py` |
-| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | sign-off: port registers within 19.97 ps at SS, 18.1 at TT, 16.7 at FF (window 46.85 ps), register clock pins at most 32.0 ps at TT; own check (func): port registers -10.3 to +20.0 ps at SS, worst clock-network pin 56.8 ps at TT and 63.9 ps at SS (SDC limit 75 ps), clk skew 180.1 ps at SS | route_6 sign-off (clocks), `check_clocks.tcl` |
-| Middle band | no cut above about 80% of its capacity | placement: at most 68.5% of the M4 and M6 tracks | route_4, `band_cut.tcl` |
-| Equivalence to the RTL | | rtl: every compare point proved; equiv passes | route_6 sign-off (rtl, equiv) |
-| Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | route_6 sign-off (mutants) |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches, no exclusion | route_6 sign-off (coverage) |
+| Clock, func and bist | 0.937 ns at SS, hold at FF | setup +12.2 ps at SS, +107.5 at TT, +152.4 at FF; hold +17.5 ps at SS, +5.2 at TT, +1.1 at FF | route_7 sign-off (slack) |
+| Scan modes | hold at every corner | hold +17.5 ps at SS, +5.2 at TT, +1.1 at FF in scan_shift and scan_capture | route_7 sign-off (slack) |
+| Compression | at most 45,000 cycles | 38,376 cycles | route_7 sign-off (bench) |
+| Product time | at most 150 cycles | 131 cycles | route_7 sign-off (bench) |
+| Memory BIST | under 30,000 cycles | 10,252 cycles | route_7 sign-off (bench) |
+| Outline | die at most 36,096 um2, aspect 1.0 to 1.5 | 217.026 x 166.32 um, 36,096 um2, aspect 1.30 | route_7 sign-off (goals) |
+| Placed cells | about 50,000 planned, corrected to about 81,000 | 82,843 standard cells (1.66 x 50,000, 2.3% over 81,000): 57,300 logic cells, 10,744 flops, 86 clock gates, 9,713 hold buffers, 3,428 repair buffers, 1,572 clock-tree cells, besides 6,090 taps | route_7, `check_counts.py` |
+| Utilization | 52% at the start | 57.2% in the final database | route_7, `check_counts.py` |
+| Routing | M1 to M7, M8 and M9 power | 0 violations after pass 6, 713,467 um on M2 to M7, 916,768 vias | route_7 sign-off (routing) |
+| DRC and LVS | no class of error beyond a stock block's | drc 0 violations of 258 rules, no wire of the database missing from the GDS; lvs 0 shorts, 0 of 83,604 nets open | route_7 sign-off |
+| Electrical | slew, capacitance and fanout limits | every pin within its limits at SS, TT and FF (worst slew 0.294 ns at SS against 0.32) | route_7 sign-off (electrical) |
+| Static IR drop | within 3% per rail | 1.39% on VSS, 1.20% on VDD, with the bump sources | route_7 sign-off (ir) |
+| Power | | 73.8 mW at TT over the bench workload | route_7 sign-off (power) |
+| SLVT share | at most 35% | 16.0% | route_7, `check_counts.py` |
+| Scan | at most 24 chains of 500 | 24 chains (22 of 463 flops, 452 and 102); flush passes on the final netlist | route_7, `check_scan_flush.py` |
+| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | sign-off: port registers within 28.1 ps at SS, 23.9 at TT, 21.0 at FF (window 46.85 ps), register clock pins at most 35.5 ps at TT; own check (func): port registers -10.8 to +28.1 ps at SS, worst clock-network pin 55.6 ps at TT and 62.4 ps at SS (SDC limit 75 ps), clk skew 181.1 ps at SS | route_7 sign-off (clocks), `check_clocks.tcl` |
+| Middle band | no cut above about 80% of its capacity | placement: at most 70.6% of the M4 and M6 tracks; global routing: worst band column at 78% of the horizontal capacity | route_7, `band_cut.tcl`, `congestion_map.py` |
+| Equivalence to the RTL | | rtl: every compare point proved; equiv passes | route_7 sign-off (rtl, equiv) |
+| Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | route_7 sign-off (mutants) |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches, no exclusion | route_7 sign-off (coverage) |
 
 ## Status
 
@@ -95,34 +97,40 @@ map and test sequence (`doc/bist.rst`), the scan description
 (`doc/scan.rst`, `doc/scan_chains.txt`), the hand-off views (`make
 handoff`), release 1.0 from one clean-checkout `make signoff`
 (`doc/release.rst`, `runs/route_4.rst`), and the SIGNOFF PASS of run
-route_6 (`runs/route_6.rst`, `runs/signoff.csv`).
+route_7 from one clean-checkout `make signoff` with every project check
+passing (`runs/route_7.rst`, `runs/signoff.csv`).
 
-Closed in route_6 against route_4: setup at SS (route_4: -12.2 ps on one
-endpoint; route_6 +16.5 ps, with the final stage's threshold-voltage ECO),
-the port registers' window (route_4: digest registers up to +58.9 ps at
-SS; route_6 within 20.0 ps, with the trunk buffering and the delays before
-early port leaves), and the project's clock check on the final database
-(route_4: four clock-network pins over 60 ps at TT; route_6 worst 56.8 ps,
-with the clock-slew swaps of the final stage).
+Closed in route_6 and route_7 against route_4:
 
-Open, each listed in `signoff/pending`:
+- Setup at SS. route_4 missed by 12.2 ps on one endpoint; route_7 has
+  +12.2 ps, with the final stage's threshold-voltage ECO.
+- The port registers' window. route_4 had digest registers up to +58.9 ps
+  at SS; route_7 is within 28.1 ps, with the trunk buffering and the
+  delays before early port leaves.
+- The project's clock check on the final database. route_4 had four
+  clock-network pins over 60 ps at TT; route_7's worst is 55.6 ps.
+- The hand-off Liberty model. route_6's was 10.05 ps optimistic at FF on
+  `digest_index[11]`, against a tolerance of 9.37 ps. Its port buffer stood
+  44 um from the pin, and the model lumps the wire after the buffer.
+  route_7 places each output port buffer at its pin (`flow/detail_place.tcl`)
+  and agrees within 1.76 ps.
 
-- hand-off Liberty model (project check, `make check-handoff`): at FF the
-  model's setup slack on `digest_index[11]` reads 10.05 ps more than the
-  block's own timing, against a tolerance of 9.37 ps (1% of the period);
-  SS and TT agree within 7.03 and 8.47 ps. The views are not released.
-- A confirming `make signoff` from a clean checkout of the current commit.
-  route_6 reused route_5's stages up to the clock tree and reran its final
-  stage and sign-off after a fix; no stage input changed in between except
-  the final stage's.
+Open: nothing is listed in `signoff/pending`.
 
-Listed weaknesses: the clk tree's skew is 180.1 ps at SS on the final
-database (ctrl_clk's mean stands 28.6 ps after clk's against a budget of
-20 ps), and hold repair spends 9,558 buffers, most of them on scan-shift
-paths between flops of different clock gates. The clock nets are routed
-mostly on M2 to M4 while the tree is built with wires estimated on M5; a
-clock layer range at global routing did not help (`runs/route_6.rst`,
-section 2.2).
+Listed weaknesses, all from route_7:
+
+- Hold at FF is met by only 1.1 ps, on the input path from `leaf_valid` to
+  `u_leaf_ingress/queue_write`.
+- The clk tree's skew is 181.1 ps at SS, and ctrl_clk's mean stands
+  24.1 ps after clk's, against a budget of 20 ps.
+- Hold repair spends 9,713 buffers, most of them on scan-shift paths
+  between flops of different clock gates.
+- The clock nets are routed mostly on M2 to M4, while the tree is built
+  with wires estimated on M5. A clock layer range at global routing did not
+  help (`runs/route_6.rst`, section 2.2).
+- The leaf and digest pins stand together in the middle of their edges,
+  between y = 70 and 96 um. The leaf input registers stand up to 27.9 um
+  from their pins (`runs/route_7.rst`, section 8).
 
 ## Tests
 
@@ -188,7 +196,9 @@ the flush passes with the clock-gate models of commit 6701bbb, and the
 clock check passes in func, bist and scan_capture at SS, TT and FF; in
 scan_shift it failed (9,392 gated flops without an arrival) until commit
 6701bbb released scan_enable for its measurement (`runs/route_6.rst`,
-section 6).
+section 6). In run route_7 every project check passes within its `make
+signoff`: reset, counts, scan flush, the clock check in all four modes at
+SS, TT and FF, and every hand-off check (`runs/route_7.rst`, section 6).
 
 `make signoff` builds from a clean checkout to GDS, runs the whole
 sign-off with the hand-off views and their checks beside it, and then the
@@ -213,6 +223,20 @@ took 9 minutes again and the sign-off 41, with the project's checks 4
 minutes after it and the hand-off views beside it. With route_5's times
 from synthesis to the clock tree (65 minutes), a clean-checkout `make
 signoff` takes about 4 h 30 min on 12 threads.
+
+Run route_7 is one `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a
+clean clone of commit 57f6ccf, with an empty home folder. The stages took
+the following times:
+
+- 3 minutes for synthesis and 2 for the floorplan,
+- 23 for placement and 22 for the clock tree,
+- 16 for global routing and 134 for detailed routing (0 violations after
+  pass 6),
+- 9 for the final stage.
+
+The sign-off took 32 minutes (-j 12), with the hand-off views and their
+checks beside it. The project's checks took 4 minutes after it. The whole
+run took 4 h 5 min from the start to its exit status of 0.
 
 ## Hand-off views
 
@@ -254,25 +278,32 @@ following limits of these models.
   own derates reach the clock-to-output arcs but not the setup and hold
   arcs of the inputs.
 - Each output has one clock-to-output table, the late one, which the timer
-  also reads for hold. Output hold is optimistic by up to 36.7 ps at SS,
-  24.4 ps at TT and 17.4 ps at FF (`s_axi_wready`).
+  also reads for hold. Output hold is optimistic by up to 38.6 ps at SS,
+  25.3 ps at TT and 17.4 ps at FF (`s_axi_wready`, route_7).
 - The reset pins' bound of one period that ignores the clock latency
   cannot be written as an arc. `rst_n` and `ctrl_rst_n` carry a plain setup
   arc, and the bound stands in the block's SDC only.
 - The SRAM views are typical only, so the figures are estimates.
 
-`make check-handoff` ran on the route_4 final database (views in a folder
-of their own, beside the sign-off) with the results in the following table.
+`make check-handoff` ran on the route_7 final database, beside the
+sign-off in the same `make signoff`, with the results in the following
+table.
 
 | Check | Result |
 |---|---|
 | GDS | `cmp` with `6_final.gds`: equal |
 | LEF (`check_handoff_lef.tcl`) | pass: 721 of 721 ports compared, the block's extent and the obstructions |
-| Netlists (`check_handoff_netlist.tcl`) | pass: 81,541 instances in the plain netlist and 193,302 with 386,604 supply connections in the physical one |
-| Liberty, SS | pass: 1,003 slacks, worst difference 6.00 ps, within 9.37 ps (1% of the core period) |
-| Liberty, TT | pass: worst difference 6.35 ps |
-| Liberty, FF | pass: worst difference 7.53 ps |
+| Netlists (`check_handoff_netlist.tcl`) | pass: 82,863 instances in the plain netlist and 193,978 with 387,956 supply connections in the physical one |
+| Liberty, SS | pass: 1,003 slacks, worst difference 1.76 ps, within 9.37 ps (1% of the core period) |
+| Liberty, TT | pass: worst difference 1.69 ps |
+| Liberty, FF | pass: worst difference 1.66 ps |
 | Netlist equivalence (sign-off `equiv`) | pass: 6 of 6 items, with scan_mode = 0 and scan_enable = 0 |
+
+In route_4 and route_6 the Liberty check's worst differences were 6.00,
+6.35 and 7.53 ps, and 7.03, 8.47 and 10.05 ps. All were on east-edge
+outputs whose port buffer stood beside its register, far from the pin; the
+model lumps the wire after the buffer into the load. Since commit 57f6ccf,
+placement puts each output port buffer at its pin (`flow/detail_place.tcl`).
 
 The Liberty check times the handoff netlist with its SPEF, and the model in
 a wrapper of the same ports, under the model's constraints without port
@@ -280,7 +311,8 @@ budgets, derates or the reset bound, with each data port at 0 ps from its
 clock. It compares each input's worst setup and hold slack and each
 output's worst setup slack. On route_2's views the input checks agreed to
 0.01 ps at every corner, and the outputs' clock-to-output tables read up
-to 9.92 ps early on the longest east-edge wires. The netlist equivalence
+to 9.92 ps early on the longest east-edge wires, before the port buffers
+moved to their pins. The netlist equivalence
 runs sign-off's
 own check with `-D work=build/handoff/check/work`, a folder of links in
 which the handoff netlist stands for the synthesized one.

@@ -131,6 +131,13 @@ Listed weaknesses, all from route_7:
 - The leaf and digest pins stand together in the middle of their edges,
   between y = 70 and 96 um. The leaf input registers stand up to 27.9 um
   from their pins (`runs/route_7.rst`, section 8).
+- `doc/scan.rst` and its chain description `doc/scan_chains.txt` describe
+  route_4's final netlist and have not been brought to route_7. The chain
+  lengths are the same (22 of 463 flops, 452 and 102), but the order of
+  flops differs. `make check-final` writes route_7's description beside
+  its database (`6_final_scan_chains.txt`), and the flush passes against
+  it.
+- Sections 4 to 7 of `doc/integration.rst` still give route_4's figures.
 
 ## Tests
 

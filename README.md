@@ -135,8 +135,8 @@ Listed weaknesses, all from route_7:
   route_4's final netlist and have not been brought to route_7. The chain
   lengths are the same (22 of 463 flops, 452 and 102), but the order of
   flops differs. `make check-final` writes route_7's description beside
-  its database (`6_final_scan_chains.txt`), and the flush passes against
-  it.
+  its database (`6_final_scan_chains.txt`), and its flush passes on all 24
+  chains.
 - Sections 4 to 7 of `doc/integration.rst` still give route_4's figures.
 
 ## Tests

@@ -1,6 +1,6 @@
-##############################################################################
+################################################################################
 Clean-checkout make signoff with the output port buffers at their pins (route_7)
-##############################################################################
+################################################################################
 
 1 Setup
 =======

@@ -291,7 +291,7 @@ Proof                   Mutant  Engine                      Time          Result
 bist_sequence           108     abc pdr                     1 s           Pass
 lane_gate               100     abc pdr, two clock phases   2 s           Pass
 product_longest         27      smtbmc z3, k-induction      7 s           Pass
-round_constant_reset    2       abc dc2, scorr and pdr      100 s         Pass
+round_constant_reset    2       abc pdr, aigsmt z3          69 to 96 s    Pass
 bank_read_reload        10      abc pdr                     13 s          Pass
 bank_read_gate          10      abc pdr, two clock phases   86 s          Pass
 bank_read_compare       10      abc pdr, two clock phases   2 s           Pass
@@ -299,10 +299,15 @@ constant_done           16      smtbmc yices, k-induction   84 s          Pass
 ======================  ======  ==========================  ============  =====================
 
 abc's pdr gives up on an output after a time and retries it later, so its
-run time depends on the load of the machine: a run of round_constant_reset
-started beside a clock-tree stage and three trial runs (some 25 threads on
-15 cores) had not ended after 50 minutes and was stopped. Its earlier
-figure on a quieter machine was 33 s.
+run time depends on the load of the machine. round_constant_reset first ran
+abc with dc2 and scorr ahead of pdr. That script took between 33 s and over
+50 minutes: a run beside a clock-tree stage and three trial runs (some 25
+threads on 15 cores) was stopped after 50 minutes. A CI trial on an
+otherwise idle machine was stopped after 40 minutes in it, while two
+copies of the same script beside it took 2 and 4 minutes. The proof now runs
+plain pdr, with z3 for the trace. Four runs passed in 69 to 96 s, side by
+side on an otherwise idle machine, and the edited copy below failed with
+it at step 58.
 
 A check with two clock phases toggles ``clk`` at every solver step, so that
 the latch in each clock gate is modelled, and its steps are half cycles.
@@ -319,7 +324,8 @@ lane_gate               ``busy_q`` released on ``valid_1 & last_1`` in          
 product_longest         Lane 2's product count starts at 2 instead of 1 in                  Induction fails. abc bmc3 on
                         ``round_sequencer.sv``                                              the claim alone fails at step
                                                                                             149
-round_constant_reset    The first digit of a round-constant fetch is tagged as a constant   Fails at step 54
+round_constant_reset    The first digit of a round-constant fetch is tagged as a constant   Fails at step 58 (step 54
+                                                                                            with dc2 and scorr)
                         (``fetch_kind`` without ``start_round_constant``)
 bank_read_reload        The fetch engine starts at digit 2 and skips digit 1                Fails at step 16
 bank_read_gate          The read gate of ``sram_256x32.sv`` opens on ``ce_q`` instead of    Fails at step 13

@@ -160,12 +160,14 @@ commit 6253ec2 (the last RTL and bench change), `make check`, `make
 band-cut` and `make early` on route_5's placement (all pass; lock reads
 n/a outside the project's folder), the model's tests and the reset check
 (pass), and the proofs by name (all eight pass). One proof,
-`round_constant_reset`, depends on the machine's load: abc's pdr gives up
-on an output after a time and retries, so its path through the proof
-changes. A run beside route_5's detailed routing took 101 s, while one
-started beside route_5's tree stage and three trial runs was stopped after
-50 minutes without an end. In `.ci/run` the proofs run before the flow and
-the sign-off groups, on an otherwise idle machine.
+`round_constant_reset`, ran abc with dc2 and scorr ahead of pdr until
+commit 57691b7. Its run time ranged from 33 s to over 50 minutes, since
+abc's pdr gives up on an output after a time and retries, so its path
+through the proof changes. A .ci/run trial of commit 9d7118a on an
+otherwise idle machine was stopped after 40 minutes in it. The proof now
+runs plain pdr with z3 for the trace (`doc/mutants.rst`): four runs passed
+in 69 to 96 s, and it fails on the edited copy of the RTL. In `.ci/run`
+the proofs run before the flow and the sign-off groups.
 
 The testbench run `bist_reset_exit` (`+test=bist_reset_exit`) failed on
 the RTL of commit 681de91: a core reset that ended as the hold of

@@ -167,7 +167,10 @@ through the proof changes. A .ci/run trial of commit 9d7118a on an
 otherwise idle machine was stopped after 40 minutes in it. The proof now
 runs plain pdr with z3 for the trace (`doc/mutants.rst`): four runs passed
 in 69 to 96 s, and it fails on the edited copy of the RTL. In `.ci/run`
-the proofs run before the flow and the sign-off groups.
+the proofs run before the flow and the sign-off groups. A trial of `.ci/run` on a clean clone of commit 614d08e,
+with an empty home folder, passed in 43 minutes (all eight proofs, the
+sign-off groups, placement with the port buffers at their pins, `make
+early`, `make check` and `make band-cut` at 70.6%).
 
 The testbench run `bist_reset_exit` (`+test=bist_reset_exit`) failed on
 the RTL of commit 681de91: a core reset that ended as the hold of

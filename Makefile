@@ -161,8 +161,14 @@ check-counts: $(STAMPS)/cts
 check-clocks: $(STAMPS)/cts
 	CHECK_DB=$(RESULTS)/4_cts.odb openroad -no_init -no_splash -exit -threads 1 scripts/check_clocks.tcl
 
+# The flush writes the traced chains beside the database and holds them
+# to the committed description, which is what the tester receives.
+SCAN_DESCRIPTION ?= doc/scan_chains.txt
+SCAN_FLUSH = python3 scripts/check_scan_flush.py $(RESULTS)/6_final.odb --description $(RESULTS)/6_final_scan_chains.txt \
+             --expect $(SCAN_DESCRIPTION)
+
 check-scan: $(STAMPS)/final
-	python3 scripts/check_scan_flush.py $(RESULTS)/6_final.odb --description $(RESULTS)/6_final_scan_chains.txt
+	$(SCAN_FLUSH)
 
 # The same checks on the routed database, clocks with sign-off's extracted
 # parasitics of each corner
@@ -180,13 +186,13 @@ check-final: $(STAMPS)/final
 	      openroad -no_init -no_splash -exit -threads 1 scripts/check_clocks.tcl > build/checks/clocks_final_$$mode.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	  done; \
-	  python3 scripts/check_scan_flush.py $(RESULTS)/6_final.odb --description $(RESULTS)/6_final_scan_chains.txt || status=1; \
+	  $(SCAN_FLUSH) || status=1; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
 	  cat build/checks/clocks_final_func.log build/checks/clocks_final_bist.log \
 	    build/checks/clocks_final_scan_shift.log build/checks/clocks_final_scan_capture.log; \
 	else \
 	  echo "FAIL check_clocks: no extracted parasitics in $(SIGNOFF_OUT)/parasitics"; status=1; \
-	  python3 scripts/check_scan_flush.py $(RESULTS)/6_final.odb --description $(RESULTS)/6_final_scan_chains.txt || status=1; \
+	  $(SCAN_FLUSH) || status=1; \
 	fi; \
 	exit $$status
 

@@ -6,7 +6,7 @@ poseidon_engine scan
 ========
 
 Every flop of the engine except the two synchronizer stages of each reset
-synchronizer is an SDFH scan flop. The final database of run route_4 holds
+synchronizer is an SDFH scan flop. The final database of run route_7 holds
 10,744 flops, of which 10,740 are on 24 chains: 23 chains on ``clk`` and one
 on ``ctrl_clk``, with no chain mixing the two clocks. The flow swaps the flops
 to SDFH after the floorplan and stitches them by location after global
@@ -36,16 +36,16 @@ Pin                Direction  Bits   x (um)              Function
 The scan stitch places a buffer of its own at each ``scan_in`` and
 ``scan_out`` pin and one on ``scan_mode`` for the output gates. The later
 repair steps add hold buffers and repeaters on these paths. The cells of the
-final database of run route_4 between each pin and its chain are given in
+final database of run route_7 between each pin and its chain are given in
 the following table.
 
 =====================================  ===================================================
-Path                                   Cells in run route_4
+Path                                   Cells in run route_7
 =====================================  ===================================================
 ``scan_in[n]`` to the SI pin of the    ``scan_in_buffer_n`` (``BUFx2_ASAP7_75t_R``, sized
 first flop of chain n                  to ``BUFx3_ASAP7_75t_R`` on chains 6, 11, 12, 17,
-                                       20 and 22), 0 to 5 hold buffers before or after
-                                       it, and 2 or 3 repeaters on 14 chains, 3 to 7
+                                       20 and 22), 0 to 9 hold buffers before or after
+                                       it, and 2 or 3 repeaters on 14 chains, 3 to 10
                                        buffers in all
 QN of the last flop of chain n to      0 to 9 repeaters, then ``scan_out_gate_n``
 ``scan_out[n]``                        (``AND2x2_ASAP7_75t_R``), then
@@ -80,7 +80,7 @@ that budget.
 3 Chains
 ========
 
-The chains of the final database of run route_4 are listed in the following
+The chains of the final database of run route_7 are listed in the following
 table. Each unit is given with the number of its flops on the chain, in the
 order in which the chain first reaches it. The order of every flop is in
 ``scan_chains.txt``.
@@ -102,8 +102,8 @@ final netlist, written by ``write_verilog`` from the final database.
 
 An SDFH flop takes SI (in shift) or D (in capture) and drives only QN, which
 is the captured value inverted. Each flop of a chain therefore inverts the
-data once. The flush check traced 12 to 408 buffers and inverters on each
-chain of run route_4, pin buffers, hold buffers and repeaters included, with
+data once. The flush check traced 18 to 625 buffers and inverters on each
+chain of run route_7, pin buffers, hold buffers and repeaters included, with
 no inversion outside the flops, and every one of them is a buffer in the
 netlist. For a chain of length L with its flops numbered k = 1 at
 ``scan_in`` to k = L at ``scan_out``, the inversions are given in the
@@ -120,7 +120,7 @@ Value captured by flop k to ``scan_out``      L − k + 1
 To load value v into flop k, the bit shifted in for it is v inverted k − 1
 times. After capture, the first bit at ``scan_out`` is the value captured by
 flop L, inverted once, and the value captured by flop k appears after L − k
-further shifts, inverted L − k + 1 times. In run route_4 chains 0 to 21 have
+further shifts, inverted L − k + 1 times. In run route_7 chains 0 to 21 have
 463 flops, an odd length, so their ``scan_out`` repeats the ``scan_in`` stream
 inverted, 463 shifts later. Chains 22 and 23 have even lengths (452 and 102)
 and repeat it upright.
@@ -164,7 +164,7 @@ such care.
 7 Verification
 ==============
 
-The flush simulation was run on the final database of run route_4 with this
+The flush simulation was run on the final database of run route_7 with this
 command:
 
 .. code-block:: text
@@ -172,43 +172,58 @@ command:
    python3 scripts/check_scan_flush.py \
        build/flow/results/asap7/poseidon_engine/base/6_final.odb \
        --out build/checks/scan_flush \
-       --description build/flow/results/asap7/poseidon_engine/base/6_final_scan_chains.txt
-
-The description that it wrote is ``scan_chains.txt``, and ``scan_chains.rst``
-is generated from it by ``scripts/scan_order.py``.
+       --description build/flow/results/asap7/poseidon_engine/base/6_final_scan_chains.txt \
+       --expect doc/scan_chains.txt
 
 It writes the netlist from the database, traces each chain from its
-``scan_in`` to its ``scan_out`` through buffers and the output gate, and
-shifts a random stream through all chains at once in Icarus with
-``scan_mode`` and ``scan_enable`` at 1 and both resets at 1. It passed with no
-failing item in 102 to 108 seconds. It found 24 chains covering 10,740 of
-10,740 SDFH flops with none twice, one clock on each chain, no inversion
-outside the flops, and every ``scan_out`` equal to its ``scan_in`` stream L
-shifts later, inverted on the chains of 463 flops and upright on chains 22
-and 23, over 527 shift cycles (65 bits compared on each chain of 463 flops,
-76 on chain 22 and 426 on chain 23).
+``scan_in`` to its ``scan_out`` through buffers and the output gate, writes
+the traced chains as a description beside the database, and holds them to
+the committed ``scan_chains.txt``: every chain's clock, length and polarity
+and every flop at its position. It then shifts a random stream through all
+chains at once in Icarus with ``scan_mode`` and ``scan_enable`` at 1 and
+both resets at 1. Every ``scan_out`` must show its ``scan_in`` stream L
+shifts later, and in each of the last 8 shifts every flop that the
+committed description names must show at its QN pin the bit that its
+position gives (section 4). ``make check-scan`` and ``make check-final`` run
+it in this form.
+
+On the final database of run route_7 it passed with no failing item in 133
+to 166 seconds. It found 24 chains covering 10,740 of 10,740 SDFH flops with
+none twice, one clock on each chain, no inversion outside the flops, the
+traced chains equal to ``scan_chains.txt`` in all 10,740 positions, every
+``scan_out`` equal to its ``scan_in`` stream L shifts later, inverted on the
+chains of 463 flops and upright on chains 22 and 23, over 527 shift cycles
+(65 bits compared on each chain of 463 flops, 76 on chain 22 and 426 on
+chain 23), and every flop at its described position in the last 8 shifts.
+
+The comparison was seen to fail on two wrong descriptions, with the same
+netlist. With flops 10 and 11 of chain 5 exchanged in a copy of
+``scan_chains.txt``, ``expect_match`` failed at position 10 of chain 5 and
+the shift bench found 6 wrong probes on that chain, first at position 10.
+With the description of release 1.0, written from run route_4's netlist,
+all 24 chains differed, and every chain had wrong probes (1,705 to 1,888
+probes a chain).
 
 The flow times ``scan_in`` for hold, so its repair buffers the paths from
 the pins to the chain heads. The hold slack of these paths in the sign-off of
-run route_4, for both scan modes, is given in the following table, with the
+run route_7, for both scan modes, is given in the following table, with the
 minimum input delay of 0 that the constraints assume at every ``scan_in``
-pin.
+pin. The figures are the same in scan_shift and scan_capture.
 
-======  ===================================  ==============================
+======  ===================================  ===================================================
 Corner  Least hold slack, ``scan_in`` paths  Worst hold slack, whole mode
-======  ===================================  ==============================
-SS      +58.7 ps (``scan_in[23]``)           +36.2 ps
-TT      +30.5 ps (``scan_in[14]``)           +18.6 ps
-FF      +1.9 ps (``scan_in[14]``)            +1.9 ps
-======  ===================================  ==============================
+======  ===================================  ===================================================
+SS      +78.1 ps (``scan_in[23]``)           +17.5 ps (``leaf_valid`` to ``queue_write``)
+TT      +43.9 ps (``scan_in[23]``)           +5.2 ps (``leaf_valid`` to ``queue_write``)
+FF      +13.3 ps (``scan_in[10]``)           +1.1 ps (``leaf_valid`` to ``queue_write``)
+======  ===================================  ===================================================
 
-The die's path to a ``scan_in`` pin therefore needs no added delay, but the
-margin at FF is small, and at FF the ``scan_in[14]`` path is the worst hold
-path of the mode. Both scan modes meet hold at every corner in run route_4,
-the path from the ``bist_mode`` pin to its input register
-(``u_control_regs/bist_mode_reg``) by 14.3 ps at FF. Setup in both scan modes is met by 4.41 ns at SS, 4.56 ns at TT and
-4.64 ns at FF, the least of them on the path from
-``u_queue_data_0/addr_q[6]`` to ``scan_out[22]``.
+The die's path to a ``scan_in`` pin therefore needs no added delay. The
+worst hold path of both scan modes is the func input path from the
+``leaf_valid`` pin to ``u_leaf_ingress/queue_write``, met by 1.1 ps at FF,
+as in func. Setup in both scan modes is met by 4.510 ns at SS (``scan_in[3]``
+to ``u_round_sequencer/product_count[2][4]``), 4.649 ns at TT and 4.715 ns at
+FF (``digest_ready`` to ``u_digest_egress/digest_data[177]``).
 
 No test pattern generation, fault coverage or capture simulation has been
 run at block level.
@@ -217,8 +232,10 @@ run at block level.
 =================
 
 ``scan_chains.txt`` and ``scan_chains.rst`` are written from the final
-database and must not be edited. The first is written by the flush
-simulation above, the second from it by
+database and must not be edited. The first is the description that the flush
+simulation above writes beside the final database of the run of record
+(``6_final_scan_chains.txt``), copied unchanged, so its first line names the
+database it was traced from. The second is written from it by
 
 .. code-block:: text
 

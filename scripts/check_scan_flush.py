@@ -19,6 +19,7 @@ DEFAULT_DB = "build/flow/results/asap7/poseidon_engine/base/6_final.odb"
 MAX_CHAINS = 24
 MAX_LENGTH = 500
 PERIOD_NS = 10
+LOAD_PROBES = 8
 
 failures = 0
 
@@ -140,6 +141,7 @@ parser.add_argument("database", nargs="?", default=os.environ.get("CHECK_DB", DE
 parser.add_argument("--netlist", help="simulate this netlist instead of one written from the database")
 parser.add_argument("--out", default="build/checks/scan_flush")
 parser.add_argument("--description", help="chain description to write (default: OUT/scan_chains.txt)")
+parser.add_argument("--expect", help="chain description that the netlist must match, such as doc/scan_chains.txt")
 options = parser.parse_args()
 
 os.chdir(ROOT)
@@ -412,6 +414,76 @@ with open(description_path, "w") as stream:
 verdict(len(traced) == len(chains), "description", f"{len(traced)} chains written to {description_path}")
 
 # ----------------------------------------------------------------------------
+# Committed description
+# ----------------------------------------------------------------------------
+# Every line of the expected description is a comment, a chain header or a
+# flop in position order. The traced chains must equal it, and the shift
+# bench then checks each flop it names at its position.
+HEADER = re.compile(r"^chain (\d+) (clk|ctrl_clk) (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (upright|inverted)$")
+FLOP = re.compile(r"^(\d+) (\S+) SI QN$")
+
+
+def read_description(path):
+    expected, problems = [], []
+    for number, line in enumerate(open(path), start=1):
+        line = line.rstrip("\n")
+        if not line or line.startswith("#"):
+            continue
+        header, flop = HEADER.match(line), FLOP.match(line)
+        if header:
+            index, clock, length, scan_in, scan_out, polarity = header.groups()
+            if not int(index) == int(scan_in) == int(scan_out):
+                problems.append(f"line {number}: chain {index} names scan_in[{scan_in}] and scan_out[{scan_out}]")
+            expected.append({"index": int(index), "clock": clock, "length": int(length),
+                             "parity": int(polarity == "inverted"), "flops": []})
+        elif flop and expected and int(flop.group(1)) == len(expected[-1]["flops"]) + 1:
+            expected[-1]["flops"].append(flop.group(2))
+        else:
+            problems.append(f"line {number} not understood: {line[:80]}")
+    for chain in expected:
+        if len(chain["flops"]) != chain["length"]:
+            problems.append(f"chain {chain['index']} gives length {chain['length']} and lists {len(chain['flops'])} flops")
+    return expected, problems
+
+
+def first_difference(chain, traced_chain):
+    if traced_chain is None:
+        return "not traced in the netlist"
+    if chain["clock"] != traced_chain["clocks"][0]:
+        return f"clock {chain['clock']} against {traced_chain['clocks'][0]}"
+    if chain["parity"] != traced_chain["parity"]:
+        return "polarity differs"
+    for position, (named, found) in enumerate(zip(chain["flops"], traced_chain["flops"]), start=1):
+        if named != found:
+            return f"position {position} is {found}, the description names {named}"
+    if len(chain["flops"]) != len(traced_chain["flops"]):
+        return f"{len(traced_chain['flops'])} flops against {len(chain['flops'])}"
+    return None
+
+
+probed = [{"index": chain["index"], "flops": chain["flops"]} for chain in traced]
+if options.expect:
+    expect_path = os.path.abspath(options.expect)
+    if not os.path.isfile(expect_path):
+        verdict(False, "expect_read", f"{options.expect} not found")
+        finish()
+    expected, problems = read_description(expect_path)
+    verdict(not problems and bool(expected), "expect_read",
+            f"{len(expected)} chains in {options.expect}" + (f", {len(problems)} problems, first: {problems[0]}" if problems else ""))
+    by_index = {chain["index"]: chain for chain in traced}
+    differences = []
+    for chain in expected:
+        difference = first_difference(chain, by_index.get(chain["index"]))
+        if difference:
+            differences.append(f"chain {chain['index']}: {difference}")
+    extra = sorted(set(by_index) - {chain["index"] for chain in expected})
+    differences += [f"chain {index} traced but not in the description" for index in extra]
+    verdict(not differences, "expect_match",
+            f"{sum(len(chain['flops']) for chain in expected)} flops of {options.expect} against the traced chains, "
+            f"{len(differences)} chains differ" + (f", first: {differences[0]}" if differences else ""))
+    probed = [{"index": chain["index"], "flops": chain["flops"]} for chain in expected if chain["index"] in by_index]
+
+# ----------------------------------------------------------------------------
 # Shift bench
 # ----------------------------------------------------------------------------
 # All chains shift together under scan_mode and scan_enable. Each scan_in
@@ -458,7 +530,9 @@ with open(bench, "w") as stream:
         index = chain["index"]
         stream.write(f"  reg [{cycles - 1}:0] stream_{index} = {cycles}'b{streams[index][::-1]};\n")
     stream.write("  integer cycle;\n  integer errors [0:23];\n  integer first [0:23];\n  integer k;\n")
-    stream.write("  initial begin\n    for (k = 0; k < 24; k = k + 1) begin errors[k] = 0; first[k] = -1; end\n")
+    stream.write("  integer load_errors [0:23];\n  integer load_first [0:23];\n")
+    stream.write("  initial begin\n    for (k = 0; k < 24; k = k + 1) begin errors[k] = 0; first[k] = -1; "
+                 "load_errors[k] = 0; load_first[k] = -1; end\n")
     stream.write(f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin\n")
     stream.write("      @(negedge clk);\n")
     for chain in traced:
@@ -471,7 +545,23 @@ with open(bench, "w") as stream:
                      f"(stream_{index}[cycle - {length - 1}] ^ 1'b{parity})) begin\n")
         stream.write(f"        if (errors[{index}] == 0) first[{index}] = cycle;\n")
         stream.write(f"        errors[{index}] = errors[{index}] + 1;\n      end\n")
+    # In the last shifts, flop P of a chain holds the bit shifted in P - 1
+    # cycles earlier, inverted once for each flop before it, and shows it
+    # inverted at QN. Several shifts are probed, so that two flops out of
+    # place that hold equal bits in one shift are caught in another.
+    stream.write(f"      if (cycle >= {cycles - LOAD_PROBES}) begin\n")
+    for chain in probed:
+        index = chain["index"]
+        for position, name in enumerate(chain["flops"], start=1):
+            stream.write(f"        if (dut.\\{name} .QN !== ~(stream_{index}[cycle - {position - 1}] ^ 1'b{(position - 1) & 1})) begin "
+                         f"if (load_errors[{index}] == 0) load_first[{index}] = {position}; "
+                         f"load_errors[{index}] = load_errors[{index}] + 1; end\n")
+    stream.write("      end\n")
     stream.write("    end\n")
+    for chain in probed:
+        index = chain["index"]
+        stream.write(f'    $display("LOAD %0d %0d %0d %0d", {index}, load_errors[{index}], load_first[{index}], '
+                     f'{len(chain["flops"])});\n')
     for chain in traced:
         index, length = chain["index"], len(chain["flops"])
         stream.write(f'    $display("FLUSH %0d %0d %0d %0d", {index}, errors[{index}], first[{index}], '
@@ -492,11 +582,14 @@ if status != 0:
     finish()
 status = run(["vvp", "-n", simulation], os.path.join(out, "vvp.log"))
 results = {}
+loads_seen = {}
 ended = False
 for line in open(os.path.join(out, "vvp.log")):
     fields = line.split()
     if fields[:1] == ["FLUSH"] and len(fields) == 5:
         results[int(fields[1])] = tuple(int(field) for field in fields[2:])
+    elif fields[:1] == ["LOAD"] and len(fields) == 5:
+        loads_seen[int(fields[1])] = tuple(int(field) for field in fields[2:])
     elif fields == ["FLUSH", "END"]:
         ended = True
 verdict(status == 0 and ended, "bench_run", f"vvp exit {status}, {cycles} shift cycles, log {out}/vvp.log")
@@ -509,6 +602,16 @@ for chain in traced:
     verdict(errors == 0, f"flush_{index}",
             f"{compared} bits through {len(chain['flops'])} flops, {errors} wrong" +
             (f", first at shift {first}" if errors else ""))
+
+for chain in probed:
+    index = chain["index"]
+    if index not in loads_seen:
+        verdict(False, f"load_{index}", "no result from the bench")
+        continue
+    errors, first, count = loads_seen[index]
+    verdict(errors == 0 and count == len(chain["flops"]), f"load_{index}",
+            f"{count} flops probed at their described positions in the last {LOAD_PROBES} shifts, {errors} probes wrong" +
+            (f", first at position {first}" if errors else ""))
 
 print(f"check_scan_flush: {time.time() - started:.0f} s")
 finish()

@@ -94,7 +94,7 @@ found up to that cycle, which is not a complete result.
 =============
 
 FIRST_FAIL and BIST_FAIL_MAP number the macros as in the following table,
-which also gives the place of each macro in the final database of run route_4
+which also gives the place of each macro in the final database of run route_7
 (lower left corner of the macro in block coordinates at R0).
 
 =====  ====================  ===================  =====  ==========  ===========
@@ -136,7 +136,7 @@ slave raises its ready one cycle after it sees the valid, decides in the cycle
 after the address handshake and gives the response at the next edge. A write
 to the constant window took 6 ``ctrl_clk`` cycles with the engine stopped, in
 an RTL simulation of this sequence on the frozen RTL. The march lengths are
-those of the testbench's ``bist`` run in the sign-off of run route_4.
+those of the testbench's ``bist`` run in the sign-off of run route_7.
 
 +------+-----------------------------------------------------------+-------------------------------------+
 | Step | Action                                                    | Time                                |
@@ -219,8 +219,11 @@ The testbench covers the test in the runs ``bist`` (a passing march, the
 register fields, the pins, window accesses during the march, ``ctrl_rst_n``
 during the result and START with ``bist_mode`` low), ``bist_fault`` (faults
 injected into the SRAM models, with FIRST_FAIL and BIST_FAIL_MAP checked for
-each macro) and ``bist_midtraffic`` (``bist_mode`` raised with leaves queued
-and a compression running, then the image loaded again and digests checked).
-All three pass on the RTL and on the synthesized and final netlists in the
-sign-off of run route_4. The march ran against the behavioural SRAM models of
+each macro), ``bist_midtraffic`` (``bist_mode`` raised with leaves queued
+and a compression running, then the image loaded again and digests checked)
+and ``bist_reset_exit`` (a core reset that ends in the cycle in which the
+hold of ``bist_mode`` ends, during a march and after one, followed by
+accesses to a bank and a march on good macros that must pass). All four pass
+on the RTL and on the synthesized and final netlists in the sign-off of run
+route_7. The march ran against the behavioural SRAM models of
 the testbench, so the test of real macros rests on their abstract views.

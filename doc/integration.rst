@@ -15,13 +15,12 @@ function, ports and registers are given in the specification and the
 interface specification, and this document gives what the die must provide
 around each instance.
 
-Every figure here comes from the final database of run route_4 and its
-sign-off, unless a row says otherwise; the die's pins, outline and supply
-points are the same in later runs. Run route_7 (``runs/route_7.rst``) is
-the sign-off of record: SIGNOFF PASS from one ``make signoff`` on a clean
-checkout, with the figures of section 10. Every hand-off check passes on
-its views. The figures of sections 4 to 7 have not been brought to
-route_7's database.
+Every figure here comes from the final database of run route_7
+(``runs/route_7.rst``) and its sign-off, unless a row says otherwise. Run
+route_7 is the sign-off of record: SIGNOFF PASS from one ``make signoff`` on
+a clean checkout of commit 57f6ccf, with the figures of section 10. Every
+hand-off check passes on its views. The pins, outline and supply straps
+are unchanged from run route_4.
 
 2 Outline and placement
 =======================
@@ -32,7 +31,7 @@ The outline of one instance is given in the following table.
 Item                         Value
 ===========================  ==================================================
 Outline                      Rectangle, 217.026 × 166.320 um (36,096 um^2)
-Aspect                       1.31, west and east the short edges
+Aspect                       1.30 (core 1.31), west and east the short edges
 Core                         212.706 × 162.000 um at (2.160, 2.160)
 Macros                       20, in two rows flush with the core edge (north
                              row at y = 122.160 um, south row at y = 2.160 um)
@@ -65,7 +64,7 @@ The signal pins are placed by ``flow/pins.tcl`` in bit order along their edge.
 The west and east edges carry 274 pins each on M4, and the south edge 171 on
 M5. Each pin is 0.084 um deep from the outline and 0.024 um wide, and pins
 stand 0.096 um apart. The ports are listed in the following table, generated
-from the final database of run route_4, with the positions of the lowest and
+from the final database of run route_7, with the positions of the lowest and
 highest bit along the edge in block coordinates at R0.
 
 .. include:: pins.rst
@@ -141,34 +140,37 @@ The static drop was computed with bumps at a 50 um pitch for each rail.
 at (33.513 + 50i, 8.160 + 50j) um in block coordinates, 15 and 16 bumps inside
 the core. Each bump feeds its net through every M9 strap under its 16 um pad,
 at points 4 um apart along the strap, as ideal sources (``bump_sources.toml``
-in the sign-off configuration, written by ``flow/drop.tcl``). Both patterns
+in the sign-off configuration, written by ``flow/drop.tcl``). The sign-off of
+run route_7 fed ``VDD`` at 156 such points and ``VSS`` at 192. Both patterns
 are symmetric about the middle of the outline in y, so they hold under MX as
 well. Another bump placement was not analysed.
 
-The drop of run route_4 is given in the following table. Sign-off states it
-against a 0.70 V supply, and the specification's limit at the slow corner is
-3% of 0.63 V, 18.9 mV.
+The static drop of run route_7 is given in the following table. Sign-off
+states it against a 0.70 V supply, and the specification's limit at the slow
+corner is 3% of 0.63 V, 18.9 mV.
 
 =====  ===========  ===============  ====================================================
 Rail   Worst drop   Share of 0.70 V  Place
 =====  ===========  ===============  ====================================================
-VDD    5.4 mV       0.77%            ``clock_split_0`` at (69.984, 146.610) um
-VSS    5.7 mV       0.82%            ``clkbuf_leaf_20_clk_regs`` at (94.932, 160.920) um
+VDD    8.41 mV      1.20%            ``clkbuf_leaf_21_clk`` at (69.552, 12.690) um
+VSS    9.73 mV      1.39%            ``clock_split_31`` at (95.148, 150.660) um
 =====  ===========  ===============  ====================================================
 
 The drop of the block adds to the drop of the die from its supply to the
-bumps. The 18.9 mV limit is split between the two, so the die has 13.5 mV on
-``VDD`` and 13.1 mV on ``VSS`` for its own part at each instance.
+bumps. The 18.9 mV limit is split between the two, so the die has 10.4 mV on
+``VDD`` and 9.1 mV on ``VSS`` for its own part at each instance.
 
 4.3 Power
 ---------
 
-The sign-off of run route_4 reads 73.4 mW for one instance at TT over the
-testbench's workload run, of which 58.95 mW is in the SRAM macros, 4.6 mW in
-the clock network and 2.7 mW leakage. The macro figure rests on the analysis estimates of the
-specification (2.5 mW for each 256x32 and 4 mW for each 256x64 macro) and the
-abstract SRAM views, so the total is an estimate. Eight instances draw about
-587 mW on that basis. Power during the memory test was not analysed.
+The sign-off of run route_7 reads 73.8 mW for one instance at TT over the
+testbench's workload run (142.7 us at 937 ps), of which 58.95 mW is in the
+SRAM macros, 5.0 mW in the clock network and 2.7 mW leakage. The macro
+figure rests on the analysis estimates of the specification (2.5 mW for each
+256x32 and 4 mW for each 256x64 macro) and the abstract SRAM views, so the
+total is an estimate. The activity comes from a simulation without cell
+delays, so glitch power is left out. Eight instances draw about 590 mW on
+that basis. Power during the memory test was not analysed.
 
 5 Clocks
 ========
@@ -204,40 +206,49 @@ own delay counts towards this skew, so ``ctrl_clk`` must be balanced against
 Both trees start at their south pins. The insertion delay from each pin to
 the registers and its spread are given in the following table, for the func
 mode with the extracted parasitics of each corner. The registers on the port
-paths are to be held within 5% of the period (46.9 ps) of the mean arrival,
-and the last column gives the worst of them.
+paths are to be held within 5% of the period of the mean arrival (46.9 ps for
+``clk`` and 93.7 ps for ``ctrl_clk``), and the last column gives the worst of
+them.
 
 ===========  ======  =========  ================  ============  =======  =================
 Tree         Corner  Sinks      Mean insertion    Range         Skew     Port registers,
                                                                          worst from mean
 ===========  ======  =========  ================  ============  =======  =================
-clk          SS      10,640     448.1 ps          376.9–506.9   130.1    +58.9 ps
-clk          TT      10,640     325.3 ps          270.2–374.1   103.9    +48.8 ps
-clk          FF      10,640     255.1 ps          210.0–296.5   86.4     +41.3 ps
-clk, SRAMs   SS      20         444.5 ps          413.2–476.7   63.4
-clk, SRAMs   TT      20         321.5 ps          297.0–344.1   47.1
-clk, SRAMs   FF      20         251.2 ps          231.1–268.1   36.9
-ctrl_clk     SS      104        451.8 ps          448.9–456.2   7.3      −2.8 ps
-ctrl_clk     TT      104        314.5 ps          311.7–318.6   6.8      −2.8 ps
-ctrl_clk     FF      104        236.4 ps          233.6–240.3   6.7      −2.8 ps
+clk          SS      10,640     494.7 ps          397.5–578.6   181.1    +28.1 ps
+clk          TT      10,640     362.0 ps          286.3–425.1   138.7    +23.9 ps
+clk          FF      10,640     285.3 ps          222.4–335.7   113.3    +21.0 ps
+clk, SRAMs   SS      20         503.2 ps          441.8–583.3   141.5
+clk, SRAMs   TT      20         367.3 ps          323.7–427.4   103.7
+clk, SRAMs   FF      20         288.6 ps          251.8–336.8   85.0
+ctrl_clk     SS      104        518.8 ps          515.2–523.1   7.9      −3.6 ps
+ctrl_clk     TT      104        361.2 ps          357.7–365.3   7.5      −3.5 ps
+ctrl_clk     FF      104        271.7 ps          268.1–275.5   7.4      −3.6 ps
 ===========  ======  =========  ================  ============  =======  =================
 
 The figures are from ``scripts/check_clocks.tcl`` on the final database of run
-route_4 with sign-off's SS, TT and FF parasitics, each corner in a session of
-its own. Range and skew are in ps. The digest registers miss the window in
-run route_4, 48 of 278 at SS and 16 at TT, the latest of them in
-``u_digest_egress`` (``digest_index[3]``). The leaf registers stay within it
-(worst −26.6 ps at SS). The figures will change with the closing run, and this
-table is the one place that carries them.
+route_7 with sign-off's SS, TT and FF parasitics, each corner in a session of
+its own, as ``make check-final`` ran it in that run. Range and skew are in ps.
+The func and bist modes read the same. Every port register of run route_7 is
+within its window at every corner. The latest ``clk`` port register is the
+digest register ``u_digest_egress`` ``digest_data[10]``, and the leaf
+registers stay within 14.6 ps (+14.6 ps at SS, −9.5 ps at TT and −10.8 ps at
+FF). A later run will change these figures.
+
+The ``clk`` skew of 181.1 ps at SS is far above the specification's budget of
+about 50 ps for the tree, a known miss of the implementation. The port
+registers still stay within their window, hold repair inside the block takes
+up the rest, and sign-off meets setup and hold in every mode.
 
 The ports are timed against the mean arrival of their tree. The die must
 therefore treat each clock pin as a sink whose latency is the mean insertion
 of the table at the corner in question, so that its own flops on the far side
 of the port paths see the same edge as the block's port registers. The mean
-arrival of ``clk`` is 3.7 ps earlier than that of ``ctrl_clk`` at SS, and
-10.8 ps later at TT and 18.7 ps later at FF. The paths between the two clocks
-inside the block are timed with these trees as built, so the die need only
-hold the pin skew of section 5.1.
+arrival of ``clk`` is 24.1 ps earlier than that of ``ctrl_clk`` at SS, 0.8 ps
+later at TT and 13.6 ps later at FF. At SS this is outside the
+specification's budget of 20 ps between the two trees, a known miss of the
+implementation. The paths between the two clocks inside the block are timed
+with these trees as built and meet setup and hold in sign-off, so the die need
+only hold the pin skew of section 5.1.
 
 6 Resets
 ========
@@ -314,7 +325,7 @@ The die must hold these on its side:
   sees at most 10 fF of load.
 * ``bist_mode`` is driven from a ``ctrl_clk`` register within the south
   budget. ``scan_mode`` and ``scan_enable`` stay constant while the clocks run
-  at speed.
+  at speed, and change only as given in section 8.3.
 
 The budgets are checked in sign-off at every corner and mode, and the
 registers on the port paths are held to their mean arrival as in section 5.2.
@@ -360,17 +371,79 @@ The legal sequences are given in the following table.
 +--------------------+------------------------------------------------------------------------------+
 | func to scan       | Stop the traffic, switch both clock pins to the scan clock in phase through  |
 |                    | the die's clock controller, then raise ``scan_mode``, and ``scan_enable``    |
-|                    | for shift, with the clocks stopped or between scan clock edges.              |
+|                    | for shift, with the clocks stopped as given in section 8.3.                  |
 +--------------------+------------------------------------------------------------------------------+
 | scan to func       | With ``scan_mode`` still high, drive both resets low and give at least one   |
-|                    | scan clock edge. Lower ``scan_enable`` and ``scan_mode``, switch the clocks  |
-|                    | back to their functional rates, hold the resets for their minimum lengths    |
-|                    | and release them. Load the constant image again before RUN is set.           |
+|                    | scan clock edge. Lower ``scan_enable`` and ``scan_mode`` with the clocks     |
+|                    | stopped, switch the clocks back to their functional rates, hold the resets   |
+|                    | for their minimum lengths and release them. Load the constant image again    |
+|                    | before RUN is set.                                                           |
 +--------------------+------------------------------------------------------------------------------+
 
 The clocks must not run at the functional rates while ``scan_mode`` is high,
 because no mode times that case. The transitions into and out of the scan
 modes have not been simulated at block level.
+
+8.3 Scan pins at the tester
+---------------------------
+
+``scan_enable`` and ``scan_mode`` reach their loads without a register,
+through buffer trees that no mode times, because every mode holds both pins
+constant. ``scan_enable`` feeds the SE pin of every scan flop and clock gate.
+The tester must therefore change either pin only with both clocks stopped,
+which here means the following:
+
+* The change comes at least 1.0 ns after the last clock edge at the pins, so
+  that this edge has reached every register first. The latest clock sink sees
+  the edge 583.3 ps after the pin at SS (section 5.2).
+* The next clock edge at the pins comes at least 3.0 ns after the change, the
+  settle time below.
+
+Between two edges of the 10 ns scan clock, a change that keeps both distances
+counts as one with the clocks stopped. This holds for every change of the
+two pins, from shift to capture and back as well as into and out of the scan
+modes.
+
+The delay from each pin to its latest load in run route_7 is given in the
+following table. It is the latest arrival at any load, for a rise or a fall,
+with an input delay of 0 at the pin, the ``BUFx4_ASAP7_75t_R`` driving cell
+of the constraints, the 5% late derate of the constraints and sign-off's
+extracted parasitics of the corner. The constraints of scan_shift and
+scan_capture were read with the case analysis of the two pins released, and
+both modes give the same figures.
+
+===============  ======  ======  ========  ===========  ==========================================
+Pin              Loads   Corner  Delay     Load slew    Latest load
+===============  ======  ======  ========  ===========  ==========================================
+``scan_enable``  10,826  SS      1,870 ps  108.9 ps     ``u_queue_data_0`` ``wdata_q[57]``, SE
+``scan_enable``  10,826  TT      1,493 ps  96.9 ps      ``u_queue_data_0`` ``wdata_q[57]``, SE
+``scan_enable``  10,826  FF      1,276 ps  95.4 ps      ``u_queue_data_0`` ``wdata_q[57]``, SE
+``scan_mode``    50      SS      275 ps    68.5 ps      ``u_queue_data_0`` macro enable gate, B
+``scan_mode``    50      TT      224 ps    62.3 ps      ``u_queue_data_0`` macro enable gate, B
+``scan_mode``    50      FF      191 ps    61.2 ps      ``u_queue_data_0`` macro enable gate, B
+===============  ======  ======  ========  ===========  ==========================================
+
+``scan_enable`` reaches its 10,826 SE pins through 264 buffers, and
+``scan_mode`` its 50 gate inputs through 5. The latest loads stand in the
+north-west corner, the farthest point of the block from the south pins. The
+figures were made on the final database of run route_7 by
+
+.. code-block:: text
+
+   openroad -no_init -no_splash -exit scripts/scan_enable_delay.tcl
+
+from the top of the checkout after ``make signoff``, with ``FLOW_HOME`` set
+as for the flow. The script reads ``DELAY_DB``, ``DELAY_SPEF_DIR``,
+``DELAY_MODES`` and ``DELAY_CORNERS`` for another database, other parasitics,
+modes or corners, and stops with an error when a database, parasitics,
+Liberty or constraints file is missing or a pin has no arrival.
+
+The settle time of 3.0 ns is the SS delay of ``scan_enable``, 1,870 ps, with
+1.13 ns (60%) of margin. The margin covers the setup time of the SE pins, the
+tester's own skew between the scan pins and the clock pins, and the die's
+wires from its pads to the block's pins, which are not part of these figures.
+The clock's own insertion delay, at least 397.5 ps at SS, is left out and
+adds to the margin. The 10 ns scan period leaves room for it.
 
 9 SRAM models
 =============
@@ -388,18 +461,34 @@ which ran against the testbench's behavioural models.
 10 Open and not checked
 =======================
 
-Run route_7 ended SIGNOFF PASS with 28 checks passing. Its figures are:
+Run route_7 ended SIGNOFF PASS with 28 checks passing and none failing.
+Frozen, antenna, rebuilt, levels, faults and record had nothing to judge. Its
+main figures are given in the following table.
 
-* setup +12.2 ps at SS and hold +1.1 ps at FF in every mode;
-* every ``clk`` port register within 28.1 ps of the mean arrival at SS
-  (window 46.9 ps);
-* register clock pins at most 35.5 ps of slew at TT;
-* routing, drc and lvs clean;
-* IR drop 1.39% on VSS and 1.20% on VDD;
-* 73.8 mW at TT.
+============  ==========================================================================
+Check         Figure in run route_7
+============  ==========================================================================
+slack         Setup +12.2 ps at SS and hold +1.1 ps at FF in every mode. The worst
+              setup path runs from ``u_round_sequencer`` ``operand_a_select[5]`` to
+              ``u_lane_2`` ``a_words[214]``, and the worst hold path is the input
+              ``leaf_valid`` to ``u_leaf_ingress`` ``queue_write``
+clocks        Every ``clk`` port register within 28.1 ps of the mean arrival at SS
+              (window 46.9 ps), every ``ctrl_clk`` port register within 3.6 ps
+              (window 93.7 ps), register clock pins at most 35.5 ps of slew at TT
+              (limit 60 ps)
+electrical    No pin over its slew or capacitance limit. The worst slew is
+              0.294 ns at SS against 0.32 ns
+routing       0 violations, 0 opens and 0 shorts on 713,467 um of wire
+drc           3 of 3 items passed in the 75 windows of 374 that the deck ran,
+              besides 55,382 markers in 17 rules that stock blocks also break
+lvs           7 of 7 items passed, 0 shorts and 0 of 83,604 nets open
+ir            1.20% on ``VDD`` and 1.39% on ``VSS`` (section 4.2)
+power         73.8 mW at TT over the workload (section 4.3)
+============  ==========================================================================
 
-The project's clock check passes in every mode and corner on its final
-database, with the worst clock-network pin at 55.6 ps at TT.
+The project's clock check passes in every mode and corner on the final
+database, with the worst clock-network pin at 55.6 ps at TT and none over the
+constraints' 75 ps at any corner.
 
 Its hand-off Liberty models agree with the block's own timing within
 1.76 ps at SS, 1.69 ps at TT and 1.66 ps at FF (tolerance 9.37 ps). Each
@@ -410,48 +499,21 @@ The input from ``leaf_valid`` has only 1.1 ps of hold at FF inside the
 block, under the constraints' minimum input delay of 0 ps. The die must
 not let this pin change before the clock edge that it is timed against.
 
-The rest of this section gives route_4.
+Run route_4, from which release 1.0 was made, was not signed off. Its record
+gives its figures.
 
-The figures of the sign-off of run route_4 are given in the following table. The routing, drc, lvs, rtl and electrical checks passed every
-item of their own, and rtl and electrical failed only because the
-configuration that the run read still listed them as open. The sign-off ended
-SIGNOFF FAIL with 24 checks passing, failing on rtl, clocks and electrical and
-with slack open.
-
-============  ==========================================================================
-Check         Figure in run route_4
-============  ==========================================================================
-routing       6 of 6 items passed
-drc           3 of 3 items passed in the 75 windows of 374 that the deck ran,
-              besides 55,772 markers in 17 rules that stock blocks also break
-lvs           7 of 7 items passed
-rtl           6 of 7 items passed, failing only on its open row
-electrical    25 of 26 items passed, failing only on its open row. The worst slew
-              at SS in func is 0.287 ns against the 0.32 ns limit
-clocks        Register clock pins at most 31.2 ps of slew at TT (limit 60 ps). In
-              func and bist 48 of 552 ``clk`` port registers are outside the
-              46.9 ps window at SS (worst +58.9 ps, ``u_digest_egress``
-              ``digest_index[3]``) and 16 at TT (+48.8 ps)
-slack         Open. Setup at SS in func and bist misses by 12.2 ps on one endpoint
-              inside the state unit's adder (``u_adder.operand_propagate[124]`` to
-              ``u_adder.sum_q[241]``). Hold is met in every mode at every corner
-============  ==========================================================================
-
-The project's clock check (``scripts/check_clocks.tcl``, func mode) fails on
-the final database of run route_4. Four clock-network pins are over 60 ps of
-slew at TT, all leaf-buffer inputs on one branch of the state unit's
-``g_state[1]`` tree, the worst (``clkbuf_leaf_18``) at 72.4 ps at TT and
-80.1 ps at SS, over the 75 ps that the constraints set on clock paths. The
-digest port registers miss their window at SS (48 registers, worst +58.9 ps)
-and at TT (16 registers).
-
-Run route_4 is therefore not signed off. The following were not checked at
-block level:
+The following were not checked at block level:
 
 * antennas, for which the kit has no rules,
+* DRC outside the 75 windows of 374 that the deck ran,
 * timing of the SRAM macros at SS and FF beyond the derated typical view,
 * wire parasitics at separate RC corners, since the SS, TT and FF
-  parasitics carry the same wire capacitance (132.4 pF),
+  parasitics carry the same wire capacitance (134.5 pF in run route_7),
+* equivalence of the netlist to the RTL with ``scan_mode`` or
+  ``scan_enable`` at 1, and of the ``scan_out`` outputs,
+* the timing of ``scan_enable`` and ``scan_mode`` from their pins, which
+  every mode holds constant. Their delays in section 8.3 are measured by a
+  script of the project, not by sign-off,
 * dynamic IR drop, electromigration and crosstalk,
 * power and IR drop during the memory test,
 * test pattern generation, fault coverage and capture simulation for scan,

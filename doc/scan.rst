@@ -221,9 +221,9 @@ FF      +13.3 ps (``scan_in[10]``)           +1.1 ps (``leaf_valid`` to ``queue_
 The die's path to a ``scan_in`` pin therefore needs no added delay. The
 worst hold path of both scan modes is the func input path from the
 ``leaf_valid`` pin to ``u_leaf_ingress/queue_write``, met by 1.1 ps at FF,
-as in func. Setup in both scan modes is met by 4.510 ns at SS (``scan_in[3]``
-to ``u_round_sequencer/product_count[2][4]``), 4.649 ns at TT and 4.715 ns at
-FF (``digest_ready`` to ``u_digest_egress/digest_data[177]``).
+as in func. Setup in both scan modes is met by 4.468 ns at SS, 4.597 ns at TT and
+4.672 ns at FF, the least of them on the path from
+``u_queue_data_0/addr_q[7]`` to ``scan_out[22]``.
 
 No test pattern generation, fault coverage or capture simulation has been
 run at block level.

@@ -319,45 +319,45 @@ enables are forced on while the logic reset of their domain is asserted, to let
 the synchronous resets act.
 
 The clock trees are built to the budgets in the following table. The
-measured columns give the trees of runs route_4 and route_5 after clock tree
-synthesis, with estimated wires, from ``scripts/check_clocks.tcl`` in func
-mode.
+measured columns give the tree of run route_7 from ``scripts/check_clocks.tcl``
+in func mode, after clock tree synthesis with estimated wires, and on the
+final database with sign-off's extracted parasitics.
 
-========================  ==================================================  ==================  ==================  ==================
-Quantity                  Budget and its reason                               Value               Measured, route_4   Measured, route_5
-========================  ==================================================  ==================  ==================  ==================
-Clock-pin slew, TT        Sign-off limit at every clock pin                   60 ps               0 pins over,        0 pins over,
-                                                                                                  worst 57.3 ps       worst 53.1 ps
-Clock-pin slew, SS        60 ps at TT times the library's SS to TT ratio of   75 ps in the SDC,   5 pins over 60 ps,  0 pins over 60 ps,
-                          1.4 to 1.6, with room for wire slew that does not   60 ps repaired      worst 63.1 ps       worst 59.2 ps
-                          scale                                               (route_4: 65 ps)
-Leaf cluster              Registers a leaf buffer drives, within a diameter   16 in 25 um         16 in 25 um         16 in 25 um
+========================  ==================================================  ==================  ====================  ====================
+Quantity                  Budget and its reason                               Value               route_7, tree stage   route_7, final
+========================  ==================================================  ==================  ====================  ====================
+Clock-pin slew, TT        Sign-off limit at every clock pin                   60 ps               0 pins over,          0 pins over,
+                                                                                                  worst 53.3 ps         worst 55.6 ps
+Clock-pin slew, SS        60 ps at TT times the library's SS to TT ratio of   75 ps in the SDC,   0 pins over 60 ps,    7 pins over 60 ps,
+                          1.4 to 1.6, with room for wire slew that does not   60 ps repaired      worst 57.5 ps         worst 62.4 ps, 0
+                          scale                                                                                         over 75 ps
+Leaf cluster              Registers a leaf buffer drives, within a diameter   16 in 25 um         16 in 25 um           as built
                           that keeps its wire under 10 fF
-Trunk                     Buffered by the builder at a fixed spacing, so      every 50 um         none                every 50 um
+Trunk                     Buffered by the builder at a fixed spacing, so      every 50 um         every 50 um           as built
                           that no branch takes repeaters of its own
-Skew, clk at SS           Well inside the port-register window, so that       about 50 ps         141.7 ps            167.2 ps
+Skew, clk at SS           Well inside the port-register window, so that       about 50 ps         167.0 ps              181.1 ps
                           hold repair stays on real paths
-Port registers            5% of the period from the mean arrival, with        46.9 ps (clk)       144 digest          552 within, +11.4
-                          delay buffers before early leaves                                       registers outside   (leaf) and +30.4
-                                                                                                  at SS               ps (digest) at SS
-Insertion delay, clk      No bound of its own; the port budgets count from    none                454.9 ps mean at    506.8 ps mean at
-                          the mean arrival                                                        SS                  SS
-ctrl_clk against clk      Delayed at its pin to the mean arrival of clk,      within 20 ps        460.6 against       528.1 against
-                          since the two pins may differ by 20 ps                                  454.9 ps at SS      506.8 ps at SS
-SRAM clock pins           Hung on the register tree at register depth         skew under clk's    59.0 ps at SS       125.8 ps at SS
-========================  ==================================================  ==================  ==================  ==================
+Port registers            5% of the period from the mean arrival, with        46.9 ps (clk)       552 within, +12.7     552 within, +14.6
+                          delay buffers before early leaves                                       (leaf) and +37.4 ps   (leaf) and +28.1 ps
+                                                                                                  (digest) at SS        (digest) at SS
+Insertion delay, clk      No bound of its own; the port budgets count from    none                505.0 ps mean at SS   494.7 ps mean at SS
+                          the mean arrival
+ctrl_clk against clk      Delayed at its pin to the mean arrival of clk,      within 20 ps        527.7 against         518.8 against
+                          since the two pins may differ by 20 ps                                  505.0 ps at SS        494.7 ps at SS
+SRAM clock pins           Hung on the register tree at register depth         skew under clk's    126.9 ps at SS        141.5 ps at SS
+========================  ==================================================  ==================  ====================  ====================
 
-On the final database of run route_6, with sign-off's extracted
-parasitics, the same check reads in func: clk insertion 498.0 ps mean at SS
-with a skew of 180.1 ps over the 10,640 flops, SRAM clock pins spread
-142.2 ps, port registers -10.3 to +20.0 ps of the clk mean, ctrl_clk's mean
-28.6 ps after clk's, and the worst clock-network pin at 63.9 ps at SS and
-56.8 ps at TT (none over the SDC's 75 ps, none over 60 ps at TT). Routed
-clock pins read higher than the estimates: in route_4 the worst pin read
-80.1 ps at SS and 72.4 ps at TT, a ratio of 0.90 where the library's buffer
-tables give 1.4 to 1.6, because the rest of that slew is the wire's. The
-final stage therefore swaps the drivers of clock pins over 64 ps at SS to
-SLVT (two in route_6).
+Run route_7 misses two budgets of this table, and both are known misses of
+the implementation. The clk skew is 181.1 ps at SS on the final database
+against about 50 ps, and the ctrl_clk mean stands 24.1 ps after clk's at SS
+against 20 ps (22.7 ps at the tree stage). The port registers stay within
+their window, and sign-off meets setup and hold in every mode with these
+trees. Routed clock pins read higher than the estimates: in route_7 the worst
+pin reads 62.4 ps at SS and 55.6 ps at TT on the final database, an SS to TT
+ratio of 1.12 where the library's buffer tables give 1.4 to 1.6, because the
+rest of that slew is the wire's. The final stage therefore swaps the drivers of clock
+pins over 64 ps at SS to SLVT. In route_7 no clock pin was over 64 ps at SS
+at that stage, so no driver was swapped.
 
 The tree builder makes an H-tree over each clock's sinks, with gated
 branches as sinks of their own, and buffers its trunk every 50 um. Its
@@ -367,10 +367,9 @@ clock gates, until every load is within 60 ps at SS. In route_4, without
 the trunk buffering, the slew repair's repeaters on the long east branch
 put the digest registers up to 58.9 ps after the clk mean at sign-off.
 ``flow/clock_ports.tcl`` then delays the leaves of early port registers
-(47 delay buffers in route_5). The skew of the whole tree is not yet
-designed down: in route_5 the ctrl_clk mean stands 21 ps after clk's at SS
-on estimates, outside its 20 ps budget, and the SRAM clock pins spread
-125.8 ps.
+(49 delay buffers in route_7), and ``ctrl_clk`` is balanced up to the clk
+mean with delay buffers at its pin (12 in route_7). The skew of the whole
+tree is not designed down, which leaves the two misses above.
 
 10 Resets
 =========
@@ -401,8 +400,8 @@ reset lengths are given in the interface specification, section 9.
 11 Modes
 ========
 
-The engine is signed off in four modes at the SS and FF corners, as listed in
-the following table.
+The engine is signed off in four modes at the SS, TT and FF corners, as listed
+in the following table.
 
 ============  =========  =========  ===========  ================  ============================================
 Mode          bist_mode  scan_mode  scan_enable  Clocks            Use
@@ -422,8 +421,11 @@ bist both close at 1.067 GHz.
 The core is a rectangle with its long edges north and south and an aspect ratio
 between 1.2 and 1.5. The first cut is about 200 × 150 um. The outline is fixed
 at RTL freeze so that the utilization, counted as (standard cells + macros) /
-core on the synthesized netlist, is 52%. The arrangement follows the data flow
-from west to east, as shown below.
+core on the synthesized netlist, is 52%. In run route_7 the outline is
+217.026 × 166.320 um (aspect 1.30) around a core of 212.706 × 162.000 um
+(aspect 1.31), and the standard cells and macros of the final database fill
+57.2% of the core. The arrangement follows the data flow from west to east,
+as shown below.
 
 .. code-block:: text
 
@@ -445,14 +447,17 @@ flush with the core edge, in R0 or MY orientation only. They are paired face to
 face around pin channels of about 8 um, which hold the wrapper registers,
 collars and hold buffers. The middle band between the rows is 78 um high and
 free of macros. The macros block M1 to M4 only, so signals may cross them on
-M5 to M7.
+M5 to M7. In run route_7 the north row stands at y = 122.160 um and the south
+row at y = 2.160 um, the pin channels are 8.65 um wide, and the band spans
+y = 44.160 to 122.160 um.
 
 The queue macros take the west ends of both rows, with the ingress strip (about
-15 um) between them and the west pins. The plan is for the leaf input
-registers and the ``leaf_ready`` register to sit within about 10 um of their
-pins. In run route_7, 90% of the leaf input registers stand within 16.9 um
-and all within 27.9 um, because the pins of each edge stand side by side
-between y = 70 and 96 um. ``flow/pins.tcl`` asks for the whole edge, but
+15 um, 15.120 um in run route_7) between them and the west pins. The plan is
+for the leaf input registers and the ``leaf_ready`` register to sit within
+about 10 um of their pins. In run route_7, 90% of the leaf input registers
+stand within 16.9 um and all within 27.9 um, because the pins of each edge
+stand side by side between y = 70 and 96 um. This is a known miss of the
+implementation. ``flow/pins.tcl`` asks for the whole edge, but
 its ``-group -order`` keeps a group's pins together. Each output port's
 buffer is moved to its pin before legalization (``flow/detail_place.tcl``),
 so that the wire from the buffer to the pin is short. A Liberty model of
@@ -489,7 +494,8 @@ and the sequencer, which get no region, fill the rest at the same density and
 their operand selects can sit at the lane edges. The floorplan script reports
 the density, and ``scripts/band_cut.tcl`` counts the nets across each vertical
 cut of the band on the placed design against the M4 and M6 tracks, at most 80%
-of them. The scripts find macros and pins by query.
+of them. In run route_7 the worst cut, at x = 82.2 um, carries 70.6% of its
+tracks. The scripts find macros and pins by query.
 
 13 Power grid and IR drop
 =========================
@@ -507,8 +513,18 @@ under its 16 um pad, listed as sources in the sign-off configuration. The drop
 is computed first on the floorplan grid with the macro powers and an estimate
 for the logic, before placement, and then by sign-off at the first routed run.
 
+In run route_7 the straps stand at a pitch of 5.4 um on M5 and M6, 10.8 um
+on M7, 5.4 um on M8 over the macro rows and 10.8 um between them, and 7.2 um
+on M9, with 29 ``VDD`` and 30 ``VSS`` straps on M9. Its sign-off, with 15
+``VDD`` and 16 ``VSS`` bumps inside the core and the workload's 73.8 mW at
+TT, reads a static drop of 8.41 mV on ``VDD`` and 9.73 mV on ``VSS`` (1.20%
+and 1.39% of the 0.70 V that sign-off states it against), within the limit of
+18.9 mV. These drops are estimates, because the macro powers are. The grid as
+built and the place of each worst drop are given in the integration notes,
+sections 4.1 and 4.2.
+
 SLVT cells make up at most 35% of the cells, and flops and clock buffers use
-RVT.
+RVT. In run route_7, 16.0% of the standard cells are SLVT.
 
 14 Test
 =======

@@ -1,9 +1,260 @@
-###########################
-poseidon_engine release 1.0
-###########################
+########################
+poseidon_engine releases
+########################
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Commit and verdict
+----------------------
+
+Release 1.1 of ``poseidon_engine`` is commit a545a73 of this repository,
+with this note added in a later commit. It is the design that run
+route_7 signed off: one ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on
+a clean clone of commit 57f6ccf with an empty home folder, every stage built
+from synthesis (``runs/route_7.rst``). The commits from 57f6ccf to a545a73
+change no input of a flow stage. They change the records, the documents,
+the project's scan flush check and its make targets, and one proof script
+of ``make ci``. In a clone of a545a73 with route_7's ``build/flow``, ``make
+final`` found every stage's inputs unchanged since route_7's databases.
+
+The release sign-off, ``signoff run signoff/poseidon_engine.toml --release
+-j 12``, ran on a clean clone of commit a545a73 whose ``build/flow`` was
+route_7's, with an empty home folder and the locked limits beside the clone.
+It ran from 04:44 to 05:29 UTC on 2026-12-28 and ended **SIGNOFF PASS** with
+nothing open: 29 checks passed, record among them, and frozen, antenna,
+rebuilt, levels and faults had nothing to judge. Its
+summary is in ``runs/release_1.1_signoff.txt``, and its checks are given
+in section 1.5. ``make check-final`` in the same clone, on the same
+database and the release sign-off's parasitics, passed: cell counts, the
+scan flush against the committed ``doc/scan_chains.txt``, and the clock
+check in all four modes at SS, TT and FF.
+
+A clean-checkout ``make signoff THREADS=12`` of commit 7234119 was also run
+on another machine of the same kind, with the locked files beside the
+clone. It ended SIGNOFF PASS with 29 checks passing, record among them
+(within 2% of ``runs/signoff.csv``), and every project check and hand-off
+check passing. Its figures equal route_7's to the last digit (setup
++12.165 ps at SS, hold +1.13 ps at FF, 73.80 mW, 713,467 um of wire, 82,843
+cells, Liberty models within 1.76, 1.69 and 1.66 ps). It took 2 h 24 min
+from synthesis to the checks, with 61 minutes of detailed routing. Its logs
+are not part of this repository.
+
+The figures of the README and of the hand-off documents come from route_7.
+The main ones are given in the following table.
+
+========================  ============================================================
+Item                      Route_7
+========================  ============================================================
+Setup                     +12.2 ps at SS, +107.5 ps at TT, +152.4 ps at FF (func)
+Hold                      +17.5 ps at SS, +5.2 ps at TT, +1.1 ps at FF (every mode)
+Port registers            Within 28.1 ps of the clk mean at SS (window 46.85 ps)
+Clock pins                At most 35.5 ps of slew at TT
+IR drop                   1.39% on VSS, 1.20% on VDD
+Power                     73.8 mW at TT over the bench workload
+Cells                     82,843 standard cells, 57.2% utilization, 16.0% SLVT
+Routing, DRC, LVS         Clean
+========================  ============================================================
+
+1.2 Changes since release 1.0
+-----------------------------
+
+Release 1.0 (commit 52223e2) came from run route_4, whose sign-off failed
+on one setup endpoint (-12.2 ps at SS) and on the digest port registers
+(up to +58.9 ps from the clk mean at SS, against a window of 46.85 ps). The
+changes that closed them, and the others since, are as follows.
+
+* BIST controller (commit 6253ec2). The testbench run ``bist_reset_exit``
+  failed on the frozen RTL: a core reset that ended in the cycle where the
+  hold of ``bist_mode`` ended started a march with ``running`` and
+  ``bist_active`` low, its compare strobes left failing compares in the
+  collar of bank 2_2, and the next march on good macros reported FAIL with
+  FIRST_FAIL 12. The controller now gates its launch with the core reset.
+  The run passes and is the 11th run of the sign-off bench list, and
+  mutant 10 is shown equivalent on the changed controller
+  (``doc/mutants.rst``).
+* Clock tree (commits be57f3d, 24930f8, b4b039e, 4fce862, aa630bd). The
+  tree builder buffers its trunk every 50 um, so that the slew repair adds
+  no repeaters of its own on the long east branch, which had made route_4's
+  digest registers late. The slew repair takes the clock gates as drivers
+  and works to 60 ps at SS on placement estimates. Leaves whose port
+  registers come more than 20 ps before the clk mean get delay buffers (49
+  in route_7), and ``ctrl_clk`` is delayed at its pin up to the clk mean
+  (12 buffers in route_7). route_7's port registers are within 28.1 ps of
+  the clk mean at SS.
+* Output port buffers at their pins (commit 57f6ccf). Before legalization,
+  each output port buffer moves to the core edge at its pin. In route_6 the
+  hand-off Liberty model was 10.05 ps optimistic at FF on
+  ``digest_index[11]``, whose buffer stood 44 um from the pin, because the
+  model lumps the wire after the buffer into the load. In route_7 the
+  buffers stand a median of 4.5 um and at most 8.3 um from their pins, and
+  the models agree with the block's timing within 1.76 ps.
+* Threshold-voltage ECO in the final stage (``flow/vt_swap.tcl``, commits
+  be57f3d and aa630bd). It extracts the routed layout in a session of its
+  own, on a copy of the database, since ``extract_parasitics`` drops the
+  router's patches from the database it reads. The drivers of clock pins
+  over 64 ps at SS take their SLVT twins first (none in route_7, 2 in
+  route_6). Then cells on paths under 12 ps of setup slack at SS take their
+  SLVT twins, which share footprint and pins, and each swap is kept only if
+  hold stays clear. No wire changes. On route_4's routed database it took
+  setup at SS from -12.2 to -1.1 ps with 21 swaps, in route_6 from +1.7 to
+  +16.5 ps with 7, and in route_7 from +5.1 to +12.2 ps with 38.
+* Setup margin 30 ps in the flow, from route_4's loss of 32.5 ps between
+  global routing and sign-off.
+* Scan description. ``doc/scan_chains.txt`` and ``doc/scan.rst`` described
+  route_4's netlist, whose flop order differs from route_7's. They now
+  describe route_7's, and the flush check holds the traced chains to the
+  committed description and probes every described flop at its position
+  (``doc/scan.rst``, section 7).
+* Documents. The integration notes, the specification's clocking,
+  floorplan and power sections, the BIST description and the scan
+  description give route_7's figures. The integration notes give the
+  tester's rules for ``scan_enable`` and ``scan_mode`` and their
+  distribution delay (section 8.3). The hand-off views have their own
+  document (``doc/handoff.rst``).
+* Proof ``round_constant_reset`` (commit 57691b7). It ran abc with dc2 and
+  scorr ahead of pdr, and its run time ranged from 33 s to over 50 minutes,
+  since abc's pdr gives up on an output after a time and retries. A
+  ``.ci/run`` trial of commit 9d7118a was stopped after 40 minutes in it.
+  It now runs plain pdr with z3 for the trace: four runs passed in 69 to
+  96 s, and it fails on the edited copy of the RTL.
+
+1.3 Listed weaknesses
+---------------------
+
+The release is signed off, with the following weaknesses, all from route_7.
+
+* Hold at FF is met by only 1.1 ps, on the input path from ``leaf_valid``
+  to ``u_leaf_ingress/queue_write``. The flow repairs hold to 15 ps on its
+  estimates, and the final stage's extraction read +1.7 ps before its
+  swaps. The cause of the loss has not been found. The integration notes
+  tell the die not to change that pin before its clock edge.
+* The clk skew is 181.1 ps at SS against the specification's budget of
+  about 50 ps, and the SRAM clock pins spread over 141.5 ps. ``ctrl_clk``'s
+  mean stands 24.1 ps after clk's at SS against its 20 ps budget.
+* Hold repair spends 9,713 buffers, 12% of the 82,843 cells, most of them on
+  scan-shift paths between flops behind different clock gates.
+* The clock nets are routed mostly on M2 to M4, while the tree is built
+  with wires estimated on M5, and no clock net has a non-default rule.
+* The leaf and digest pins stand together between y = 70 and 96 um of their
+  edges, although ``flow/pins.tcl`` asks for the whole edge. The leaf input
+  registers stand up to 27.9 um from their pins (90% within 16.9 um)
+  against the specification's "about 10 um".
+* The sign-off figure ``port_skew_ns`` (75.1 ps) comes from the scan modes,
+  whose scan-port registers have a 500 ps window. The func port registers
+  are within 28.1 ps.
+* ``ctrl_clk`` is 1.874 ns in the design against 1.875 ns in the limits,
+  which is tighter, so no pending row stands for it.
+* The drc check ran its deck on 75 of the die's 374 windows, as sign-off
+  draws them, and 55,382 markers lie in 17 rules that stock blocks break
+  too, which sign-off does not judge.
+
+1.4 The ECO stage
+-----------------
+
+``make eco`` (``flow/eco.tcl``) is a repair round on the routed database
+with parasitics extracted in the flow: it repairs slew, capacitance, setup
+and hold, reroutes the nets it touched and writes ``5_4_eco.odb``. Its
+repair ran on a copy of route_2's database (1,578 slew pins to none, setup
+-98.6 to 0.0 ps at SS, hold -20.5 to +5.1 ps at FF, before rerouting) and
+on route_3's (497 cells added). Its detailed route on route_3's database
+reported 1,289,377 violations a third into its first pass and was stopped
+(``runs/route_3.rst``, section 8), and the cause has not been found. The
+stage is therefore not part of ``make signoff``, and the final stage takes
+the routed database. The threshold-voltage ECO of section 1.2, which
+changes no wire, is the only repair on the routed database in this
+release.
+
+1.5 Release sign-off
+--------------------
+
+The checks of the release sign-off are given in the following table,
+written by ``scripts/signoff_summary.py`` from its ``report.json``.
+
+===========  ======  ============  =======
+Check        Status  Items passed  Seconds
+===========  ======  ============  =======
+lock         pass    2 of 2        0
+design       pass    14 of 14      98
+bench        pass    15 of 15      211
+coverage     pass    3 of 3        269
+mutants      pass    2 of 2        2437
+gatesim      pass    22 of 22      1773
+size         pass    2 of 2        124
+equiv        pass    6 of 6        311
+rtl          pass    6 of 6        2360
+structure    pass    7 of 7        144
+crossings    pass    8 of 8        979
+frozen       n/a     0 of 0        0
+placement    pass    4 of 4        114
+macros       pass    11 of 11      753
+grid         pass    7 of 7        172
+routing      pass    6 of 6        2209
+antenna      n/a     0 of 0        55
+power        pass    4 of 4        1865
+ir           pass    2 of 2        2337
+drc          pass    3 of 3        2286
+lvs          pass    7 of 7        700
+corners      pass    17 of 17      962
+parasitics   pass    3 of 3        952
+slack        pass    72 of 72      961
+clocks       pass    32 of 32      2623
+electrical   pass    25 of 25      953
+sdc          pass    39 of 39      2630
+constrained  pass    33 of 33      2623
+exceptions   pass    3 of 3        2621
+rebuilt      n/a     0 of 0        0
+levels       n/a     0 of 0        0
+goals        pass    6 of 6        0
+faults       n/a     0 of 0        0
+record       pass    19 of 19      0
+===========  ======  ============  =======
+
+1.6 Tests and CI
+----------------
+
+The test command is ``make ci`` (``.ci/run``). Trials of ``.ci/run`` on
+clean clones with an empty home folder passed in 41 minutes (commit
+1ec5d3a, beside run route_4), 46 minutes (commit 449addb, idle machine) and
+43 minutes (commit 614d08e), and CI passed on commit 6c1f0b9 in 3,120 s and
+on commit 7234119 in 2,633 s. Between commits 6c1f0b9 and 449addb the
+parts were run apart: the function groups on commit 6253ec2 (the last RTL
+and bench change), ``make check``, ``make band-cut`` and ``make early`` on
+route_5's placement, the model's tests and the reset check, and the proofs
+by name.
+
+In route_4 the reset check passed, and on its final database the flush and
+count checks passed while the clock check failed (four clock-network pins
+over 60 ps at TT, and the digest port registers). In route_6 the clock
+check failed in scan_shift (9,392 gated flops without an arrival) until
+commit 6701bbb released ``scan_enable`` for its measurement, and then
+passed in all four modes (``runs/route_6.rst``, section 6). In route_7
+every project check passed within its ``make signoff``.
+
+1.7 Tools
+---------
+
+The release was built and checked with the tools in the following table.
+Each is required to rebuild it.
+
+=====================================  ==========================================
+Tool                                   Version used
+=====================================  ==========================================
+``signoff`` (the project's sign-off)   1.6d
+OpenROAD and OpenROAD-flow-scripts     26Q2, with the ASAP7 platform
+Yosys, with ``read_slang``             0.69
+Verilator                              5.046
+Icarus Verilog                         13.0
+SymbiYosys (sby) with abc and z3       as installed with Yosys 0.69, z3 4.13.3
+KLayout, with its Python module        0.30.8
+Python                                 3.11.7, with ``model/requirements.txt``
+=====================================  ==========================================
+
+2 Release 1.0
+=============
+
+2.1 Commit and verdict
+----------------------
 
 Release 1.0 of ``poseidon_engine`` is commit 52223e2 of this repository,
 with this note added in the commit after it. Its figures come from run route_4, one ``make signoff`` on
@@ -27,8 +278,8 @@ the frozen BIST controller. The release goes out from the route_4 final
 database, which has no router, deck or LVS error, meets hold in every mode
 and corner, and meets every electrical and IR limit.
 
-2 Open items
-============
+2.2 Open items
+--------------
 
 The rows of ``signoff/pending`` at the release, each with its figure from
 run route_4 and its cause, are given in the following table.
@@ -57,8 +308,8 @@ bench_bist_reset_exit      The run fails on the frozen RTL. A core reset that en
 The ECO stage's rerouting (``runs/route_3.rst``, section 8) is also still
 broken, so no repair on the routed database was possible.
 
-3 Sign-off of the release
-=========================
+2.3 Sign-off of the release
+---------------------------
 
 The checks of the route_4 sign-off are given in the following table
 (``runs/route_4.rst``, section 5, has their failing items). The project's
@@ -105,8 +356,8 @@ faults       n/a     0 of 0        0
 record       n/a     0 of 0        0      
 ===========  ======  ============  =======
 
-4 Tools
-=======
+2.4 Tools
+---------
 
 The release was built and checked with the tools in the following table.
 Each is required to rebuild it.

@@ -40,10 +40,33 @@ proc clock_port_of {inst} {
   error "scan flop [$inst getName] has no clock port behind it"
 }
 
+# The clock gate that a flop's clock passes last, or "" for a free flop.
+# Before the tree is built the gate drives the flop's clock net itself.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set inputs [lmap iterm [$driver getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set iterm
+    }]
+    if {[llength $inputs] != 1} { return "" }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
 set domains [dict create]
+set gates [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   dict lappend domains [clock_port_of $inst] $inst
+  dict set gates [$inst getName] [clock_gate_of $inst]
 }
 
 # ----------------------------------------------------------------------------
@@ -66,22 +89,48 @@ if {$assigned > $max_chains} {
 }
 
 # ----------------------------------------------------------------------------
-# Order by location
+# Order by clock gate, then by location
 # ----------------------------------------------------------------------------
-# A serpentine through horizontal stripes, cut into chains of equal length,
-# keeps each chain in one patch of the core.
-proc serpentine_key {inst} {
+# Neighbours on a chain are best clocked from one branch of the tree: a
+# shift path between the branches of two clock gates sees their skew as a
+# hold miss. In route_5's tree-stage trials hold repair stalled at -74.7
+# to -98.8 ps on such shift paths (u_round_sequencer/product_count[0][3],
+# u_digest_egress/digest_data[102], u_state_unit/u_adder.operand_propagate
+# [243] at SI). The flops of each clock gate, and the free flops, are
+# therefore kept together: the groups follow one another in the
+# serpentine order of their centres, and within a group the flops follow a
+# serpentine through horizontal stripes. The order is then cut into chains
+# of equal length, so each chain holds one or a few groups.
+proc serpentine_key {x y} {
   upvar units units stripe_height stripe
-  lassign [$inst getLocation] x y
   set stripe_index [expr {int($y / ($stripe * $units))}]
   set along [expr {$stripe_index % 2 ? -$x : $x}]
   list $stripe_index $along
 }
 
+proc serpentine_order {insts} {
+  set keyed [lmap inst $insts { lassign [$inst getLocation] x y; list {*}[uplevel 1 [list serpentine_key $x $y]] $inst }]
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
 set chains {}
 dict for {domain insts} $domains {
-  set keyed [lmap inst $insts { list {*}[serpentine_key $inst] $inst }]
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+  set groups [dict create]
+  foreach inst $insts { dict lappend groups [dict get $gates [$inst getName]] $inst }
+  set keyed_groups {}
+  dict for {gate members} $groups {
+    set xs [lmap inst $members { lindex [$inst getLocation] 0 }]
+    set ys [lmap inst $members { lindex [$inst getLocation] 1 }]
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lappend keyed_groups [list {*}[serpentine_key $cx $cy] $gate]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed_groups]] {
+    lappend ordered {*}[serpentine_order [dict get $groups [lindex $entry 2]]]
+  }
+  puts "Scan stitch: $domain [dict size $groups] clock-gate groups"
+
   set count [dict get $counts $domain]
   set length [expr {int(ceil([llength $ordered] / double($count)))}]
   for {set start 0} {$start < [llength $ordered]} {incr start $length} {

@@ -54,6 +54,8 @@ route_7                       6253ec2     cts        +30.1   n/r     +6.0      n
 route_7                       6253ec2     grt        +30.0   n/r     +4.0      0      n/a      n/r          n/r
 route_7                       6253ec2     drt        n/r     n/r     n/r       0      0        n/r          n/r
 route_7                       6253ec2     final      +12.2   0       +1.1      0      0        82,843       11,278
+place_8a (trial)              6253ec2     place      +31.4   n/r     not run   n/a    n/a      n/r          n/r
+place_8b (trial)              6253ec2     place      +31.4   n/r     not run   n/a    n/a      n/r          n/r
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -91,6 +93,10 @@ write-data registers.
   brings the hand-off Liberty model within 1.8 ps of the block's timing,
   and the SIGNOFF PASS of record from one ``make signoff`` on a clean
   checkout, with every project check passing.
+* ``route_7_clock_hold.rst``: route_7's hold buffers and clock skew broken
+  down by cause, and the hold estimate against the extraction.
+* ``place_8.rst``: the leaf and digest pins spread along their edges, and
+  the scan chains grouped by clock gate, judged at placement.
 
 The clock-tree row of place_52 is from a fresh timing session at SS (setup)
 and FF (hold) on estimated parasitics; the flow's own report at the end of

@@ -26,9 +26,11 @@ project check and hand-off check passed, and the run exited with status 0.
 Every figure below comes from route_7. The commits after 57f6ccf change no
 input of a flow stage.
 
-Release 1.1 is route_7's design, with the scan description and the
-integration notes brought to its netlist. Its commit, its `--release`
-sign-off and its changes since release 1.0 are in `doc/release.rst`.
+Release 1.1 is commit a545a73: route_7's design, with the scan description
+and the integration notes brought to its netlist. Its `--release` sign-off
+on route_7's database ended SIGNOFF PASS with nothing open
+(`runs/release_1.1_signoff.txt`). Its changes since release 1.0 are in
+`doc/release.rst`.
 
 ## Targets and results
 
@@ -88,6 +90,23 @@ Listed weaknesses of route_7:
   are within 28.1 ps.
 - `ctrl_clk` is 1.874 ns in the design against 1.875 ns in the limits,
   which is tighter.
+
+Work towards release 1.2 on this branch, after release 1.1:
+
+- The causes of route_7's hold buffers and skew are broken down in
+  `runs/route_7_clock_hold.rst`.
+- `flow/pins.tcl` now spreads the leaf and digest pins along their edges in
+  bit order, and `flow/scan_stitch.tcl` groups the scan flops by clock gate
+  (`runs/place_8.rst`). At placement the leaf input registers stand within
+  12.8 um of their pins (90% within 10.1 um), and `make check`, `make
+  band-cut` and `make early` pass. With route_7's tree on that placement,
+  though, 44 port registers fall outside their window and hold repair
+  stops at -12.8 ps, so `make signoff` of this branch is not expected to
+  pass until the tree is redesigned. No routed run has been made with
+  these changes. `doc/pins.rst`, `doc/scan_chains.txt` and the hand-off
+  documents describe release 1.1, so `make check-final` will report the
+  new chain order against the committed description until both are
+  renewed from the next run.
 
 Not run or not checked: test pattern generation, fault coverage and
 capture simulation at block level (`doc/scan.rst`); power during the

@@ -452,16 +452,24 @@ row at y = 2.160 um, the pin channels are 8.65 um wide, and the band spans
 y = 44.160 to 122.160 um.
 
 The queue macros take the west ends of both rows, with the ingress strip (about
-15 um, 15.120 um in run route_7) between them and the west pins. The plan is
-for the leaf input registers and the ``leaf_ready`` register to sit within
-about 10 um of their pins. In run route_7, 90% of the leaf input registers
-stand within 16.9 um and all within 27.9 um, because the pins of each edge
-stand side by side between y = 70 and 96 um. This is a known miss of the
-implementation. ``flow/pins.tcl`` asks for the whole edge, but
-its ``-group -order`` keeps a group's pins together. Each output port's
-buffer is moved to its pin before legalization (``flow/detail_place.tcl``),
-so that the wire from the buffer to the pin is short. A Liberty model of
-the block lumps that wire into the load. The constant banks
+15 um, 15.120 um in run route_7) between them and the west pins. The leaf
+input registers and the ``leaf_ready`` register are to sit within about 10 um
+of their pins, so the leaf pins are spread over the whole west edge beside
+the strip, and the digest pins over the east edge beside the egress strip,
+from the band to the north edge. Each bus runs in bit order from north to
+south, with the handshake pins between the halves of the data bus, so that
+leaf bits 0 to 127 face the north queue macros that take them and bits 128
+to 255 the south ones. The pins stand on M4 at an even pitch of whole tracks
+(0.576 um on the west edge and 0.432 um on the east in the current flow),
+which leaves the die's channel every other M4 track and all of M6. At
+placement this puts the leaf input registers within 12.8 um of their pins,
+90% of them within 10.1 um (trial place_8b). Release 1.1 (run route_7) has
+the pins of each edge side by side between y = 70 and 96 um, with the leaf
+input registers up to 28.6 um from their pins and 90% within 17.5 um (by
+``scripts/port_distance.tcl``). Each output port's buffer is moved to its
+pin before legalization (``flow/detail_place.tcl``), so that the wire from
+the buffer to the pin is short. A Liberty model of the block lumps that wire
+into the load. The constant banks
 feed the state unit through the sequencer on 32-bit buses, so their place along
 the rows does not follow their lanes.
 

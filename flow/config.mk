@@ -85,15 +85,15 @@ export CAP_MARGIN               = 30
 # Clock tree
 # ----------------------------------------------------------------------------
 # Leaf clusters of at most 16 registers within 25 um, each driven by a
-# buffer beside them, and gated subtrees balanced in levels against the
-# free ones. The builder's default list holds only BUFx24, which loaded
-# the leaves and crowded the middle band. The builder buffers its own
-# trunk every 50 um: in route_5's tree-stage trial 5c that took the digest
-# port registers from up to +82.9 ps after the clk mean at SS (trial 5b,
-# repeaters of the slew repair on the long east branch) to within -39.4 ps,
-# on placement estimates.
+# buffer beside them. The builder's default list holds only BUFx24, which
+# loaded the leaves and crowded the middle band. The builder builds the
+# branches below the clock gates and the leaves of the ungated registers;
+# its trunk is replaced after the build (flow/clock_repair.tcl), because
+# its latency balancer left the gate groups 120 ps apart at SS on the
+# estimates of route_7's placement. -balance_levels is obsolete in this
+# OpenROAD (CTS-0132).
 export CTS_ARGS                 = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
-                                  -balance_levels -repair_clock_nets -root_buf BUFx24_ASAP7_75t_R \
+                                  -repair_clock_nets -root_buf BUFx24_ASAP7_75t_R \
                                   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
                                   -distance_between_buffers 50
 export PRE_CTS_TCL              = flow/clock.tcl

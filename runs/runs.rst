@@ -56,6 +56,8 @@ route_7                       6253ec2     drt        n/r     n/r     n/r       0
 route_7                       6253ec2     final      +12.2   0       +1.1      0      0        82,843       11,278
 place_8a (trial)              6253ec2     place      +31.4   n/r     not run   n/a    n/a      n/r          n/r
 place_8b (trial)              6253ec2     place      +31.4   n/r     not run   n/a    n/a      n/r          n/r
+place_8b, route_7's tree      6253ec2     cts        +30.2   n/r     -12.8     n/a    n/a      n/r          n/r
+cts_8 T2 on place_8b          6253ec2     cts        +30.2   n/r     -11.1     n/a    n/a      83,375       n/r
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -97,6 +99,9 @@ write-data registers.
   down by cause, and the hold estimate against the extraction.
 * ``place_8.rst``: the leaf and digest pins spread along their edges, and
   the scan chains grouped by clock gate, judged at placement.
+* ``cts_8.rst``: the clock trunk rebuilt after the builder, balanced by
+  tap stages, with a non-default rule above the leaves and ``ctrl_clk``
+  balanced by a chain of ``BUFx24``, judged at the tree stage.
 
 The clock-tree row of place_52 is from a fresh timing session at SS (setup)
 and FF (hold) on estimated parasitics; the flow's own report at the end of

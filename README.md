@@ -101,9 +101,20 @@ Work towards release 1.2 on this branch, after release 1.1:
   12.8 um of their pins (90% within 10.1 um), and `make check`, `make
   band-cut` and `make early` pass. With route_7's tree on that placement,
   though, 44 port registers fall outside their window and hold repair
-  stops at -12.8 ps, so `make signoff` of this branch is not expected to
-  pass until the tree is redesigned. No routed run has been made with
-  these changes. `doc/pins.rst`, `doc/scan_chains.txt` and the hand-off
+  stops at -12.8 ps.
+- `flow/clock_repair.tcl` now rebuilds the clock trunk after the builder
+  (`runs/cts_8.rst`): an H-tree to 16 taps with chains of tap stages, each
+  clock gate and ungated leaf hung at the stage that matches its branch, a
+  non-default rule on M5 to M7 above the leaves, and `ctrl_clk` balanced by
+  a chain of `BUFx24`. On place_8b's placement, at the tree stage on
+  estimates: clk skew 58.8 ps at SS (route_7's tree stage: 167.0), SRAM
+  clock pins within 44.6 ps, `ctrl_clk` within 14.6 ps of clk at SS, TT and
+  FF, port registers within +30.8 ps, 4,147 hold buffers (9,145), and the
+  clock check passes. Hold repair still stops at -11.1 ps on the leaf port
+  paths, and the skew misses the budget of about 50 ps by 8.8 ps.
+- No routed run has been made with these changes, so `make signoff` of this
+  branch is not known to pass. The specification's clocking section still
+  describes route_7's tree. `doc/pins.rst`, `doc/scan_chains.txt` and the hand-off
   documents describe release 1.1, so `make check-final` will report the
   new chain order against the committed description until both are
   renewed from the next run.

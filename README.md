@@ -23,8 +23,10 @@ The design is signed off. Run route_7 (`runs/route_7.rst`) is one
 57f6ccf, with an empty home folder. It ended **SIGNOFF PASS** (28 checks
 passing, none failing or pending, in all four modes at SS, TT and FF), every
 project check and hand-off check passed, and the run exited with status 0.
-Every figure below comes from route_7. The commits after 57f6ccf change no
-input of a flow stage.
+Every figure below comes from route_7. The commits from 57f6ccf to release
+1.1 (a545a73) change no input of a flow stage. The commits after release 1.1
+change the pins, the scan order and the clock tree towards release 1.2, and
+have not been run to sign-off (section Closed and open).
 
 Release 1.1 is commit a545a73: route_7's design, with the scan description
 and the integration notes brought to its netlist. Its `--release` sign-off
@@ -141,7 +143,9 @@ signoff/poseidon_engine.toml --only lock,design,bench,mutants,coverage`,
 and, beside them, the flow through placement with `make early`, `make
 check` (floorplan and scan targets) and `make band-cut` (every vertical cut
 of the middle band within 80% of its M4 and M6 tracks). A trial of
-`.ci/run` on a clean clone took 43 minutes.
+`.ci/run` on a clean clone of commit 1d2ce4a, with an empty home folder,
+passed in 49 minutes; the commits after it change only the clock-tree stage
+and the records, which `make ci` does not run.
 
 `make signoff` builds from a clean checkout to GDS, runs the whole
 sign-off with the hand-off views and their checks beside it, and then the

@@ -108,7 +108,7 @@ puts [format "INFO %-28s %s" session/$session_mode/$session_corner \
   "[file tail $session_db], parasitics $session_parasitics, SDC $session_sdc"]
 
 # ----------------------------------------------------------------------------
-# Shared helpers
+# Shared procedures
 # ----------------------------------------------------------------------------
 # Clock arrival of a pin in ps, midway between early and late
 proc pin_latency {pin} {

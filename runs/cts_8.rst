@@ -96,17 +96,50 @@ without delay buffers, which route_7's tree could not do on that placement
 hold repair starts on. Hold buffers at the tree stage fall from 9,145 to
 4,147.
 
-5 Open
+5 Global routing of T2 on place_8b
+==================================
+
+T2's tree-stage database on place_8b then went through the route stage's
+global routing and its repair (``make step STEP=do-5_1_grt``, 12 threads,
+18 minutes). The global route has no overflow (M2 40.1%, M3 37.5%, M4
+30.6%, M5 13.5%, M6 26.9% of their capacity) and 840,752 um of wire. The
+repair on the global-route estimate took setup to +30.0 ps, and its hold
+repair started on 169 endpoints at -2.4 ps and ended at +10.2 ps after 98
+buffers (RSZ-0064, short of its 15 ps margin), 4,245 hold buffers in all.
+So the hold left at the tree stage on the leaf inputs closes once the wires
+are routed globally, but with less than the 13.9 ps that route_7 lost from
+this estimate to the extraction (``route_7_clock_hold.rst``, section 4).
+
+The global-route guides of the clock nets lie on the layers in the
+following table (um of guide).
+
+=====  =====================  ===================
+Layer  359 nets with the NDR  Other clock nets
+=====  =====================  ===================
+M1     953                    6,401
+M2     983                    16,970
+M3     955                    12,505
+M4     976                    591
+M5     7,118                  205
+M6     5,554                  731
+M7     38                     0
+=====  =====================  ===================
+
+The trunk keeps to M5 and M6 but for its pin access, and the leaf nets stay
+on the lower layers. Detailed routing was not run.
+
+6 Open
 ======
 
 * The skew is 58.8 ps at SS against about 50. The rest is the 33 ps step
   between tap stages, trimmed by sizing, and branches that the builder
   leaves uneven below some gates.
-* Hold repair stops at -11.1 ps with 2,131 ps of total hold left, on the
-  leaf port paths (``u_leaf_ingress/queue_write`` last). With the port
-  registers in their window, the 610 ps input budget leaves too little setup
-  room for the delay that hold needs on the short leaf inputs. The repair
-  after global routing has not been run on it.
+* Hold repair at the tree stage stops at -11.1 ps with 2,131 ps of total
+  hold left, on the leaf port paths (``u_leaf_ingress/queue_write`` last).
+  With the port registers in their window, the 610 ps input budget leaves
+  little setup room for the delay that hold needs on the short leaf inputs.
+  After global routing the worst hold is +10.2 ps on the estimate
+  (section 5), which the loss to the extraction may not leave positive.
 * The insertion delay rose by about 115 ps at SS, since the feed, the
   H-tree and the tap stages come before the gates.
 * The tree is built and judged with every clock wire estimated on M5. The
@@ -115,7 +148,6 @@ hold repair starts on. Hold buffers at the tree stage fall from 9,145 to
   skew at SS read 78.3 ps and its ``ctrl_clk`` offset +10.3 ps, and with an
   assumed M6/M7 wire at double width, 53.9 ps and -34.0 ps. The
   ``ctrl_clk`` balance therefore depends on how its chain is routed.
-* Not run: routing, extraction and sign-off of any trial, the clock check
+* Not run: detailed routing, extraction and sign-off of any trial, the clock check
   in bist and the scan modes, and a breakdown of the hold buffers by class.
-  Whether global routing keeps the M5 to M7 range for the trunk nets only
-  is not known.
+  Global routing kept the trunk on M5 and M6 (section 5).

@@ -58,6 +58,7 @@ place_8a (trial)              6253ec2     place      +31.4   n/r     not run   n
 place_8b (trial)              6253ec2     place      +31.4   n/r     not run   n/a    n/a      n/r          n/r
 place_8b, route_7's tree      6253ec2     cts        +30.2   n/r     -12.8     n/a    n/a      n/r          n/r
 cts_8 T2 on place_8b          6253ec2     cts        +30.2   n/r     -11.1     n/a    n/a      83,375       n/r
+cts_8 T2 on place_8b          6253ec2     grt        +30.0   n/r     +10.2     0      n/a      n/r          n/r
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit

@@ -112,8 +112,10 @@ Work towards release 1.2 on this branch, after release 1.1:
   estimates: clk skew 58.8 ps at SS (route_7's tree stage: 167.0), SRAM
   clock pins within 44.6 ps, `ctrl_clk` within 14.6 ps of clk at SS, TT and
   FF, port registers within +30.8 ps, 4,147 hold buffers (9,145), and the
-  clock check passes. Hold repair still stops at -11.1 ps on the leaf port
-  paths, and the skew misses the budget of about 50 ps by 8.8 ps.
+  clock check passes. Hold repair stops at -11.1 ps on the leaf port paths at
+  the tree stage and ends at +10.2 ps after global routing (0 overflow,
+  trunk guides on M5 and M6), and the skew misses the budget of about 50 ps
+  by 8.8 ps.
 - No routed run has been made with these changes, so `make signoff` of this
   branch is not known to pass. The specification's clocking section still
   describes route_7's tree. `doc/pins.rst`, `doc/scan_chains.txt` and the hand-off

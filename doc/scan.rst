@@ -80,10 +80,27 @@ that budget.
 3 Chains
 ========
 
-The chains of the final database of run route_7 are listed in the following
-table. Each unit is given with the number of its flops on the chain, in the
-order in which the chain first reaches it. The order of every flop is in
-``scan_chains.txt``.
+The chains of the current flow are listed in the following table. Each unit
+is given with the number of its flops on the chain, in the order in which the
+chain first reaches it. The order of every flop is in ``scan_chains.txt``.
+
+The chains are stitched at placement (``flow/scan_stitch.tcl``), which since
+commit 3df738c orders the flops by clock-gate group and then by location. The
+description was traced from the placement database of the current flow (a
+clean clone of commit 311830e built to placement with 12 threads), and the
+chains traced from the same flow's globally routed database (place_8b with
+the tree of ``runs/cts_8.rst``) matched it with no chain differing. No routed
+run of this flow has been made yet, so the figures below that name run
+route_7 describe release 1.1's chains, which were ordered by location only.
+Release 1.1's description is the one at its commit.
+
+On the placement and global-route databases the flush part of the check
+fails (about 40% of the bits at each ``scan_out``), while every load probe
+passes: the tie-low buffer that synthesis puts on each ``scan_out`` is still
+present there, and ``write_verilog`` gives its dangling net the port's name,
+so the simulated port has two drivers. The final stage removes such buffers
+(``flow/final.tcl``), and the final database of route_7 has none; the flush
+is judged on the final database only.
 
 .. include:: scan_chains.rst
 
@@ -231,11 +248,11 @@ run at block level.
 8 Generated files
 =================
 
-``scan_chains.txt`` and ``scan_chains.rst`` are written from the final
-database and must not be edited. The first is the description that the flush
-simulation above writes beside the final database of the run of record
-(``6_final_scan_chains.txt``), copied unchanged, so its first line names the
-database it was traced from. The second is written from it by
+``scan_chains.txt`` and ``scan_chains.rst`` are generated and must not be
+edited. The first is the description that the flush simulation above writes
+beside the database it traced (``--description``), copied unchanged, so its
+first line names that database: the final database of the run of record for a
+release, and for the current flow its placement database (section 3). The second is written from it by
 
 .. code-block:: text
 

@@ -135,6 +135,11 @@ if {[info exists ::env(CHECK_SPEF_DIR)]} {
   set spef $::env(CHECK_SPEF_DIR)/[string toupper $corner].spef
   read_spef $spef
   set parasitics "SPEF $spef"
+} elseif {[info exists ::env(CHECK_GLOBAL_ROUTING)]} {
+  # The global route's estimate: the database must hold global routes.
+  if {![grt::have_routes]} { error "CHECK_GLOBAL_ROUTING: $::env(CHECK_DB) holds no global routes" }
+  estimate_parasitics -global_routing
+  set parasitics "global-route estimate"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"

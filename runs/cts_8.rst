@@ -128,18 +128,202 @@ M7     38                     0
 The trunk keeps to M5 and M6 but for its pin access, and the leaf nets stay
 on the lower layers. Detailed routing was not run.
 
-6 Open
+6 Global-route clock check of T2, and trial T3
+==============================================
+
+``scripts/check_clocks.tcl`` now also times the global route's estimate
+(``CHECK_GLOBAL_ROUTING=1``; it stops with an error on a database without
+global routes, as it did on a placement database). On T2's globally routed
+database (section 5), func:
+
+=======================  ========  ========  ========
+Item                     SS        TT        FF
+=======================  ========  ========  ========
+clk skew, 10,640 flops   62.9      52.2      45.5
+SRAM clock pins          46.8      36.0      29.5
+ctrl_clk mean less clk   -25.5     -8.1      -0.1
+Leaf registers, worst    +17.1     +12.9     +9.8
+Digest registers, worst  +28.6     +22.9     +18.8
+Worst clock pin slew     75.7      74.0      75.5
+Pins over 60 ps          29        17        17
+=======================  ========  ========  ========
+
+So T2 would fail sign-off's clock slew limit (60 ps at TT) unless the
+extraction read far less than this estimate: 17 pins over 60 ps at TT, and
+6 at SS over the SDC's 75 ps. All the worst pins are registers of the queues'
+gated branches (``u_queue_data_2/wdata_q[52]`` first), on leaf nets whose
+buffer stands 35 to 49 um from its registers (the driver of
+``u_queue_data_2/wdata_q[52]`` at x = 72.3 um, its 16 registers at x = 35.5
+to 39.6 um). The placement estimate takes every clock wire at M5's
+resistance, where it read these pins within 60 ps; the global route puts
+the leaf nets on M1 to M3.
+
+Trial T3 adds one step to ``flow/clock_slew.tcl`` (T3b's form of it is
+``cts_8_t3b.patch``; neither is in the flow): a leaf buffer whose loads
+are all registers and which stands more than 10 um from their median moves
+to that median before the slew rounds, so that the long wire falls on the
+net above it, which is routed on M5 to M7 with the non-default rule. It was
+run on the placement of the current flow (a clean clone of commit 311830e
+built to placement with 12 threads, whose scan chains match place_8b's),
+``make cts`` with 8 threads (21 minutes), then ``make step
+STEP=do-5_1_grt`` with 12 threads (15 minutes). Nine leaf buffers moved, by
+10.9 to 48.8 um (the six of the queues' gated branches by 17.4 to 48.8 um);
+the slew rounds then split or sized up the nets above them.
+
+=======================================  ==================  ==================
+Item (func)                              T3, tree stage      T3, global route
+=======================================  ==================  ==================
+clk skew SS / TT / FF                    55.5 / 46.7 / 43.6  60.1 / 52.1 / 46.9
+SRAM clock pins SS / TT / FF             35.9 / 32.2 / 29.6  48.0 / 37.5 / 31.1
+ctrl_clk mean less clk SS / TT / FF      -10.3 / +4.1 / +10.3  -21.9 / -5.3 / +2.2
+Leaf registers, worst SS / TT / FF       +34.1 / +29.6 / +26.0  +23.3 / +18.9 / +15.9
+Worst clock pin slew SS / TT / FF        59.4 / 50.0 / 49.3  77.8 / 75.9 / 76.8
+Pins over 60 ps SS / TT / FF             0 / 0 / 0           16 / 10 / 10
+check_clocks                             PASS                FAIL (slew)
+=======================================  ==================  ==================
+
+The global route has no overflow (840,088 um; M2 40.2%, M3 37.5%, M4 30.7%).
+Hold repair at the tree stage inserted 4,201 buffers and stopped at
+-18.9 ps (T2: 4,147, -11.1 ps); at global route it inserted 111 more (4,312
+in all) and stopped at -8.7 ps on ``leaf_valid`` to
+``u_leaf_ingress/queue_write`` (T2: +10.2 ps), RSZ-0064. The global route's
+repair took setup from -94.9 ps on 39 endpoints to +30.9 ps (5 buffers, 20
+resizes).
+
+The move mended the queues' access branches (``u_queue_data_2/wdata_q``
+is no longer among the worst), but 10 pins at TT stay over 60 ps, 9 of them
+on ``clkbuf_3_2__f_u_queue_data_3/read_clk``, still 28 um across and 27 um
+up from its 9 registers. The step had skipped it: besides the registers
+that net drives the builder's dummy load ``clkload218`` (an INVx2 whose
+output drives nothing) beside the buffer, so its loads were not all
+registers. Trial T3b therefore treats dummy loads as part of the driver and
+moves them with it; it was started on the same placement (section 6.1).
+
+6.1 Trial T3b
+-------------
+
+T3b (``cts_8_t3b.patch``) on the same placement, ``make cts`` and ``make
+step STEP=do-5_1_grt`` with 12 threads, moved 49 leaf buffers (10.2 to
+55.4 um), the nine of T3 among them. The nets above them then carried the
+long wires, and the six slew rounds, which work on the builder's tree before
+the trunk is rebuilt, ran out on them:
+
+=======================================  ==================  ==================
+Item (func)                              T3b, tree stage     T3b, global route
+=======================================  ==================  ==================
+clk skew SS / TT / FF                    70.3 / 59.8 / 52.7  84.6 / 75.0 / 67.8
+SRAM clock pins SS / TT / FF             36.6 / 28.0 / 23.4  39.6 / 31.7 / 27.2
+Leaf registers, worst SS / TT / FF       +22.3 / +18.2 / +15.0  +20.2 / +15.3 / +11.6
+Worst clock pin slew SS / TT / FF        80.9 / 53.9 / 49.7  97.0 / 86.9 / 84.1
+Pins over 60 ps SS / TT / FF             3 / 0 / 0           27 / 8 / 4
+Hold buffers, worst hold left            4,319, -11.6        4,492, -4.4
+check_clocks                             FAIL (SDC slew, SS)  FAIL (slew)
+=======================================  ==================  ==================
+
+The worst pin at global route is the input of
+``clkbuf_leaf_6_u_state_unit/u_adder.operand_clk``, a net above the
+leaves. T3b is worse than T2 on every clock figure, so the flow keeps T2's
+``flow/clock_slew.tcl``. The finding stands: the leaf buffers must stand at
+their registers, and the nets above them need their own slew repair after
+the trunk is rebuilt, judged on the global-route estimate, which neither
+trial had.
+
+7 Cause of the hold on the leaf inputs
+======================================
+
+Hold repair stops on ``leaf_valid`` to ``u_leaf_ingress/queue_write`` in
+every trial of the new trunk (T2 at the tree stage -11.1 ps, T3 at global
+route -8.7 ps in the flow's own view). Its path in a one-corner session on
+T3's global-route estimate, FF, func (``scripts/timing_session.tcl``):
+
+=============================================  ========
+Item                                           ps
+=============================================  ========
+Reference register's clock pin, early          318.6
+Data at ``queue_write/D``                      376.5
+``queue_write``'s clock pin, late              377.4
+Uncertainty and library hold                   8.0 + 2.9
+Slack                                          -11.8
+=============================================  ========
+
+The input delay counts from the SDC's reference register, which sign-off
+chooses nearest the mean arrival before derates. The hold check then takes
+that register's clock early (0.95 of its latency, ``interfaces.sdc``) and
+the capture clock late (1.05), and no reconvergence credit applies between
+a port's reference path and a register's. Both figures are consistent with
+underated arrivals of 335.4 and 359.4 ps: the capture register stands 24 ps
+after the reference, and the derates add another 35 ps, a tenth of the
+insertion delay. The rebuilt trunk raised the insertion delay by about 115
+ps at SS (section 4), which raises this requirement by about 11.5 ps at SS
+and 6 ps at FF on every input port path. That is the cause, rather than the
+port window: the leaf registers are within +15.9 ps of the mean at FF on the
+same estimate.
+
+Fixes to try, in this order, each judged at the tree stage and at global
+route: hang the leaf buffers of the leaf and digest port registers one tap
+stage earlier (33 ps at SS, 17 ps at FF; the window is 46.9 ps either side),
+which moves the capture ahead of the reference; shorten the feed from the
+``clk`` pin, four BUFx24 and the root, 111 ps at FF before the H-tree; and
+find why hold repair leaves this endpoint unrepaired although the input's
+setup budget leaves room (at SS, 327 ps less 62 ps of derate spread).
+
+8 Scan chain transitions and lock-up latches
+============================================
+
+``scripts/chain_transitions.tcl`` takes every launch and capture pair of the
+24 chains (``doc/scan_chains.txt``) in a scan_shift session of one corner,
+gives each flop's clock group (the clock gate it is reached through, or
+ungated), the clock arrivals, the hold slack of the shift path QN to SI with
+the SDC's derates, and the hold buffers (instances named hold*) on it. The
+margin without buffers is taken as slack + skew - the buffers' own delay
+(the line "skew > slack + skew - buffer delay"; the line after it is a
+second count with the buffers' delay added, kept for reference). It stops on
+a line it cannot parse or a flop missing from the database, as it did on a
+description with ``rdata[99]`` in place of a real flop. It was run on T2's
+global-route database (place_8b), on the estimate; tables in
+``cts_8_chain_transitions.txt``.
+
+========================================  ========================  ========================
+Item (scan_shift)                         FF                        SS
+========================================  ========================  ========================
+Pairs, within one group / across groups   10,630 / 86               10,630 / 86
+Skew across groups, min/median/90%/max    -20.3 / -0.7 / 8.7 / 18.8  -35.2 / -1.2 / 14.7 / 30.4
+Skew within groups, min/median/90%/max    -28.0 / 0.0 / 1.2 / 28.6   -47.9 / 0.0 / 1.4 / 48.0
+Pairs that need their hold buffers        5 across, 97 within       2 across, 2 within
+Hold buffers                              15 across (9 pairs),      the same
+                                          603 within (455 pairs)
+Worst hold slack, across / within         +15.4 / +15.0             +56.2 / +50.5
+========================================  ========================  ========================
+
+Of the five pairs across groups that need their buffers at FF, three would
+miss hold at zero skew too (short QN to SI wire, the 8 ps uncertainty and
+the derate on the non-common clock path); two (chain 17 position 390 and
+chain 20 position 318) miss by skew, by 4 to 7 ps, and take 4 buffers. With
+chains grouped by clock gate, the 86 crossings cost 15 hold buffers, and
+the shift paths as a whole 618 of T2's 4,245. No lock-up latch is added:
+the largest positive skew across groups (18.8 ps at FF, 30.4 at SS) is
+covered by at most three hold buffers, and the shift period leaves them
+no setup cost. Not checked: the same on extracted parasitics of a routed
+database.
+
+9 Open
 ======
 
 * The skew is 58.8 ps at SS against about 50. The rest is the 33 ps step
   between tap stages, trimmed by sizing, and branches that the builder
   leaves uneven below some gates.
-* Hold repair at the tree stage stops at -11.1 ps with 2,131 ps of total
-  hold left, on the leaf port paths (``u_leaf_ingress/queue_write`` last).
-  With the port registers in their window, the 610 ps input budget leaves
-  little setup room for the delay that hold needs on the short leaf inputs.
-  After global routing the worst hold is +10.2 ps on the estimate
-  (section 5), which the loss to the extraction may not leave positive.
+* Hold on the leaf inputs: repair stops on ``leaf_valid`` to
+  ``u_leaf_ingress/queue_write`` in every trial (T2 -11.1 ps at the tree
+  stage and +10.2 ps after global routing in the flow's view; T3 -18.9 and
+  -8.7 ps; in a one-corner session on T3's global route, -11.8 ps at FF).
+  Section 7 gives the cause (the input's reference clock taken early and the
+  capture late over the whole insertion delay) and the fixes to try. Until
+  one of them holds at global route with more than the 13.9 ps that
+  route_7 lost from estimate to extraction, no full run is started.
+* The clock check on the global-route estimate is the judge of a tree
+  trial from now on (section 6): the placement estimate, with every clock
+  wire at M5, read T2's clock pins within 60 ps where the global route put
+  17 over at TT.
 * The insertion delay rose by about 115 ps at SS, since the feed, the
   H-tree and the tap stages come before the gates.
 * The tree is built and judged with every clock wire estimated on M5. The
@@ -149,5 +333,6 @@ on the lower layers. Detailed routing was not run.
   assumed M6/M7 wire at double width, 53.9 ps and -34.0 ps. The
   ``ctrl_clk`` balance therefore depends on how its chain is routed.
 * Not run: detailed routing, extraction and sign-off of any trial, the clock check
-  in bist and the scan modes, and a breakdown of the hold buffers by class.
+  in bist and the scan modes, and a breakdown of T2's or T3's hold buffers
+  by class beyond the shift paths (section 8).
   Global routing kept the trunk on M5 and M6 (section 5).

@@ -116,12 +116,39 @@ Work towards release 1.2 on this branch, after release 1.1:
   the tree stage and ends at +10.2 ps after global routing (0 overflow,
   trunk guides on M5 and M6), and the skew misses the budget of about 50 ps
   by 8.8 ps.
+- The clock check now also times the global route's estimate
+  (`scripts/check_clocks.tcl`, `CHECK_GLOBAL_ROUTING=1`). On it, T2 has 17
+  clock pins over sign-off's 60 ps at TT (worst 74.0 ps), all on leaf nets
+  of the queues' gated branches whose buffers the builder left 35 to 49 um
+  from their registers; the placement estimate, with every clock wire at
+  M5, had read them within 60 ps. Two trials moved such leaf buffers to
+  their registers before the slew rounds (T3, T3b): the long wires moved
+  to the nets above them, which the slew rounds did not mend, and T3b read
+  skew 84.6 ps and a worst clock pin of 86.9 ps at TT at global route. The
+  flow keeps T2's slew step; the step is in `runs/cts_8_t3b.patch`
+  (`runs/cts_8.rst` section 6). So T2's tree, the flow's current one, is
+  expected to miss sign-off's clock slew limit.
+- Hold on the leaf inputs (`leaf_valid` to `u_leaf_ingress/queue_write`)
+  is the item that stops a full run: hold repair leaves it open at the tree
+  stage in every trial of the new trunk (-11.1 to -18.9 ps), and after
+  global routing at +10.2 ps (T2, the flow's own view; -11.5 ps in a
+  one-corner session at FF), -8.7 (T3) and -4.4 ps (T3b). Its cause is quantified in
+  `runs/cts_8.rst` section 7: the input's reference clock is taken early
+  and the capture late over the whole insertion delay, which the new trunk
+  raised by about 115 ps at SS. The fixes to try are listed there.
+- The scan chains grouped by clock gate cross groups 86 times; at FF those
+  crossings take 15 hold buffers, the shift paths 618 in all, and every
+  shift pair keeps at least +15.0 ps of hold on the global-route estimate,
+  so no lock-up latch is added (`scripts/chain_transitions.tcl`,
+  `runs/cts_8.rst` section 8).
+- `doc/scan_chains.txt` is now traced from the current flow's placement
+  (chains grouped by clock gate), so `make check-final` compares the
+  current flow against its own order. The flush part of that check is
+  judged on the final database only (`doc/scan.rst` section 3).
 - No routed run has been made with these changes, so `make signoff` of this
   branch is not known to pass. The specification's clocking section still
-  describes route_7's tree. `doc/pins.rst`, `doc/scan_chains.txt` and the hand-off
-  documents describe release 1.1, so `make check-final` will report the
-  new chain order against the committed description until both are
-  renewed from the next run.
+  describes route_7's tree, and `doc/pins.rst` and the hand-off documents
+  describe release 1.1.
 
 Not run or not checked: test pattern generation, fault coverage and
 capture simulation at block level (`doc/scan.rst`); power during the

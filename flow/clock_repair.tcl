@@ -132,6 +132,66 @@ puts "Clock: $leaf_count leaf buffers for registers on branch nets"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Leaf nets with a long wire
+# ----------------------------------------------------------------------------
+# The builder leaves some leaf buffers far from their registers: on T2's
+# global route (runs/cts_8.rst, section 6) the queues' gated branches had
+# leaf buffers 35 to 49 um from their registers, and the router puts leaf
+# nets on M1 to M3, so their register pins read up to 74 ps of slew at TT
+# where the placement estimate (M5) read under 60. Moving the buffer to its
+# registers (trials T3 and T3b) moved the long wire onto the net above and
+# spread it. Instead, each such leaf net gets a buffer of the leaf's own
+# size at the median of its registers: the long wire then lies on a net
+# above the leaves, routed on M5 to M7 with the trunk's rule, and the net
+# above keeps its loads. The extra level counts in the branch latency that
+# the trunk below balances.
+set far_limit [expr {10.0 * $units}]
+set far_count 0
+set far_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set registers {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} { set other 1; break }
+    if {[regexp {^(SDF|DFF)} [$master getName]]} { lappend registers $iterm; continue }
+    # The builder's dummy loads (inverters that drive nothing) stay where they are
+    set output [[$iterm getInst] findITerm Y]
+    if {[regexp {^(INV|CKINV)} [$master getName]] && ($output eq "NULL" || [$output getNet] eq "NULL")} continue
+    set other 1
+    break
+  }
+  if {$other || $driver eq "" || [llength $registers] < 2} continue
+  set driver_master [[$driver getInst] getMaster]
+  if {![string match BUF* [$driver_master getName]]} continue
+  set xs [lsort -integer [lmap iterm $registers { set box [[$iterm getInst] getBBox]; expr {([$box xMin] + [$box xMax]) / 2} }]]
+  set ys [lsort -integer [lmap iterm $registers { set box [[$iterm getInst] getBBox]; expr {([$box yMin] + [$box yMax]) / 2} }]]
+  set mx [lindex $xs [expr {[llength $xs] / 2}]]
+  set my [lindex $ys [expr {[llength $ys] / 2}]]
+  set box [[$driver getInst] getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $mx) + abs(([$box yMin] + [$box yMax]) / 2 - $my)}]
+  if {$distance <= $far_limit} continue
+  lappend far_nets [list $net $registers [$driver_master getName] [expr {$mx / double($units)}] [expr {$my / double($units)}] [expr {$distance / double($units)}] [[$driver getInst] getName]]
+}
+foreach entry $far_nets {
+  lassign $entry net registers master x y distance driver_name
+  set pins [lmap iterm $registers { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_far_$far_count -net_name clock_far_net_$far_count
+  [[lindex $registers 0] getNet] setSigType CLOCK
+  puts [format "Clock: %s stood %.1f um from its %d registers, buffer clock_far_%d at (%.1f %.1f)" \
+    $driver_name $distance [llength $registers] $far_count $x $y]
+  incr far_count
+}
+puts "Clock: $far_count leaf nets with a long wire took a buffer at their registers"
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
 # The builder's trunk reaches the clock gates 5 to 9 cells deep and its
@@ -331,13 +391,19 @@ set y1 [tcl::mathfunc::max {*}$ys]
 set centre_x [expr {($x0 + $x1) / 2.0}]
 set centre_y [expr {($y0 + $y1) / 2.0}]
 
-# Feed from the pin to the centre, a repeater every 40 um
+# Feed from the pin to the centre, a repeater every 80 um. Every stage of
+# the feed adds to the insertion delay, and each input port's hold and
+# setup both lose a tenth of the insertion delay to the derates (the
+# input delay counts from a reference register taken early for hold and
+# late for setup). T2's feed, a repeater every 40 um, took four BUFx24 and
+# the root, 111 ps at FF; a BUFx24 drives 80 um of M5 within the clock
+# slew limit on the estimate.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
 set pin_y [expr {[[$block getCoreArea] yMin] / double($units) + 1.0}]
 set net [trunk_cell $::trunk_buffer clock_trunk_feed_0 $port_net $pin_x $pin_y]
 set length [expr {abs($centre_x - $pin_x) + abs($centre_y - $pin_y)}]
-set steps [expr {max(1, int(ceil($length / 40.0)))}]
+set steps [expr {max(1, int(ceil($length / 80.0)))}]
 for {set step 1} {$step < $steps} {incr step} {
   set t [expr {$step / double($steps)}]
   set along [expr {$t * $length}]
@@ -438,6 +504,36 @@ proc trunk_assign {stages} {
 }
 set ::trunk_sink_data $trunk_sink_data
 set ::trunk_tap_of $tap_of
+
+# Sinks whose registers capture a leaf_* or digest_* input are aimed
+# earlier than the common target by trunk_input_lead. A hold check from
+# such an input counts from the SDC's reference register taken early
+# (0.95) to the capture register taken late (1.05), with no reconvergence
+# credit, so the derates alone ask about a tenth of the insertion delay
+# (runs/cts_8.rst, section 7). The lead stays well inside the port window
+# of 5% of the period (46.85 ps) and is taken from the input's setup
+# budget, 327 ps at SS on the leaf interface.
+set trunk_input_lead [expr {[info exists ::env(PORT_INPUT_LEAD)] ? $::env(PORT_INPUT_LEAD) : 15.0}]
+set input_capture [dict create]
+foreach pattern {leaf_* digest_*} {
+  foreach port [get_ports $pattern] {
+    if {[get_property $port direction] ne "input"} continue
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+      dict set input_capture [get_full_name $cell] 1
+    }
+  }
+}
+set ::trunk_lead {}
+set lead_sinks 0
+foreach entry $trunk_sink_data {
+  set lead 0.0
+  foreach pin [lindex $entry 1] {
+    if {[dict exists $input_capture [get_full_name [$pin instance]]]} { set lead $trunk_input_lead; break }
+  }
+  if {$lead > 0} { incr lead_sinks }
+  lappend ::trunk_lead $lead
+}
+puts [format "Trunk: %d sinks capture an input and aim %.1f ps early" $lead_sinks $trunk_input_lead]
 set best_spread 1e30
 set best_stages $stage_of
 for {set round 0} {$round < 16} {incr round} {
@@ -464,7 +560,11 @@ for {set round 0} {$round < 16} {incr round} {
     if {$a ne "" && $b ne ""} { lappend delays [expr {$b - $a}] }
   }
   if {[llength $delays]} { set stage_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] }
-  puts [format "Trunk: round %d, sink means %.1f to %.1f ps around %.1f, stage %.1f ps" $round $low $high $target $stage_delay]
+  # The spread is taken with each sink's lead added back
+  set aimed [lmap mean $means lead $::trunk_lead { expr {$mean + $lead} }]
+  set low [tcl::mathfunc::min {*}$aimed]
+  set high [tcl::mathfunc::max {*}$aimed]
+  puts [format "Trunk: round %d, sink means %.1f to %.1f ps around %.1f (leads added back), stage %.1f ps" $round $low $high $target $stage_delay]
   if {$high - $low < $best_spread} {
     set best_spread [expr {$high - $low}]
     set best_stages $stage_of
@@ -473,8 +573,8 @@ for {set round 0} {$round < 16} {incr round} {
   # the load, and so the delay, of two stages
   set errors {}
   set index 0
-  foreach mean $means {
-    set error [expr {($target - $mean) / $stage_delay}]
+  foreach mean $means lead $::trunk_lead {
+    set error [expr {($target - $lead - $mean) / $stage_delay}]
     if {abs($error) > 0.6} { lappend errors [list $index $error] }
     incr index
   }
@@ -516,13 +616,14 @@ foreach entry $trunk_sink_data {
 }
 set target [expr {$total / $count}]
 set trimmed 0
-foreach entry $trunk_sink_data {
+foreach entry $trunk_sink_data lead $::trunk_lead {
   lassign $entry sink registers
   set inst [$sink getInst]
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   set best $master
-  set best_error [expr {abs([trunk_mean $registers] - $target)}]
+  set aim [expr {$target - $lead}]
+  set best_error [expr {abs([trunk_mean $registers] - $aim)}]
   if {$best_error < 3.0} continue
   if {[string match ICG* $master]} {
     set candidates [lrange $trim_gates [expr {max(0, [lsearch -exact $trim_gates $master])}] end]
@@ -532,7 +633,7 @@ foreach entry $trunk_sink_data {
   foreach candidate $candidates {
     if {$candidate eq $master} continue
     replace_cell $name $candidate
-    set error [expr {abs([trunk_mean $registers] - $target)}]
+    set error [expr {abs([trunk_mean $registers] - $aim)}]
     if {$error < $best_error} {
       set best $candidate
       set best_error $error
@@ -655,6 +756,8 @@ for {set count 0} {$count < 24} {incr count} {
 # Repair
 # ----------------------------------------------------------------------------
 repair_timing_helper
+source flow/port_hold.tcl
+port_hold_repair placement cts
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -30,3 +30,16 @@ if {!$clock_nets} {
   error "route.tcl: no clock net in the database"
 }
 puts "route.tcl: $clock_nets clock nets kept out of repair"
+
+# Hold on the input ports' capture registers after the resizer's repair
+# (flow/port_hold.tcl): the global route stage calls repair_timing_helper
+# once, and the port step follows it there, before the stage's own
+# legalization and incremental routing.
+source flow/port_hold.tcl
+if {[info commands repair_timing_helper_orfs] eq ""} {
+  rename repair_timing_helper repair_timing_helper_orfs
+  proc repair_timing_helper {args} {
+    repair_timing_helper_orfs {*}$args
+    port_hold_repair global_routing grt
+  }
+}

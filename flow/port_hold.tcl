@@ -21,14 +21,15 @@
 # the flow's hold margin a delay buffer in front of its D pin, one a round
 # and up to four, while its setup slack stays above port_hold_setup_floor
 # after the buffer. A buffer at the D pin delays that endpoint alone. The trade is
-# reported, so that an endpoint the setup side stops is seen. The buffers
+# reported, so that an endpoint the setup side stops is seen. The flow
+# sources this file from inside a procedure, so its settings are global. The buffers
 # are named <prefix>_port_hold_<n>, by stage.
 
-set port_hold_margin      [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 15.0}]
-set port_hold_setup_floor [expr {[info exists ::env(PORT_HOLD_SETUP_FLOOR)] ? $::env(PORT_HOLD_SETUP_FLOOR) : 12.0}]
-set port_hold_cell        BUFx2_ASAP7_75t_R
+set ::port_hold_margin      [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 15.0}]
+set ::port_hold_setup_floor [expr {[info exists ::env(PORT_HOLD_SETUP_FLOOR)] ? $::env(PORT_HOLD_SETUP_FLOOR) : 12.0}]
+set ::port_hold_cell        BUFx2_ASAP7_75t_R
 # Setup cost of one port_hold_cell at SS, with its short wire (T2, SS)
-set port_hold_cost        25.0
+set ::port_hold_cost        25.0
 
 # get_property gives slack in the session's time unit, ps in this flow
 proc port_hold_ps {value} {

@@ -264,3 +264,167 @@ first placement of the changed arrangement, as the following table gives.
 |      | at SS are 483.5 ps on clk and 494.0 ps on ctrl_clk, and hold between the clocks is         |
 |      | repaired with the 28 ps uncertainty of section 9.                                          |
 +------+--------------------------------------------------------------------------------------------+
+
+4 Review of the changed clock tree and pin spread
+=================================================
+
+The clock tree of section 9 and the pin spread of section 12 of the
+specification were changed after run route_7, and the changed text was read
+against the requirements before the build. The review read the requirements
+and sections 9, 11 and 12 of the specification. It did not read the flow
+scripts, the run records or the RTL, so every run figure below is the one that
+the specification states, and the clock-to-Q of a flop, which the text does not
+give, is left as a term. The cases use the 0.95 and 1.05 derates on both
+clocks, a clk mean arrival of 629.2 ps at SS and 337.8 ps at FF (the reference
+register of section 9.3 without its derate), and a ``BUFx2`` of 24 ps of setup
+at SS and 11 ps of hold at FF. The findings are listed in the following table.
+
++------+----------------------------------------------------------------+----------+------------------------------------------------+----------------------------------------+
+| ID   | Failing case                                                   | Severity | Fix                                            | Covered by                             |
++======+================================================================+==========+================================================+========================================+
+| C1   | Scan shift at FF, a chain hop from a register behind one clock | Medium   | Stitch each chain by tap and gate group so     | Sign-off hold at FF in scan_shift on   |
+|      | gate to a register behind another gate or an ungated leaf      |          | that it changes group as seldom as 24 chains   | the final database of run route_8,     |
+|      | buffer, with the capture side late. Section 9.2 bounds the clk |          | of at most 500 flops allow, and put a lock-up  | with the count of hold buffers on      |
+|      | spread at SS only, at about 50 ps (its own reason, the port    |          | latch at every change of group. The latch is   | scan-in pins. scripts/check_clocks.tcl |
+|      | window, gives 46.85 ps), and states no bound at FF, where hold |          | transparent while the launching group's clock  | on that database, items                |
+|      | is checked, or between gate groups. Its steps leave more than  |          | is low, so the hop gets half the 10 ns shift   | skew/clk/func/ss and                   |
+|      | that. A sink moves only when it stands over 0.6 of a stage     |          | period against any skew, for one cell per      | skew/clk/scan_shift/ff. The scan shift |
+|      | from the mean (19.8 ps at SS, 10.2 ps at FF), uneven branches  |          | crossing in place of four or more buffers.     | simulation through every chain on the  |
+|      | below a gate are not corrected, and a far-leaf buffer puts its |          | State in section 9.2 the skew allowed at FF as | final netlist.                         |
+|      | registers one level (38 ps at SS, about 20 ps at FF) behind    |          | well as at SS, and the spread allowed between  |                                        |
+|      | the gate's other leaves. Two sinks at opposite limits, one of  |          | the leaves of one gate.                        |                                        |
+|      | them with a far leaf, differ by 77.6 ps at SS and 40.0 ps at   |          |                                                |                                        |
+|      | FF, and trial T2 read 45.5 ps at FF without far leaves (run    |          |                                                |                                        |
+|      | cts_8). With common-path credit on the feed (111 ps of T2's    |          |                                                |                                        |
+|      | 337.8 ps at FF, and less with the 80 um feed), the derates on  |          |                                                |                                        |
+|      | the rest take at least 22.7 ps, and 33.8 ps without the        |          |                                                |                                        |
+|      | credit. With 8 ps of uncertainty and 5.7 ps of library hold,   |          |                                                |                                        |
+|      | the hop needs 36.4 ps of clock-to-Q and wire at no skew and    |          |                                                |                                        |
+|      | 81.9 ps at 45.5 ps of skew. The skew alone costs four BUFx2 of |          |                                                |                                        |
+|      | 11 ps at FF on every such hop, and the 10 ns period adds       |          |                                                |                                        |
+|      | nothing to hold. Sections 9 and 12 do not say where the chains |          |                                                |                                        |
+|      | change gate group or how such a hop is protected. In run       |          |                                                |                                        |
+|      | route_7 about 4,850 hold buffers served these hops (section    |          |                                                |                                        |
+|      | 9.2).                                                          |          |                                                |                                        |
++------+----------------------------------------------------------------+----------+------------------------------------------------+----------------------------------------+
+| C2   | The ctrl_clk chain of section 9.1 adds a stage only while it   | Medium   | Choose the stage count that makes the larger   | scripts/check_clocks.tcl after global  |
+|      | brings the two means closer at both SS and FF. Trial T2 left   |          | of the two offsets smallest, and accept it     | routing and on the final database of   |
+|      | ctrl_clk 25.5 ps before clk at SS and 0.1 ps before it at FF   |          | only when both are within 20 ps. Build the     | run route_8, item ctrl_clk against clk |
+|      | (run cts_8). One more stage of about a tap stage's delay (33   |          | chain before the clock_trunk rule is assigned  | at SS, TT and FF, each within 20 ps.   |
+|      | ps at SS, 17 ps at FF) puts the offsets at +7.5 ps and +16.9   |          | so that it carries the rule, with stages of    |                                        |
+|      | ps, inside 20 ps at both corners, but the rule refuses it      |          | the feed's form (ruled M5 to M7 wire) so that  |                                        |
+|      | because FF moves away from zero, and it stops with SS 5.5 ps   |          | its delay scales with the corner as the feed   |                                        |
+|      | outside the budget. Whether any count fits both corners        |          | does. Read the two means again after global    |                                        |
+|      | depends on the ratio of the stage's SS and FF delays, which    |          | routing and add or remove a stage there.       |                                        |
+|      | the text does not give. The chain is also built after the non- |          |                                                |                                        |
+|      | default rule is assigned and carries none, while the clk trunk |          |                                                |                                        |
+|      | does. Section 9.4 gives +10.3 ps and -34.0 ps at SS for T2     |          |                                                |                                        |
+|      | under two assumptions on the clock wire, a range of 44.3 ps    |          |                                                |                                        |
+|      | against the 40 ps of a window of plus or minus 20 ps, so a     |          |                                                |                                        |
+|      | balance set on the estimate need not survive routing. The      |          |                                                |                                        |
+|      | statement of section 9.2 that the offset is held to 20 ps at   |          |                                                |                                        |
+|      | every corner is not supported by these figures.                |          |                                                |                                        |
++------+----------------------------------------------------------------+----------+------------------------------------------------+----------------------------------------+
+| C3   | A path between clk and ctrl_clk has no common clock path       | Low      | State the hold budget between the clocks in    | Sign-off setup at SS and hold at FF in |
+|      | inside the block, because the two trees start at separate      |          | section 9.2, 88.5 ps of data delay at FF at    | func, bist, scan_shift and             |
+|      | pins, so the derates act on both whole insertion delays, as on |          | the largest allowed offset, and count its      | scan_capture on the paths between clk  |
+|      | the input ports. At FF with clk's mean at 337.8 ps (section    |          | buffers in the cell estimate. Where a clk      | and ctrl_clk, on the final database of |
+|      | 9.3) and ctrl_clk 20 ps late, a clk to ctrl_clk path needs     |          | register changes or captures only on the clk   | run route_8, with the number of hold   |
+|      | 88.5 ps of data delay for hold (54.8 ps of clock lag, 28 ps of |          | edge between two ctrl_clk edges, as the        | buffers on those paths.                |
+|      | uncertainty, 5.7 ps of library hold). A ctrl_clk to clk path   |          | statement that each side holds for two clk     |                                        |
+|      | with ctrl_clk 20 ps early needs 86.5 ps, and with the means    |          | cycles implies, the hold check on the shared   |                                        |
+|      | equal each direction still needs 67.5 ps. Setup at SS has 772  |          | edge describes no transfer, and a multicycle   |                                        |
+|      | to 814 ps of room in both directions, so these paths close,    |          | exception with that written reason moves it by |                                        |
+|      | but only with BUFx2 of 11 ps on every short crossing (a        |          | one clk period. Keep changes of clock out of   |                                        |
+|      | control register into the core, a status bit into the read     |          | the scan chains or give them a lock-up latch.  |                                        |
+|      | multiplexer), and the same holds in scan shift where a chain   |          |                                                |                                        |
+|      | passes from one clock to the other. Section 9.2 counts only    |          |                                                |                                        |
+|      | the 20 ps offset against these paths and leaves out the 34 ps  |          |                                                |                                        |
+|      | of derates at FF and 62 ps at SS.                              |          |                                                |                                        |
++------+----------------------------------------------------------------+----------+------------------------------------------------+----------------------------------------+
+| C4   | leaf_valid to u_leaf_ingress/queue_write with the 15 ps input  | High     | Run the port hold step in a session with both  | Sign-off setup at SS and hold at FF in |
+|      | lead. The lead costs 14.3 ps of setup at SS (15 ps under the   |          | corners, the derates and the reference         | func and bist on every leaf_* and      |
+|      | 0.95 derate) and gains 8.1 ps of hold at FF (7.7 ps under      |          | register as sign-off has them, and again on    | digest_* input on the final database   |
+|      | 1.05), which moves the slacks of section 9.3 from +67.1 ps and |          | extracted parasitics after routing. Stop it on | of run route_8, and the endpoints that |
+|      | -13.1 ps to +52.9 ps and -5.0 ps. The port hold step then adds |          | the window, aiming at equal setup and hold     | flow/port_hold.tcl reports as stopped  |
+|      | one BUFx2, for +28.9 ps of setup and +6.0 ps of hold, and      |          | margins, rather than on a fixed floor, and     | by its floor.                          |
+|      | stops because a second would leave 3.9 ps by its own cost of   |          | state a budget that the window can meet.       |                                        |
+|      | 25 ps, under its 12 ps floor. Without the lead it ends at      |          | Section 9.3 takes 0 ps as the minimum input    |                                        |
+|      | +19.1 ps and +8.9 ps, so the lead leaves this endpoint with    |          | delay at FF, which the requirements do not     |                                        |
+|      | less hold, not more. The budget of section 9.2, 15 ps of hold  |          | give (they state one input delay of 610 ps).   |                                        |
+|      | with setup over 12 ps, needs 44.7 ps of setup-equivalent at 24 |          | Obtain the channel's minimum from the die      |                                        |
+|      | ps of setup per 11 ps of hold. The window holds 42.0 ps with   |          | owner. A minimum of 28 ps closes the 15 ps     |                                        |
+|      | the lead and 38.5 ps without it, so the budget cannot be met   |          | hold margin on this path without a buffer and  |                                        |
+|      | on this path at any buffer count or at any lead up to the 20   |          | makes the lead unnecessary.                    |                                        |
+|      | ps that flow/clock_ports.tcl allows, and a continuous delay    |          |                                                |                                        |
+|      | would leave at best about 13 ps on each side. These are the    |          |                                                |                                        |
+|      | flow's estimates. Run route_7 lost up to 13.9 ps of hold to    |          |                                                |                                        |
+|      | extraction, which takes +6.0 ps to -7.9 ps at FF, and section  |          |                                                |                                        |
+|      | 9.4 records an unexplained 23.3 ps gap between the flow's      |          |                                                |                                        |
+|      | reading of this endpoint and the two-corner session.           |          |                                                |                                        |
++------+----------------------------------------------------------------+----------+------------------------------------------------+----------------------------------------+
+| C5   | The window of C4 depends on where the capture register stands  | Medium   | Give the capture registers of the inputs a     | scripts/check_clocks.tcl on the final  |
+|      | against the reference register at each corner, and the tree    |          | budget against the reference register at FF as | database of run route_8, the arrival   |
+|      | controls this at SS only. In the worked path the capture clock |          | well as at SS, for example at most 10 ps late  | of each leaf_* and digest_* capture    |
+|      | is 5.0 ps early at SS but 19.8 ps late at FF. Every further ps |          | at FF, check it after the tree and after       | register against the reference         |
+|      | of lag at FF costs 1.05 ps of hold, or 2.3 ps of setup-        |          | routing, and let flow/clock_ports.tcl act at   | register at SS and at FF, and sign-    |
+|      | equivalent, so 18 ps more uses up the whole window. Sign-off's |          | both corners. Set the lead by the size trim or | off's port-register skew check at      |
+|      | port window allows 46.85 ps at every corner. A capture         |          | a delay cell rather than by the stage choice.  | every corner.                          |
+|      | register 46.85 ps late at FF reads -41.5 ps of hold with the   |          | Bound the insertion delay in section 9.2 from  |                                        |
+|      | lead, and the four BUFx2 that would close it take the worked   |          | the window.                                    |                                        |
+|      | path's setup at SS to about -43 ps. The lead itself is set by  |          |                                                |                                        |
+|      | choosing a tap stage of 33 ps at SS, so it can miss by half a  |          |                                                |                                        |
+|      | stage, and a gate, which can only grow, keeps an early miss. A |          |                                                |                                        |
+|      | gated capture sink can then stand up to 31.5 ps early at SS,   |          |                                                |                                        |
+|      | past the 20 ps at which flow/clock_ports.tcl puts a BUFx4 in   |          |                                                |                                        |
+|      | front of its leaf buffer and takes the lead back. The derates  |          |                                                |                                        |
+|      | also take 1 ps of hold at FF for every 10 ps of insertion      |          |                                                |                                        |
+|      | delay, which section 9.4 leaves without a bound.               |          |                                                |                                        |
++------+----------------------------------------------------------------+----------+------------------------------------------------+----------------------------------------+
+| C6   | Section 9.3 works only the inputs. leaf_ready (610 ps output   | Medium   | State in section 9.3 the reference of every    | Sign-off port budgets at SS and FF in  |
+|      | delay) and digest_valid (420 ps) are launched by registers     |          | port, input and output, on both clocks, with   | every mode on leaf_ready, digest_valid |
+|      | near clk's mean, 629.2 ps at SS. If their output delay counts  |          | the budget worked at SS and FF for each. The   | and every s_axi_*, bist_* and scan_*   |
+|      | from the clock at the block's pin, leaf_ready has 299 ps (937  |          | leaf and digest outputs take the same          | port, on the final database of run     |
+|      | less 610 less 28) for 660.7 ps of late-derated insertion       |          | reference register as the inputs, which leaves | route_8.                               |
+|      | delay, clock-to-Q and wire, and fails by 361.7 ps before its   |          | leaf_ready 236 ps at SS for clock-to-Q and     |                                        |
+|      | clock-to-Q. Only if it counts from the reference register, as  |          | wire to its pin.                               |                                        |
+|      | the inputs do, does it keep 236.1 ps for clock-to-Q and wire.  |          |                                                |                                        |
+|      | The text says neither, and does not say what the south-edge    |          |                                                |                                        |
+|      | ports count from. There the ctrl_clk chain now adds about the  |          |                                                |                                        |
+|      | whole clk insertion delay, so a south input counted from the   |          |                                                |                                        |
+|      | pin with 0 ps minimum delay needs about 368 ps of data path    |          |                                                |                                        |
+|      | for hold at FF.                                                |          |                                                |                                        |
++------+----------------------------------------------------------------+----------+------------------------------------------------+----------------------------------------+
+| C7   | A clock pin on the routed tree reads 70 ps at SS. It passes    | Medium   | Set the clock-path transition limit of the SDC | The clock slew check on the final      |
+|      | the 75 ps that the SDC sets at every corner. By the ratio      |          | to the 60 ps of sign-off, so that the same     | database of run route_8, every clock-  |
+|      | measured in run route_7 (1.12) it reads 62.5 ps at TT, over    |          | figure applies at TT, and build the tree to    | tree pin at SS, TT and FF in each mode |
+|      | the 60 ps of sign-off, and the SDC limit at TT is itself 75    |          | meet it at SS as the requirements ask. Read    | against the SDC limit, and sign-off's  |
+|      | ps, so a check of every clock-tree pin against the SDC passes  |          | every clock-tree pin at SS, TT and FF in each  | slew check at TT.                      |
+|      | it at TT as well. Section 9.2 derives 75 ps from the library's |          | mode on the final layout, after the SLVT swap, |                                        |
+|      | ratio of 1.4 to 1.6, while the two ratios it measured (1.12 in |          | and let make signoff fail on any pin over the  |                                        |
+|      | route_7, 1.105 in route_4) put the SS equivalent of 60 ps at   |          | limit. If 60 ps at SS is not met, list the     |                                        |
+|      | TT at 66 to 67 ps. The text does not say that the slew is read |          | figure in signoff/pending rather than loosen   |                                        |
+|      | again after the SLVT swap at 64 ps. Its statement that         |          | the SDC.                                       |                                        |
+|      | building to 60 ps on the placement estimate meets 75 ps at SS  |          |                                                |                                        |
+|      | is contradicted by T2, whose global route had 6 pins over 75   |          |                                                |                                        |
+|      | ps, the worst at 75.7 ps (run cts_8).                          |          |                                                |                                        |
++------+----------------------------------------------------------------+----------+------------------------------------------------+----------------------------------------+
+
+The following were recomputed and hold. The table of section 9.3 adds up, with
+327 ps less 60.7 ps, 67.7 ps and 131.5 ps leaving +67.1 ps at SS and the hold
+at FF at -13.1 ps, and its derate shares are a tenth of the mean insertion
+delay at each corner (62.7 ps of 627 ps, 34.8 ps of 348 ps). Without the lead
+the port hold step ends at +8.9 ps of hold and 19.1 ps of setup, as section 9.3
+states. The H-tree of four levels has 2 + 4 + 8 + 16 = 30 buffers for its 16
+taps. The ``ctrl_clk`` period of 1,874 ps is twice 937 ps and 1 ps shorter than
+the 1,875 ps of the requirements, which is twice the 937.5 ps of 8,533 MT/s
+divided by eight, so the constraints are the stricter. The outline of run
+route_7 (aspect 1.30, west and east the short edges) and the routing layers
+agree with the requirements. The 274 leaf pins at 0.576 um span 157.2 um of the
+162 um west edge of the core, and the 274 digest pins at 0.432 um span 117.9 um
+of the 120 um from the band to the north edge. With the spread, bits 0 to 127
+reach about 73 um down from the north edge, so about 73 of them face the 42 um
+north row and the rest stand up to about 31 um south of it. Their registers sit
+at the pins and the path on to the macro has a whole cycle, so this holds. The
+delays of a ``ctrl_clk`` chain stage and of the 80 um feed are not given in the
+text and were not checked.

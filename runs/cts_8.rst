@@ -170,17 +170,17 @@ STEP=do-5_1_grt`` with 12 threads (15 minutes). Nine leaf buffers moved, by
 10.9 to 48.8 um (the six of the queues' gated branches by 17.4 to 48.8 um);
 the slew rounds then split or sized up the nets above them.
 
-=======================================  ==================  ==================
-Item (func)                              T3, tree stage      T3, global route
-=======================================  ==================  ==================
-clk skew SS / TT / FF                    55.5 / 46.7 / 43.6  60.1 / 52.1 / 46.9
-SRAM clock pins SS / TT / FF             35.9 / 32.2 / 29.6  48.0 / 37.5 / 31.1
-ctrl_clk mean less clk SS / TT / FF      -10.3 / +4.1 / +10.3  -21.9 / -5.3 / +2.2
-Leaf registers, worst SS / TT / FF       +34.1 / +29.6 / +26.0  +23.3 / +18.9 / +15.9
-Worst clock pin slew SS / TT / FF        59.4 / 50.0 / 49.3  77.8 / 75.9 / 76.8
-Pins over 60 ps SS / TT / FF             0 / 0 / 0           16 / 10 / 10
-check_clocks                             PASS                FAIL (slew)
-=======================================  ==================  ==================
+=======================================  ======================  ======================
+Item (func)                              T3, tree stage          T3, global route
+=======================================  ======================  ======================
+clk skew SS / TT / FF                    55.5 / 46.7 / 43.6      60.1 / 52.1 / 46.9
+SRAM clock pins SS / TT / FF             35.9 / 32.2 / 29.6      48.0 / 37.5 / 31.1
+ctrl_clk mean less clk SS / TT / FF      -10.3 / +4.1 / +10.3    -21.9 / -5.3 / +2.2
+Leaf registers, worst SS / TT / FF       +34.1 / +29.6 / +26.0   +23.3 / +18.9 / +15.9
+Worst clock pin slew SS / TT / FF        59.4 / 50.0 / 49.3      77.8 / 75.9 / 76.8
+Pins over 60 ps SS / TT / FF             0 / 0 / 0               16 / 10 / 10
+check_clocks                             PASS                    FAIL (slew)
+=======================================  ======================  ======================
 
 The global route has no overflow (840,088 um; M2 40.2%, M3 37.5%, M4 30.7%).
 Hold repair at the tree stage inserted 4,201 buffers and stopped at
@@ -208,17 +208,17 @@ step STEP=do-5_1_grt`` with 12 threads, moved 49 leaf buffers (10.2 to
 long wires, and the six slew rounds, which work on the builder's tree before
 the trunk is rebuilt, ran out on them:
 
-=======================================  ==================  ==================
-Item (func)                              T3b, tree stage     T3b, global route
-=======================================  ==================  ==================
-clk skew SS / TT / FF                    70.3 / 59.8 / 52.7  84.6 / 75.0 / 67.8
-SRAM clock pins SS / TT / FF             36.6 / 28.0 / 23.4  39.6 / 31.7 / 27.2
-Leaf registers, worst SS / TT / FF       +22.3 / +18.2 / +15.0  +20.2 / +15.3 / +11.6
-Worst clock pin slew SS / TT / FF        80.9 / 53.9 / 49.7  97.0 / 86.9 / 84.1
-Pins over 60 ps SS / TT / FF             3 / 0 / 0           27 / 8 / 4
-Hold buffers, worst hold left            4,319, -11.6        4,492, -4.4
-check_clocks                             FAIL (SDC slew, SS)  FAIL (slew)
-=======================================  ==================  ==================
+=======================================  ======================  ======================
+Item (func)                              T3b, tree stage         T3b, global route
+=======================================  ======================  ======================
+clk skew SS / TT / FF                    70.3 / 59.8 / 52.7      84.6 / 75.0 / 67.8
+SRAM clock pins SS / TT / FF             36.6 / 28.0 / 23.4      39.6 / 31.7 / 27.2
+Leaf registers, worst SS / TT / FF       +22.3 / +18.2 / +15.0   +20.2 / +15.3 / +11.6
+Worst clock pin slew SS / TT / FF        80.9 / 53.9 / 49.7      97.0 / 86.9 / 84.1
+Pins over 60 ps SS / TT / FF             3 / 0 / 0               27 / 8 / 4
+Hold buffers, worst hold left            4,319, -11.6            4,492, -4.4
+check_clocks                             FAIL (SDC slew, SS)     FAIL (slew)
+=======================================  ======================  ======================
 
 The worst pin at global route is the input of
 ``clkbuf_leaf_6_u_state_unit/u_adder.operand_clk``, a net above the
@@ -283,17 +283,17 @@ description with ``rdata[99]`` in place of a real flop. It was run on T2's
 global-route database (place_8b), on the estimate; tables in
 ``cts_8_chain_transitions.txt``.
 
-========================================  ========================  ========================
-Item (scan_shift)                         FF                        SS
-========================================  ========================  ========================
-Pairs, within one group / across groups   10,630 / 86               10,630 / 86
-Skew across groups, min/median/90%/max    -20.3 / -0.7 / 8.7 / 18.8  -35.2 / -1.2 / 14.7 / 30.4
-Skew within groups, min/median/90%/max    -28.0 / 0.0 / 1.2 / 28.6   -47.9 / 0.0 / 1.4 / 48.0
-Pairs that need their hold buffers        5 across, 97 within       2 across, 2 within
-Hold buffers                              15 across (9 pairs),      the same
-                                          603 within (455 pairs)
-Worst hold slack, across / within         +15.4 / +15.0             +56.2 / +50.5
-========================================  ========================  ========================
+========================================  ===========================  ===========================
+Item (scan_shift)                         FF                           SS
+========================================  ===========================  ===========================
+Pairs, within one group / across groups   10,630 / 86                  10,630 / 86
+Skew across groups, min/median/90%/max    -20.3 / -0.7 / 8.7 / 18.8    -35.2 / -1.2 / 14.7 / 30.4
+Skew within groups, min/median/90%/max    -28.0 / 0.0 / 1.2 / 28.6     -47.9 / 0.0 / 1.4 / 48.0
+Pairs that need their hold buffers        5 across, 97 within          2 across, 2 within
+Hold buffers                              15 across (9 pairs),         the same
+                                          603 within (455 pairs)       
+Worst hold slack, across / within         +15.4 / +15.0                +56.2 / +50.5
+========================================  ===========================  ===========================
 
 Of the five pairs across groups that need their buffers at FF, three would
 miss hold at zero skew too (short QN to SI wire, the 8 ps uncertainty and
@@ -336,3 +336,126 @@ database.
   in bist and the scan modes, and a breakdown of T2's or T3's hold buffers
   by class beyond the shift paths (section 8).
   Global routing kept the trunk on M5 and M6 (section 5).
+
+10 Trials T5 to T7: far-leaf buffers, input lead, feed, port hold
+=================================================================
+
+Section 6 left two items that stop a full run: leaf nets on M1 to M3 whose
+buffers stand far from their registers (clock slew at global route), and
+hold on the leaf inputs. Section 7 gave the cause of the second; a
+two-corner session (the flow's corners, func) on T2's global-route database
+then showed why the resizer leaves it open (``cts_8_port_hold.txt``):
+``leaf_valid`` to ``u_leaf_ingress/queue_write`` holds -13.1 ps at FF and
+has 67.1 ps of setup at SS. One more ``BUFx2`` costs about 24 ps of setup at
+SS for 11 ps of hold at FF, and the resizer keeps 30 ps of setup margin, so it
+stops (RSZ-0064). The same two-corner session reads -13.1 ps where the
+global-route stage's log of T2 had reported +10.2 ps; the difference is not
+explained.
+
+Trial T5 adds two steps to ``flow/clock_repair.tcl`` (commit 61d86ad):
+
+* Far-leaf buffers: a leaf net whose buffer stands more than 10 um from the
+  median of its registers takes a second buffer of the same size at that
+  median, so the long wire lies on a net above the leaves, routed on M5 to
+  M7 with the trunk's rule. 44 nets took one.
+* Input lead: sinks whose registers capture a ``leaf_*`` or ``digest_*``
+  input aim 15 ps before the common target in the stage assignment and the
+  trim (41 sinks).
+
+It ran on the same placement as T3 (a clean clone of 311830e built to
+placement with 12 threads), ``make cts`` with 4 threads. Clock check on the
+tree-stage estimate, func (``scripts/check_clocks.tcl``):
+
+=======================================  ======================
+Item (func)                              T5, tree stage
+=======================================  ======================
+clk skew SS / TT / FF                    85.6 / 60.9 / 46.8
+SRAM clock pins SS / TT / FF             69.3 / 49.8 / 38.3
+clk mean SS / TT / FF                    613.4 / 445.8 / 348.2
+ctrl_clk mean less clk SS / TT / FF      -7.3 / +6.2 / +12.0
+Leaf registers, worst SS / TT / FF       +14.6 / +10.4 / -7.5
+Digest registers, worst SS / TT / FF     -7.8 / +4.6 / +3.6
+Worst clock pin slew SS / TT / FF        59.4 / 48.7 / 45.1
+Pins over 60 ps SS / TT / FF             0 / 0 / 0
+Hold buffers, worst hold left            3,681, -9.7 ps (``queue_write``)
+check_clocks                             PASS
+=======================================  ======================
+
+The lead cut the hold buffers from T2's 4,147 to 3,681 at the tree stage,
+since the leaf data inputs need fewer. The skew rose from 58.8 to 85.6 ps at
+SS. Its two ends, from a one-corner SS session on the placement estimate
+that groups the registers by their leaf buffer:
+
+* Earliest: the leaves of ``u_queue_data_2``'s access and read gates, 45.0
+  to 46.3 ps before the mean (7 registers), then leaves of the other
+  queues' gates at -20 to -29 ps. These are branches that the builder
+  leaves uneven below a gate; the stage assignment moves a gate as a whole.
+* Latest: one far-leaf buffer below the gate of
+  ``u_state_unit/g_constant[1].g_digit[6]``, 38.7 ps after the mean (5
+  registers). The buffer adds a level to its registers alone, and the
+  gate's other leaves stand one level earlier. Next come ungated leaves at
+  up to +23.6 ps.
+
+Trial T6 is T5 with the feed repeaters every 80 um instead of 40 (two
+``BUFx24`` fewer between the ``clk`` pin and the root) and
+``flow/port_hold.tcl`` after the resizer's repair at the tree stage and at
+global route. The port step gives each input endpoint under the 15 ps hold
+margin a ``BUFx2`` at its D pin, a round at a time and up to four, while
+its setup stays above 12 ps after the buffer. Run in the two-corner session
+on T2's global route, it took the input endpoints' worst hold from -13.1 to
++2.3 ps with 320 buffers; 226 endpoints stopped at the setup floor, among
+them ``queue_write`` at +2.3 ps of hold and +32.0 ps of setup. T6 is the flow
+of run route_8 (``route_8.rst``). Its first start stopped at the tree stage
+because the port step's settings were local to the procedure that sources
+it (fixed in commit 26f1b7a).
+
+Trial T7 is T6 with two further steps against the skew's two ends: every
+leaf net below a gate that has one far leaf net takes the far-leaf buffer
+too, and a leaf buffer whose registers stand more than 25 ps before the clk
+mean at SS gets a ``BUFx4`` in front of it. It is not in the flow; section
+11 gives its tree-stage figures.
+
+11 Trial T7 and the global route of the far-leaf nets
+=====================================================
+
+T7 (``cts_8_t7.patch``, a change of ``flow/clock_repair.tcl`` as at commit 26f1b7a; not in the flow) ran on the same
+placement as T5, ``make cts`` with 3 threads and ``make step
+STEP=do-5_1_grt`` with 3 threads. Its two steps took 133 leaf nets (11 gates
+with a far leaf net, every leaf net below them) and put one delay buffer
+before an early leaf. Clock check in func, T6's figures from run route_8
+(``route_8.rst``, section 2) beside it:
+
+=======================================  ======================  ======================  ======================  ======================
+Item (func)                              T7, tree stage          T7, global route        T6, tree stage          T6, global route
+=======================================  ======================  ======================  ======================  ======================
+clk skew SS / TT / FF                    51.3 / 43.0 / 37.8      74.8 / 60.9 / 53.4      85.6 / 60.9 / 46.8      94.8 / 76.2 / 63.7
+clk mean SS / TT / FF                    592.9 / 432.3 / 338.9   581.5 / 419.3 / 325.3   561.2 / 409.7 / 321.5   550.9 / 397.5 / 308.6
+SRAM clock pins SS / TT / FF             68.3 / 49.4 / 38.5      70.9 / 51.3 / 39.8      69.3 / 49.8 / 38.3      75.0 / 54.8 / 42.8
+ctrl_clk mean less clk SS / TT / FF      +13.2 / +19.7 / +21.3   +10.1 / +17.5 / +19.6   +2.8 / +10.1 / +12.6    +0.4 / +8.9 / +12.1
+Worst clock pin slew SS / TT / FF        59.4 / 48.7 / 46.2      83.0 / 77.9 / 77.3      59.4 / 48.7 / 45.1      76.8 / 71.6 / 70.0
+Pins over 60 ps SS / TT / FF             0 / 0 / 0               16 / 6 / 6              0 / 0 / 0               12 / 3 / 3
+Hold buffers (resizer + port step)       3,759 + 257             + 211 + 43              3,671 + 255             + 115 + 121
+check_clocks                             PASS                    FAIL (slew)             PASS                    FAIL (slew)
+=======================================  ======================  ======================  ======================  ======================
+
+T7 brings the tree-stage skew to 51.3 ps at SS, near the budget of about
+50 ps, and keeps 74.8 ps at global route against T6's 94.8. The extra level
+on the 133 nets raises the clk mean by 32 ps at SS, and the ``ctrl_clk``
+chain, which stops at a whole stage, then stands 21.3 ps after clk at FF on
+the tree-stage estimate, over the budget of 20 ps.
+
+On the global route both trials read clock pins over 60 ps at TT, none of
+them a register's clock pin. All are inputs of buffers on nets above the
+leaves: far-leaf buffers and SRAM clock buffers of ``u_queue_data_1``'s
+access gate, and branch and leaf buffers of ``u_state_unit``'s
+``g_state`` and ``u_adder`` gates. These nets carry the trunk's rule on
+M5 to M7, so their horizontal runs must use M6. In route_8 the net into
+``clock_far_34`` runs 35 um in a straight line but about 146 um on its
+global route, down to y = 106 um and back, since M6 over the north macro
+row, its only horizontal layer there, is the congested one. The slew
+repair works on the placement estimate before the trunk is rebuilt and sees
+no such detour. What this asks for, not yet tried: a slew repair of the
+clock nets on the global route's estimate (the global route stage keeps
+clock nets out of its repair, ``flow/route.tcl``), or M4 in the layer range
+of the ruled nets, so that a horizontal run over the macro rows has a
+second layer.

@@ -311,65 +311,345 @@ constraints add this to the uncertainty of all paths between the clocks in both
 directions, giving 48 ps for setup and 28 ps for hold.
 
 Both clock trees start at the south-edge clock pins, and the SRAM clock pins
-hang on the register tree. Registers on port paths are held within 5% of the
-period of the mean clock arrival. Clock gates (``clock_gate``, with the test
-enable on ``scan_enable``) stop each lane, the held products and the egress
-buffer while they are idle, and each SRAM wrapper has a gate of its own. Gate
-enables are forced on while the logic reset of their domain is asserted, to let
-the synchronous resets act.
+hang on the register tree. Clock gates (``clock_gate``, with the test enable
+on ``scan_enable``) stop each lane, the held products and the egress buffer
+while they are idle, and each SRAM wrapper has a gate of its own. Gate
+enables are forced on while the logic reset of their domain is asserted, to
+let the synchronous resets act.
 
-The clock trees are built to the budgets in the following table. The
-measured columns give the tree of run route_7 from ``scripts/check_clocks.tcl``
-in func mode, after clock tree synthesis with estimated wires, and on the
-final database with sign-off's extracted parasitics.
+9.1 Clock tree
+--------------
 
-========================  ==================================================  ==================  ====================  ====================
-Quantity                  Budget and its reason                               Value               route_7, tree stage   route_7, final
-========================  ==================================================  ==================  ====================  ====================
-Clock-pin slew, TT        Sign-off limit at every clock pin                   60 ps               0 pins over,          0 pins over,
-                                                                                                  worst 53.3 ps         worst 55.6 ps
-Clock-pin slew, SS        60 ps at TT times the library's SS to TT ratio of   75 ps in the SDC,   0 pins over 60 ps,    7 pins over 60 ps,
-                          1.4 to 1.6, with room for wire slew that does not   60 ps repaired      worst 57.5 ps         worst 62.4 ps, 0
-                          scale                                                                                         over 75 ps
-Leaf cluster              Registers a leaf buffer drives, within a diameter   16 in 25 um         16 in 25 um           as built
-                          that keeps its wire under 10 fF
-Trunk                     Buffered by the builder at a fixed spacing, so      every 50 um         every 50 um           as built
-                          that no branch takes repeaters of its own
-Skew, clk at SS           Well inside the port-register window, so that       about 50 ps         167.0 ps              181.1 ps
-                          hold repair stays on real paths
-Port registers            5% of the period from the mean arrival, with        46.9 ps (clk)       552 within, +12.7     552 within, +14.6
-                          delay buffers before early leaves                                       (leaf) and +37.4 ps   (leaf) and +28.1 ps
-                                                                                                  (digest) at SS        (digest) at SS
-Insertion delay, clk      No bound of its own; the port budgets count from    none                505.0 ps mean at SS   494.7 ps mean at SS
-                          the mean arrival
-ctrl_clk against clk      Delayed at its pin to the mean arrival of clk,      within 20 ps        527.7 against         518.8 against
-                          since the two pins may differ by 20 ps                                  505.0 ps at SS        494.7 ps at SS
-SRAM clock pins           Hung on the register tree at register depth         skew under clk's    126.9 ps at SS        141.5 ps at SS
-========================  ==================================================  ==================  ====================  ====================
+OpenROAD's clock tree builder builds the leaves and the branches below the
+clock gates. ``flow/clock_repair.tcl`` then replaces everything above the
+gates and above the leaf buffers of the ungated registers, and adds the
+SRAM clock buffers, the far-leaf buffers and the ``ctrl_clk`` chain. The
+levels of the ``clk`` tree from its pin, and the ``ctrl_clk`` chain, are
+listed in the following table with the layers that their nets are routed
+on.
 
-Run route_7 misses two budgets of this table, and both are known misses of
-the implementation. The clk skew is 181.1 ps at SS on the final database
-against about 50 ps, and the ctrl_clk mean stands 24.1 ps after clk's at SS
-against 20 ps (22.7 ps at the tree stage). The port registers stay within
-their window, and sign-off meets setup and hold in every mode with these
-trees. Routed clock pins read higher than the estimates: in route_7 the worst
-pin reads 62.4 ps at SS and 55.6 ps at TT on the final database, an SS to TT
-ratio of 1.12 where the library's buffer tables give 1.4 to 1.6, because the
-rest of that slew is the wire's. The final stage therefore swaps the drivers of clock
-pins over 64 ps at SS to SLVT. In route_7 no clock pin was over 64 ps at SS
-at that stage, so no driver was swapped.
+==================  ==========================  ============================================  ====================================
+Level               Cells                       Placement                                     Nets routed on
+==================  ==========================  ============================================  ====================================
+Feed                ``BUFx24`` at the pin and   From the ``clk`` pin north to the height of   M5 to M7, double width and spacing
+                    every 80 um                 the sinks' centre, then east or west to it
+H-tree              Root and 30 ``BUFx24`` in   At the centres of the box over the sinks,     M5 to M7, double width and spacing
+                    four levels, 16 taps        halved four times
+Tap stages          A chain of ``BUFx24`` at    Beside the tap, 1 um apart                    M5 to M7, double width and spacing
+                    each tap
+Gated branches      ``ICGx1`` to ``ICGx5``,     The builder's, over their registers           M5 to M7, double width and spacing,
+                    with ``BUFx4`` to                                                         where a net drives no register
+                    ``BUFx16f`` below
+Leaf buffers        ``BUFx4`` to ``BUFx24``     At most 16 registers within 25 um             M1 to M3, by the router
+Far-leaf buffers    The size of the leaf        At the median of the registers, where the     Net above on M5 to M7 with the rule,
+                    buffer above                leaf buffer stands more than 10 um from it    leaf net on M1 to M3
+SRAM clock buffers  ``BUFx12f``                 Beside the macro's clock pin                  Input net with the rule, output net
+                                                                                              as a leaf
+``ctrl_clk`` chain  ``BUFx24``                  At the ``ctrl_clk`` pin and 40 um from it,    M5 to M7 (clock range), no rule
+                                                alternately
+==================  ==========================  ============================================  ====================================
 
-The tree builder makes an H-tree over each clock's sinks, with gated
-branches as sinks of their own, and buffers its trunk every 50 um. Its
-branch nets can spread leaf buffers up to 90 um apart, and
-``flow/clock_slew.tcl`` splits, sizes up or repeats them, and sizes up the
-clock gates, until every load is within 60 ps at SS. In route_4, without
-the trunk buffering, the slew repair's repeaters on the long east branch
-put the digest registers up to 58.9 ps after the clk mean at sign-off.
-``flow/clock_ports.tcl`` then delays the leaves of early port registers
-(49 delay buffers in route_7), and ``ctrl_clk`` is balanced up to the clk
-mean with delay buffers at its pin (12 in route_7). The skew of the whole
-tree is not designed down, which leaves the two misses above.
+The nets above the leaves carry a non-default rule of double width and
+double spacing on M5 to M7 (``clock_trunk``), and every clock net gets M5 to
+M7 as its layer range. These layers have 19 ohm/um, against the 51 ohm/um
+that the platform assumes for a clock wire, and the wider wire and spacing
+lower the resistance and the coupling of the long nets further. The macros
+block only M1 to M4, so the trunk crosses the macro rows, and M8 and M9
+carry power only. The flow estimates every clock wire on M5
+(``flow/clock.tcl``). The leaf nets, which reach the register pins, carry no
+rule. The router keeps the clock layer range only for the nets above the
+leaves and routes the leaf nets on M1 to M3 (trial T2, run cts_8).
+
+The feed runs from a ``BUFx24`` at the ``clk`` pin to the root at the centre
+of the box that holds the sinks (the clock gates and the ungated leaf
+buffers), with a ``BUFx24`` every 80 um between them. A ``BUFx24`` drives
+80 um of M5 within the slew limit on the placement estimate. Every feed
+stage adds to the insertion delay, of which the input ports lose a tenth to
+the derates (section 9.3). With a repeater every 40 um, trial T2 had four
+``BUFx24`` and the root ahead of the H-tree, 111 ps at FF (run cts_8). The
+H-tree halves the box four times, first into west and east and then into
+south and north, with a ``BUFx24`` at the centre of each half, so that its
+16 taps are reached through equal wire and equal depth.
+
+At each tap a chain of ``BUFx24`` stages sets the arrival. A stage takes
+33 ps at SS and 17 ps at FF (trial T2, run cts_8). Each sink hangs on its
+nearest tap, at the stage whose arrival plus the sink's own branch latency
+comes nearest to a common target. The branch latency is the mean arrival of
+the sink's registers less the arrival at its clock pin, measured on the
+builder's tree, so a gate with a deep branch taps early and an ungated leaf
+buffer late. The first assignment takes a stage as 25 ps. Up to 16 rounds
+on the timed tree then move the sinks that stand more than 0.6 of a stage
+from the mean of all registers, the worst eighth in each round, and the
+round with the least spread is kept. The rest is trimmed by the size of the
+sink. An ungated leaf buffer takes the size from ``BUFx8`` to ``BUFx24``
+that brings its registers nearest the target, and a gate can only grow from
+the size that the slew repair gave it, up to ``ICGx5``. Stages left without
+a sink at the end of a chain are removed. In trial T2 the tree had 169
+sinks, 86 gates and 83 ungated leaf buffers (run cts_8).
+
+Sinks whose registers capture a ``leaf_*`` or ``digest_*`` input aim 15 ps
+before the common target (``PORT_INPUT_LEAD``). The lead moves the whole
+sink, so the other registers behind the same gate or leaf buffer move with
+it. Section 9.3 gives its reason.
+
+The gates and the branches below them are the builder's, with leaf
+clusters of at most 16 registers within 25 um and buffers at most 50 um
+apart. Before the trunk is replaced, ``flow/clock_slew.tcl`` brings every
+load of these branches within 60 ps at SS on the placement estimate. A
+driver over the limit is cloned with its loads split at the median, or
+sized up, and at its largest size it gets a ``BUFx24`` repeater. A gate is
+sized up, never cloned. Registers that the builder leaves on a branch net
+beside the leaf buffers, one level ahead of their neighbours (38 ps early at
+SS, run cts_8), get a leaf buffer of their own.
+
+The builder leaves some leaf buffers far from their registers. On T2's
+global route the queues' gated branches had leaf buffers 35 to 49 um from
+their registers, whose clock pins read up to 74.0 ps of slew at TT where
+the placement estimate had read less than 60 ps, because the router put
+these leaf nets on M1 to M3 (run cts_8, section 6). A leaf net whose buffer
+stands more than 10 um from the median of its registers therefore gets a
+second buffer of the same size at that median. The long wire then lies on
+the net between the two buffers, which is above the leaves and is routed on
+M5 to M7 with the rule. Moving the leaf buffer itself (trials T3 and T3b,
+run cts_8) put the long wire on the net above it and spread it, and was not
+kept. Below a clock gate the buffer adds a level to its registers alone,
+which the tap stages balance only as part of the gate's mean, so the
+gate's other leaves stand one level earlier. An ungated far leaf gains no
+level, because the trunk rebuild removes its old leaf buffer and the new
+one becomes the sink.
+
+Each SRAM clock pin (25 fF) is driven by a ``BUFx12f`` of its own, placed
+1 um outside the macro's keep-out at the height of the pin. The buffer's
+input hangs on the net one level above the leaf nearest the pin, among the
+leaves of the registers that share the SRAM's clock. The SRAM is then
+clocked at the depth of its registers, and no leaf wire carries the pin's
+load along a macro.
+
+Once the tree is built, the constraints are read again, because the port
+budgets count from the mean arrival. ``flow/clock_ports.tcl`` then puts a
+``BUFx4`` in front of each leaf buffer whose port registers stand more than
+20 ps before the clk mean at SS, for up to four rounds, and reports late
+port registers. Trial T2 needed none (run cts_8). The builder also leaves
+some branches below a gate uneven, and no stage assignment moves one leaf
+of a gate apart from the others; the flow does not correct them.
+
+The ``ctrl_clk`` tree is the builder's, two levels deep, and arrives far
+ahead of ``clk``. Its pin therefore drives a chain of ``BUFx24`` stages,
+placed alternately at the pin and 40 um towards the side of the core
+without macros, so that each stage drives about 40 um of wire and the added
+delay scales with the corner as the ``clk`` trunk does. Stages are added
+while one more stage, as long as the last, would bring the two means closer
+at both of the flow's corners (SS and FF). In run route_7 a chain of 12
+``BUFx4`` without wire put ``ctrl_clk`` after ``clk`` at SS and before it at
+FF. The chain is built after the non-default rule is assigned and carries
+none.
+
+The clock tree stage ends with the resizer's timing repair followed by
+``flow/port_hold.tcl`` (section 9.3). The global route stage keeps every
+clock net out of its repair and runs the same port step after it
+(``flow/route.tcl``). The final stage swaps to SLVT the driver of any clock
+pin over 64 ps at SS (``flow/vt_swap.tcl``).
+
+9.2 Budgets
+-----------
+
+The trees are built to the budgets in the following table. The first
+measured column gives trial T2 of run cts_8 on place_8b's placement, on its
+global route with the flow's estimate, in func, from
+``scripts/check_clocks.tcl``. Its tree has no far-leaf buffers, a feed
+repeater every 40 um, no input lead and no port hold step. The second
+column gives run route_8 on its global route with the flow's estimate
+(run route_8, section 2); its detailed routing did not complete within
+that run's record.
+
+==========================  ==================================================  ====================  ==========================  ============================
+Quantity                    Budget and its reason                               Value                 T2, global route (cts_8)    route_8, global route
+==========================  ==================================================  ====================  ==========================  ============================
+Clock-pin slew, TT          Sign-off limit at every clock pin                   60 ps                 17 pins over 60 ps,         3 pins over 60 ps, all
+                                                                                                      worst 74.0 ps               buffer inputs, worst 71.6 ps
+Clock-pin slew, SS          60 ps at TT times the library's SS to TT ratio of   75 ps in the SDC,     29 pins over 60 ps, 6       12 pins over 60 ps, 2
+                            1.4 to 1.6, with room for wire slew that does not   60 ps repaired on     over 75 ps, worst 75.7 ps   over 75 ps, worst 76.8 ps
+                            scale                                               the estimate
+Leaf cluster                Registers a leaf buffer drives, within a diameter   16 in 25 um           16 in 25 um (builder's      16 in 25 um (builder's
+                            that keeps its wire under 10 fF                                           setting)                    setting)
+Leaf buffer to registers    Distance from the median of its registers beyond    10 um                 35 to 49 um on the queues'  44 nets took a far-leaf
+                            which the long wire moves to a net above the leaf                         gated branches              buffer
+Trunk                       Feed repeated within the slew limit, H-tree of      Feed every 80 um,     Feed every 40 um, 4         Feed every 80 um, 4
+                            equal wire and depth, tap stages for balance        4 levels, 16 taps     levels, 16 taps             levels, 16 taps
+Skew, clk at SS             Within the port window, so that any register can    about 50 ps           62.9 ps (52.2 ps at TT,     94.8 ps (76.2 ps at TT,
+                            carry a port path, and hold repair stays on real                          45.5 ps at FF)              63.7 ps at FF)
+                            paths
+Port registers              5% of the period from the mean arrival, at every    46.85 ps (clk),       +17.1 ps (leaf) and         -19.1 ps (leaf) and
+                            corner                                              93.7 ps (ctrl_clk)    +28.6 ps (digest) at SS     -10.4 ps (digest) at SS
+Input lead                  Capture registers of the leaf and digest inputs     15 ps at SS           none                        15 ps, 41 sinks
+                            aimed early for hold, paid from the input's setup
+Input setup and hold        The west budget of 327 ps at SS, less about a       Slack of 0 ps or      ``leaf_valid`` to           ``queue_write``: hold
+                            tenth of the insertion delay at each corner for     more, repaired to     ``queue_write``: setup      +9.1 ps, setup +32.3 ps
+                            the derates on the reference and capture clocks     15 ps of hold with    +67.1 ps at SS, hold        (two-corner estimate)
+                                                                                setup over 12 ps      -13.1 ps at FF
+Insertion delay, clk        No bound of its own. The port budgets count from    none                  620.7 ps mean at SS at      561.2 ps mean at SS at
+                            the mean arrival                                                          the tree stage              the tree stage
+ctrl_clk against clk        Mean within the 20 ps allowed between the two       within 20 ps          -25.5 / -8.1 / -0.1 ps at   +0.4 / +8.9 / +12.1 ps at
+                            pins, at every corner                                                     SS / TT / FF                SS / TT / FF
+SRAM clock pins             Clocked at the depth of their registers             spread within clk's   46.8 ps at SS               75.0 ps at SS
+                                                                                skew
+==========================  ==================================================  ====================  ==========================  ============================
+
+Run route_7, the tree of release 1.1, had 181.1 ps of clk skew and 141.5 ps
+of spread on the SRAM clock pins at SS on its final database, with the
+``ctrl_clk`` mean 24.1 ps after clk's at SS (run route_7). Trial T2 misses
+three budgets: the skew (62.9 ps at SS), the ``ctrl_clk`` mean at SS
+(25.5 ps before clk's) and the clock-pin slew (17 pins over 60 ps at TT,
+the worst of them on leaf nets whose buffer stands 35 to 49 um from its
+registers). The far-leaf buffers are built for the last of these. Run
+route_8 meets the ``ctrl_clk`` budget on its global route and keeps every
+register's clock pin within 60 ps at TT, but misses the skew (94.8 ps at
+SS, a far-leaf buffer's extra level below a gate and uneven branches below
+others; runs cts_8, section 10) and the clock-pin slew on the inputs of
+three buffers above the leaves, whose ruled nets the global route takes on
+detours (run cts_8, section 11).
+
+The skew budget comes from the port window. Sign-off holds every register
+on a port path within 5% of the period of the mean arrival at every corner,
+46.85 ps at 937 ps. The mean lies between the earliest and the latest
+register, so a tree whose whole spread is within 46.85 ps keeps every
+register inside the window, and any register can carry a port path without
+a delay buffer. A spread of this size also keeps hold repair on paths that
+are short by their logic. In run route_7 half of the 9,713 hold buffers
+served scan shift paths between gate groups and followed the skew between
+them. On route_7's placement, trial T2's tree (57.6 ps at SS) took the hold
+buffers of the tree stage from 9,145 to 6,961 (run cts_8).
+
+Sign-off's port-register window for ASAP7 is 5% of the period, 46.85 ps
+for the clk ports and 93.7 ps for the ``ctrl_clk`` ports. The tree aims
+every sink at the common mean, so the port registers need no delay of their
+own, and ``flow/clock_ports.tcl`` acts only on a leaf whose port registers
+stand more than 20 ps early.
+
+The registers around each SRAM share its clock, and the macro's paths carry
+derates of 0.90 and 1.10 on its own delays, twice the margin of the
+standard cells, because its model is typical only. An SRAM clock pin that
+stands off its registers' arrival takes the offset from the setup of its
+read data or from the hold of its write pins, where in run route_7 2,521
+hold buffers already paid for the view's 50 ps input hold time. A buffer
+one level above the nearest leaf of its registers keeps each pin within the
+registers' own spread, so the budget is the clk skew itself.
+
+The constraints allow the two clock pins to differ by 20 ps and add this to
+the uncertainty of every path between the domains. Inside the block both
+trees are timed as built, so an offset between the two means adds in full
+to these paths, as hold in one direction and setup in the other. The budget
+holds that offset to the 20 ps already allowed at the pins. It applies at
+every corner, because a chain that scales with the corner otherwise than
+the clk trunk meets it at one corner only, as the chain of run route_7 did.
+The flow balances at SS and FF, and TT lies between them.
+
+Sign-off limits every clock pin to 60 ps at TT. The library's buffer tables
+give slews at SS 1.4 to 1.6 times those at TT, but the wire's share of the
+slew does not scale. In run route_7 the worst routed pin read 62.4 ps at SS
+and 55.6 ps at TT, a ratio of 1.12. The SDC therefore holds every corner to
+75 ps, and the tree is built to 60 ps at SS on the placement estimate, which
+meets that limit at the slow corner. The final stage swaps the driver of a
+clock pin over 64 ps at SS to SLVT, since 64 ps at SS stands for 57.9 ps at
+TT by the ratio of run route_4.
+
+9.3 Setup and hold on the input ports
+-------------------------------------
+
+The input delays of the leaf and digest ports count from a reference
+register, the clk register nearest the mean arrival at every corner, as
+``at_mean_arrival`` of sign-off's SDC procedures chooses it. Setup takes the
+reference register's clock late (derate 1.05) and the capture register's
+early (0.95), hold takes them the other way round, and no common-path credit
+applies between a port's reference path and a register's. Each derate is 5%
+of an arrival close to the mean, so the two together take about a tenth of
+the insertion delay, from setup at SS and from hold at FF, on every input
+path.
+
+The following table works this through for ``leaf_valid`` to
+``u_leaf_ingress/queue_write``, the worst hold path of run route_7 (+1.1 ps
+at FF). The figures come from a session with the flow's two corners in func
+mode on the global-route database of trial T2 (run cts_8), whose tree has no
+input lead. The data path and the derates' share (each arrival less the
+same arrival without its derate) are derived from them.
+
+==============================================  ==============  ==============
+Item (ps)                                       Setup, SS       Hold, FF
+==============================================  ==============  ==============
+Reference register's clock                      660.7, late     320.9, early
+Capture register's clock                        593.0, early    375.5, late
+Derates' share of the difference                62.7            34.8
+Input delay                                     610             0
+Data path from the port, derived                131.5           55.2
+Uncertainty                                     28              8
+Library setup or hold                           32.7            5.7
+Slack                                           +67.1           -13.1
+==============================================  ==============  ==============
+
+At SS the west edge leaves 327 ps, the 937 ps period less the 610 ps input
+delay. Uncertainty and library setup take 60.7 ps of it, and the reference
+clock's lead over the capture clock takes 67.7 ps, of which 62.7 ps are the
+derates. That leaves 198.6 ps for a data path of 131.5 ps. At FF the data
+path must exceed the capture clock's lag of 54.6 ps behind the reference,
+of which 34.8 ps are the derates, plus 13.7 ps of uncertainty and library
+hold. It is 55.2 ps with two hold buffers already on it, 13.1 ps short.
+
+A ``BUFx2`` in front of the capture register costs about 24 ps of setup at
+SS and gives about 11 ps of hold at FF. Closing the 13.1 ps takes two, about
+48 ps of setup, which would leave about 19 ps. The resizer repairs hold only
+where the setup slack stays above the flow's setup margin of 30 ps, so it
+stops on this endpoint (RSZ-0064), as it did in every trial of run cts_8.
+``flow/port_hold.tcl`` runs after the resizer in the clock tree stage and
+in the global route stage. It gives each endpoint of an input port whose
+hold slack is under the flow's hold margin of 15 ps a ``BUFx2`` at its D
+pin, one a round for up to four rounds, as long as the setup slack stays
+above a floor of 12 ps after the buffer, whose cost it counts as 25 ps. It
+reports each endpoint that the floor stops. By the costs above it would add
+two buffers on this path, for about +9 ps of hold at FF and 19 ps of setup
+at SS, and report the endpoint.
+
+The input lead moves the capture clock ahead of the reference. It costs
+15 ps of setup at SS and gains about half as much hold at FF, in proportion
+to a tap stage (33 ps at SS and 17 ps at FF, run cts_8), on every register
+that captures an input. It stays well inside the port window of 46.85 ps. The
+derates' share grows with the insertion delay, which is why the feed has a
+repeater every 80 um rather than every 40 um.
+
+9.4 Not designed or not checked
+-------------------------------
+
+The following points of the tree are not designed, or not checked:
+
+* The insertion delay has no bound of its own. On the placement estimate it
+  was 619.6 and 620.7 ps mean at SS in trial T2 on its two placements (run
+  cts_8), about 115 ps more than the tree of run route_7, and every input
+  port loses a tenth of it to the derates.
+* Leaf nets are routed on M1 to M3 by the router, which keeps the clock layer
+  range only for the nets above the leaves, while the flow estimates every
+  clock wire on M5. The tree stage therefore reads the leaves' slew and the
+  skew low. Re-timed with every clock wire on M3, trial T2's skew at SS read
+  78.3 ps (run cts_8).
+* The slew repair runs before the trunk is replaced and before the far-leaf
+  buffers are placed. The feed, the H-tree, the tap stages, the nets above
+  the far-leaf buffers and the ``ctrl_clk`` chain are within the slew limit
+  by construction only, and only the clock check measures them.
+* The ``ctrl_clk`` chain carries no non-default rule, and its balance depends
+  on how its nets are routed. Trial T2, re-timed with every clock wire on
+  M3, read +10.3 ps at SS, and with M6 and M7 wire at double width,
+  -34.0 ps (run cts_8).
+* A leaf whose earliest port register stands more than 20 ps before the mean
+  gets a delay buffer from ``flow/clock_ports.tcl``. An input's capture sink,
+  aimed 15 ps early, has 5 ps of room before that takes back part of its
+  lead.
+* The port hold step works on the flow's estimates. In run route_7 the worst
+  100 hold endpoints lost up to 13.9 ps from the global-route estimate to
+  the extraction. On T2's global-route database the flow's own repair ended
+  at +10.2 ps of hold on ``leaf_valid`` to ``u_leaf_ingress/queue_write``
+  (run cts_8), where the two-corner session on that database reads
+  -13.1 ps. No run record explains the difference.
+* The tree with the far-leaf buffers, the 80 um feed, the input lead and
+  the port hold step has figures up to global routing only (run route_8,
+  section 2). No extracted or signed-off figure exists for it.
 
 10 Resets
 =========

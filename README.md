@@ -116,38 +116,49 @@ Work towards release 1.2 on this branch, after release 1.1:
   the tree stage and ends at +10.2 ps after global routing (0 overflow,
   trunk guides on M5 and M6), and the skew misses the budget of about 50 ps
   by 8.8 ps.
-- The clock check now also times the global route's estimate
-  (`scripts/check_clocks.tcl`, `CHECK_GLOBAL_ROUTING=1`). On it, T2 has 17
-  clock pins over sign-off's 60 ps at TT (worst 74.0 ps), all on leaf nets
-  of the queues' gated branches whose buffers the builder left 35 to 49 um
-  from their registers; the placement estimate, with every clock wire at
-  M5, had read them within 60 ps. Two trials moved such leaf buffers to
-  their registers before the slew rounds (T3, T3b): the long wires moved
-  to the nets above them, which the slew rounds did not mend, and T3b read
-  skew 84.6 ps and a worst clock pin of 86.9 ps at TT at global route. The
-  flow keeps T2's slew step; the step is in `runs/cts_8_t3b.patch`
-  (`runs/cts_8.rst` section 6). So T2's tree, the flow's current one, is
-  expected to miss sign-off's clock slew limit.
-- Hold on the leaf inputs (`leaf_valid` to `u_leaf_ingress/queue_write`)
-  is the item that stops a full run: hold repair leaves it open at the tree
-  stage in every trial of the new trunk (-11.1 to -18.9 ps), and after
-  global routing at +10.2 ps (T2, the flow's own view; -11.5 ps in a
-  one-corner session at FF), -8.7 (T3) and -4.4 ps (T3b). Its cause is quantified in
-  `runs/cts_8.rst` section 7: the input's reference clock is taken early
-  and the capture late over the whole insertion delay, which the new trunk
-  raised by about 115 ps at SS. The fixes to try are listed there.
+- The clock check also times the global route's estimate
+  (`scripts/check_clocks.tcl`, `CHECK_GLOBAL_ROUTING=1`). On it T2 had 17
+  clock pins over sign-off's 60 ps at TT, on leaf nets whose buffers the
+  builder left 35 to 49 um from their registers (`runs/cts_8.rst` section 6).
+- The flow now puts a buffer at the registers of each such leaf net, aims the
+  sinks that capture an input 15 ps early, repeats the feed every 80 um, and
+  adds `flow/port_hold.tcl` after the resizer's hold repair at the tree and
+  global-route stages (trials T5 and T6, `runs/cts_8.rst` section 10). The
+  resizer leaves the leaf inputs' hold open because its 30 ps setup margin
+  meets the interface's window: on T2's global route `leaf_valid` to
+  `u_leaf_ingress/queue_write` held -13.1 ps at FF with 67.1 ps of setup at
+  SS (`runs/cts_8_port_hold.txt`).
+- Run route_8 (`runs/route_8.rst`) is a `make signoff THREADS=12` of this
+  flow (commit 26f1b7a) on a clone made clean from dd6ac5c and built to
+  placement. At global route: 0 overflow, the input endpoints' worst hold
+  +9.1 ps (`queue_write`, setup +32.3 ps), clk skew 94.8 ps at SS,
+  `ctrl_clk` within 12.1 ps of clk at every corner, port registers within
+  19.1 ps, every register clock pin within 60 ps at TT, and 4,162 hold
+  buffers (3,671 + 255 at the tree stage, 115 + 121 at global route). Three
+  buffer inputs above the leaves read over 60 ps at TT (71.6 ps worst, and
+  76.8 ps at SS against the SDC's 75 ps): their nets, ruled on M5 to M7,
+  take detours on the global route because M6 is the only horizontal layer
+  over the north macro row. Its detailed routing had not ended when this
+  record was made, so it has no sign-off.
+- Trial T7 (`runs/cts_8_t7.patch`, not in the flow) takes the skew to 51.3
+  ps at SS at the tree stage and 74.8 ps at global route, but has more slew
+  detours and `ctrl_clk` 21.3 ps after clk at FF (`runs/cts_8.rst`
+  section 11).
 - The scan chains grouped by clock gate cross groups 86 times; at FF those
   crossings take 15 hold buffers, the shift paths 618 in all, and every
   shift pair keeps at least +15.0 ps of hold on the global-route estimate,
   so no lock-up latch is added (`scripts/chain_transitions.tcl`,
-  `runs/cts_8.rst` section 8).
-- `doc/scan_chains.txt` is now traced from the current flow's placement
-  (chains grouped by clock gate), so `make check-final` compares the
-  current flow against its own order. The flush part of that check is
-  judged on the final database only (`doc/scan.rst` section 3).
-- No routed run has been made with these changes, so `make signoff` of this
-  branch is not known to pass. The specification's clocking section still
-  describes route_7's tree, and `doc/pins.rst` and the hand-off documents
+  `runs/cts_8.rst` section 8). `doc/scan_chains.txt` is traced from the
+  current flow's placement, which route_8's placement equals.
+- The specification's clocking section (section 9) now describes the
+  rebuilt tree, its budgets and the input ports' setup and hold window, and
+  the changed clock tree and pin spread were reviewed against the
+  requirements (`doc/design_review.rst` section 4, findings C1 to C7, each
+  with the check that would close it; none is closed yet).
+- Open for release 1.2: a signed-off run of the new tree; the clock slew of
+  the ruled nets' detours; skew over 50 ps; fewer than 3,000 hold buffers
+  (4,162 in route_8, 4,245 in T2, 9,713 in route_7); `doc/pins.rst`,
+  `doc/pins.csv` and the integration notes' pin section, which still
   describe release 1.1.
 
 Not run or not checked: test pattern generation, fault coverage and
@@ -173,7 +184,7 @@ and, beside them, the flow through placement with `make early`, `make
 check` (floorplan and scan targets) and `make band-cut` (every vertical cut
 of the middle band within 80% of its M4 and M6 tracks). A trial of
 `.ci/run` on a clean clone of commit 1d2ce4a, with an empty home folder,
-passed in 49 minutes; the commits after it change only the clock-tree stage
+passed in 49 minutes; the commits after it change only the clock-tree and global-route stages
 and the records, which `make ci` does not run.
 
 `make signoff` builds from a clean checkout to GDS, runs the whole

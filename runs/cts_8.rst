@@ -459,3 +459,30 @@ clock nets on the global route's estimate (the global route stage keeps
 clock nets out of its repair, ``flow/route.tcl``), or M4 in the layer range
 of the ruled nets, so that a horizontal run over the macro rows has a
 second layer.
+
+Trial T8 tested the second cause at global route: T6 with the rule kept
+only on the trunk's own nets (feed, H-tree and tap stages, 114 nets; T6 and
+route_8 rule 392 nets, the gated branches' and the far-leaf nets among
+them), all nets above the leaves still in the M5 to M7 range. It ran on a
+copy of route_8's placement, ``make step STEP=do-cts`` and ``STEP=do-5_1_grt``
+with 3 threads. The tree stage equals T6's (the estimate does not see the
+rule). At global route (0 overflow; 240 hold buffers and 15 of the port
+step; input endpoints' worst hold +13.6 ps), func:
+
+=======================================  ======================
+Item (func)                              T8, global route
+=======================================  ======================
+clk skew SS / TT                         114.5 / 94.5
+ctrl_clk mean less clk SS / TT           +3.8 / +11.9
+Worst clock pin slew SS / TT             91.2 / 86.4
+Pins over 60 ps SS / TT                  19 / 2
+Pins over the SDC's 75 ps SS / TT        2 / 2
+check_clocks                             FAIL (slew)
+=======================================  ======================
+
+The far-leaf nets no longer appear among the worst pins, but the gated
+branch of ``u_state_unit/u_adder.operand_clk`` does, at single width: the
+inputs of ``clkbuf_2_1__f`` and ``clkbuf_2_0__f`` read 86.4 and 77.2 ps at
+TT. T8 is worse than T6 and is not kept. The rule is needed on the long
+branch nets; the far-leaf nets over the macro rows need a second
+horizontal layer or a repair on the global route's estimate.

@@ -107,17 +107,25 @@ Pass       route_8 violations     route_8 time           route_7 violations
 =========  =====================  =====================  =====================
 0          39,415                 37 min 31 s               31,129
 1          11,884                 56 min 52 s            5,688
-2          not ended              from about 20:34 UTC   4,544
+2          10,363                 46 min 14 s            4,544
+3          3,977                  32 min 6 s             114
+4          not ended              from about 21:53 UTC   3
 =========  =====================  =====================  =====================
 
-Pass 1 left twice route_7's violations and took 15 minutes longer. At the
-time of this record the run was in pass 2.
+Every pass left more violations than route_7's (1.3 to 35 times), and
+passes 0 to 3 took 2 h 53 min against route_7's 2 h 3 min
+(``route_7.rst``, section 3). At the time of this
+record the run was in pass 4, with route_7's remaining passes (3 violations
+after pass 4) still ahead of it. Why this tree routes harder is not
+analysed; the 392 ruled nets at double width and spacing on M5 to M7 and
+the far-leaf nets in the north channels are candidates.
 
 4 Open
 ======
 
 * No sign-off: the run's detailed routing had not ended when the session's
-  time for runs ran out, and the run was stopped with it. The clean-checkout
+  time for runs ran out (pass 4 of detailed routing, 3,977 violations after
+  pass 3), and the run was stopped with it. The clean-checkout
   sign-off of this flow is the first item of the next run.
 * Clock slew: three buffer inputs above the leaves over 60 ps at TT on the
   global route's estimate, two of them over the SDC's 75 ps at SS (section

@@ -138,8 +138,11 @@ Work towards release 1.2 on this branch, after release 1.1:
   buffer inputs above the leaves read over 60 ps at TT (71.6 ps worst, and
   76.8 ps at SS against the SDC's 75 ps): their nets, ruled on M5 to M7,
   take detours on the global route because M6 is the only horizontal layer
-  over the north macro row. Its detailed routing had not ended when this
-  record was made, so it has no sign-off.
+  over the north macro row. Its detailed routing left 3,977 violations
+  after pass 3 (route_7: 114) and had not ended when this record was made,
+  so it has no sign-off. Trial T8, the rule on the trunk's nets only, loses
+  the detours but puts a gated branch at 86.4 ps at TT (`runs/cts_8.rst`
+  section 11).
 - Trial T7 (`runs/cts_8_t7.patch`, not in the flow) takes the skew to 51.3
   ps at SS at the tree stage and 74.8 ps at global route, but has more slew
   detours and `ctrl_clk` 21.3 ps after clk at FF (`runs/cts_8.rst`

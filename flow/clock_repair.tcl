@@ -661,9 +661,17 @@ estimate_parasitics -placement
 # Trunk wires
 # ----------------------------------------------------------------------------
 # The nets above the leaves, the trunk's and those inside the gated
-# branches, are routed on M5 to M7 at double width and spacing. The leaf
-# nets, which reach the register pins, stay on the signal layers.
-create_ndr -name clock_trunk -width {M5 0.048 M6 0.064 M7 0.064} -spacing {M5 0.048 M6 0.064 M7 0.064}
+# branches, are routed on M5 to M7 at double spacing. The leaf nets, which
+# reach the register pins, stay on the signal layers.
+#
+# The rule keeps each layer's own width. The kit's width table allows
+# 0.024 and then 0.12 um on M5, and 0.032 and then 0.16 um on M6 and M7,
+# and every layer is rectangle-only: route_8's rule of double width (0.048
+# and 0.064 um) left 3,470 of its 3,977 violations after detailed routing's
+# pass 3 as "Rect Only" on M5, where the wide wire meets a via of the
+# single width, against none in route_7. The placement estimate and the
+# slew repair of the tree stage use single-width wire already.
+create_ndr -name clock_trunk -width {M5 0.024 M6 0.032 M7 0.032} -spacing {M5 0.048 M6 0.064 M7 0.064}
 set_routing_layers -clock M5-M7
 set trunk_ndr_nets 0
 foreach net [$block getNets] {
@@ -676,7 +684,7 @@ foreach net [$block getNets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
   incr trunk_ndr_nets
 }
-puts "Trunk: $trunk_ndr_nets nets above the leaves on M5 to M7 at double width and spacing"
+puts "Trunk: $trunk_ndr_nets nets above the leaves on M5 to M7 at double spacing"
 detailed_placement
 estimate_parasitics -placement
 

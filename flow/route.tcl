@@ -35,11 +35,17 @@ puts "route.tcl: $clock_nets clock nets kept out of repair"
 # (flow/port_hold.tcl): the global route stage calls repair_timing_helper
 # once, and the port step follows it there, before the stage's own
 # legalization and incremental routing.
+#
+# Clock drivers whose loads read over 65 ps on the global route's estimate
+# are sized up first (flow/clock_slew_grt.tcl), so that the port step
+# times its endpoints with the clock as it will stay.
 source flow/port_hold.tcl
+source flow/clock_slew_grt.tcl
 if {[info commands repair_timing_helper_orfs] eq ""} {
   rename repair_timing_helper repair_timing_helper_orfs
   proc repair_timing_helper {args} {
     repair_timing_helper_orfs {*}$args
+    clock_slew_grt_repair
     port_hold_repair global_routing grt
   }
 }

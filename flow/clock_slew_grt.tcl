@@ -18,14 +18,18 @@
 # a round, while a load's slew at the slowest corner exceeds
 # ::clock_slew_grt_limit. Sizing keeps the net and its route as they are,
 # and the larger cell's delay is lower, which moves the registers below it
-# by a few ps at most. A driver already at its largest size is reported
-# and left: its net needs a repeater, which this step does not place.
+# by a few ps at most. A driver already at its largest size (a BUFx24 or
+# an ICGx5) gets a BUFx24 halfway to its loads over the limit, routed in an
+# incremental global route. Drivers still over the limit are counted in the
+# step's last line; the clock check after global routing reads them.
 # The flow sources this file from inside a procedure, so its settings are
 # global.
 
 # 10 ps under the SDC's 75 ps, for the difference between the global
 # route's estimate and the extracted routed wire.
 set ::clock_slew_grt_limit [expr {[info exists ::env(CLOCK_SLEW_GRT_LIMIT)] ? $::env(CLOCK_SLEW_GRT_LIMIT) : 65.0}]
+# Off only in a session without a global route of its own
+set ::clock_slew_grt_incremental 1
 set ::clock_slew_grt_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set ::clock_slew_grt_gates   {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 
@@ -66,15 +70,31 @@ proc clock_slew_grt_load_slew {inst} {
   return $worst
 }
 
+# Input pins over the limit among an instance's loads
+proc clock_slew_grt_over_loads {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      if {[get_property $pin slew_max] > $::clock_slew_grt_limit} { lappend pins [list $pin $load] }
+    }
+  }
+  return $pins
+}
+
 proc clock_slew_grt_repair {} {
   set db [ord::get_db]
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   set drivers [clock_slew_grt_drivers]
   if {![llength $drivers]} {
     error "clock_slew_grt.tcl: no clock driver in the database"
   }
+  # Sizing, one size a round
   set sized 0
-  set left {}
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -global_routing
     set over {}
     foreach inst $drivers {
@@ -88,11 +108,7 @@ proc clock_slew_grt_repair {} {
       set master [[$inst getMaster] getName]
       set sizes [expr {[string match ICG* $master] ? $::clock_slew_grt_gates : $::clock_slew_grt_buffers}]
       set size [lsearch -exact $sizes $master]
-      if {$size < 0 || $size == [llength $sizes] - 1} {
-        if {[lsearch -exact $left [$inst getName]] < 0} { lappend left [$inst getName] }
-        puts [format "Clock slew (global route): %s (%s) at %.1f ps, no larger size, left" [$inst getName] $master $slew]
-        continue
-      }
+      if {$size < 0 || $size == [llength $sizes] - 1} continue
       set next [lindex $sizes [expr {$size + 1}]]
       set next_master [$db findMaster $next]
       if {$next_master eq "NULL" || $next_master eq ""} {
@@ -107,13 +123,80 @@ proc clock_slew_grt_repair {} {
     }
     if {!$changed} break
   }
+  # Drivers at their largest size: a BUFx24 halfway to the loads over the
+  # limit takes those loads, on a net of the same rule. Its loads gain one
+  # buffer's delay less the long wire's, which the record reads.
+  set repeaters 0
+  set left {}
+  set repeat {}
+  foreach inst $drivers {
+    if {[clock_slew_grt_load_slew $inst] <= $::clock_slew_grt_limit} continue
+    set master [[$inst getMaster] getName]
+    if {$master ne "BUFx24_ASAP7_75t_R" && $master ne "ICGx5_ASAP7_75t_R"} {
+      lappend left [$inst getName]
+      continue
+    }
+    lappend repeat $inst
+  }
+  if {[llength $repeat]} {
+    if {$::clock_slew_grt_incremental} { global_route -start_incremental }
+    foreach inst $repeat {
+      set over [clock_slew_grt_over_loads $inst]
+      set pins [lmap entry $over { lindex $entry 0 }]
+      set xs 0.0
+      set ys 0.0
+      foreach entry $over {
+        set box [[lindex $entry 1] getBBox]
+        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set box [$inst getBBox]
+      set x [expr {(($xs / [llength $over]) + ([$box xMin] + [$box xMax]) / 2.0) / 2.0 / $units}]
+      set y [expr {(($ys / [llength $over]) + ([$box yMin] + [$box yMax]) / 2.0) / 2.0 / $units}]
+      set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getNet]
+      set rule [$net getNonDefaultRule]
+      # Built in the database directly, as flow/clock_slew.tcl splits a
+      # driver; the stage's legalization follows.
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_R] clock_grt_repeater_$repeaters]
+      if {$buffer eq "NULL"} {
+        error "clock_slew_grt.tcl: clock_grt_repeater_$repeaters could not be made"
+      }
+      set new_net [odb::dbNet_create $block clock_grt_repeater_net_$repeaters]
+      $new_net setSigType CLOCK
+      $net setDoNotTouch 0
+      foreach iterm [$buffer getITerms] {
+        switch -- [[$iterm getMTerm] getName] {
+          A { $iterm connect $net }
+          Y { $iterm connect $new_net }
+        }
+      }
+      foreach entry $over {
+        set load [lindex $entry 1]
+        $load disconnect
+        $load connect $new_net
+      }
+      $buffer setLocation [expr {round($x * $units) - [[$buffer getMaster] getWidth] / 2}] [expr {round($y * $units)}]
+      $buffer setPlacementStatus PLACED
+      $net setDoNotTouch 1
+      if {$rule ne "NULL" && $rule ne ""} { $new_net setNonDefaultRule $rule }
+      $new_net setDoNotTouch 1
+      puts [format "Clock slew (global route): %s at its largest size, repeater clock_grt_repeater_%d at (%.1f %.1f) to %d loads" \
+        [$inst getName] $repeaters $x $y [llength $pins]]
+      incr repeaters
+    }
+    global_connect
+    detailed_placement
+    if {$::clock_slew_grt_incremental} { global_route -end_incremental }
+  }
   estimate_parasitics -global_routing
   set worst 0.0
   set worst_name ""
-  foreach inst $drivers {
+  set over 0
+  foreach inst [clock_slew_grt_drivers] {
     set slew [clock_slew_grt_load_slew $inst]
+    if {$slew > $::clock_slew_grt_limit} { incr over }
     if {$slew > $worst} { set worst $slew; set worst_name [$inst getName] }
   }
-  puts [format "Clock slew (global route): %d drivers sized up, %d left at their largest size; worst load %.1f ps, driven by %s" \
-    $sized [llength $left] $worst $worst_name]
+  puts [format "Clock slew (global route): %d drivers sized up, %d repeaters, %d drivers left over the limit; worst load %.1f ps, driven by %s" \
+    $sized $repeaters $over $worst $worst_name]
 }

@@ -124,69 +124,75 @@ proc clock_slew_grt_repair {} {
     if {!$changed} break
   }
   # Drivers at their largest size: a BUFx24 halfway to the loads over the
-  # limit takes those loads, on a net of the same rule. Its loads gain one
-  # buffer's delay less the long wire's, which the record reads.
+  # limit takes those loads, on a net of the same rule, in up to three
+  # rounds. Its loads gain one buffer's delay less the long wire's, which
+  # the record reads.
   set repeaters 0
-  set left {}
-  set repeat {}
-  foreach inst $drivers {
-    if {[clock_slew_grt_load_slew $inst] <= $::clock_slew_grt_limit} continue
-    set master [[$inst getMaster] getName]
-    if {$master ne "BUFx24_ASAP7_75t_R" && $master ne "ICGx5_ASAP7_75t_R"} {
-      lappend left [$inst getName]
-      continue
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [clock_slew_grt_drivers]
+    set left {}
+    set repeat {}
+    foreach inst $drivers {
+      if {[clock_slew_grt_load_slew $inst] <= $::clock_slew_grt_limit} continue
+      set master [[$inst getMaster] getName]
+      if {$master ne "BUFx24_ASAP7_75t_R" && $master ne "ICGx5_ASAP7_75t_R"} {
+        lappend left [$inst getName]
+        continue
+      }
+      lappend repeat $inst
     }
-    lappend repeat $inst
-  }
-  if {[llength $repeat]} {
-    if {$::clock_slew_grt_incremental} { global_route -start_incremental }
-    foreach inst $repeat {
-      set over [clock_slew_grt_over_loads $inst]
-      set pins [lmap entry $over { lindex $entry 0 }]
-      set xs 0.0
-      set ys 0.0
-      foreach entry $over {
-        set box [[lindex $entry 1] getBBox]
-        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
-        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
-      }
-      set box [$inst getBBox]
-      set x [expr {(($xs / [llength $over]) + ([$box xMin] + [$box xMax]) / 2.0) / 2.0 / $units}]
-      set y [expr {(($ys / [llength $over]) + ([$box yMin] + [$box yMax]) / 2.0) / 2.0 / $units}]
-      set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getNet]
-      set rule [$net getNonDefaultRule]
-      # Built in the database directly, as flow/clock_slew.tcl splits a
-      # driver; the stage's legalization follows.
-      set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_R] clock_grt_repeater_$repeaters]
-      if {$buffer eq "NULL"} {
-        error "clock_slew_grt.tcl: clock_grt_repeater_$repeaters could not be made"
-      }
-      set new_net [odb::dbNet_create $block clock_grt_repeater_net_$repeaters]
-      $new_net setSigType CLOCK
-      $net setDoNotTouch 0
-      foreach iterm [$buffer getITerms] {
-        switch -- [[$iterm getMTerm] getName] {
-          A { $iterm connect $net }
-          Y { $iterm connect $new_net }
+    if {[llength $repeat]} {
+      if {$::clock_slew_grt_incremental} { global_route -start_incremental }
+      foreach inst $repeat {
+        set over [clock_slew_grt_over_loads $inst]
+        set pins [lmap entry $over { lindex $entry 0 }]
+        set xs 0.0
+        set ys 0.0
+        foreach entry $over {
+          set box [[lindex $entry 1] getBBox]
+          set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+          set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
         }
+        set box [$inst getBBox]
+        set x [expr {(($xs / [llength $over]) + ([$box xMin] + [$box xMax]) / 2.0) / 2.0 / $units}]
+        set y [expr {(($ys / [llength $over]) + ([$box yMin] + [$box yMax]) / 2.0) / 2.0 / $units}]
+        set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getNet]
+        set rule [$net getNonDefaultRule]
+        # Built in the database directly, as flow/clock_slew.tcl splits a
+        # driver; the stage's legalization follows.
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_R] clock_grt_repeater_$repeaters]
+        if {$buffer eq "NULL"} {
+          error "clock_slew_grt.tcl: clock_grt_repeater_$repeaters could not be made"
+        }
+        set new_net [odb::dbNet_create $block clock_grt_repeater_net_$repeaters]
+        $new_net setSigType CLOCK
+        $net setDoNotTouch 0
+        foreach iterm [$buffer getITerms] {
+          switch -- [[$iterm getMTerm] getName] {
+            A { $iterm connect $net }
+            Y { $iterm connect $new_net }
+          }
+        }
+        foreach entry $over {
+          set load [lindex $entry 1]
+          $load disconnect
+          $load connect $new_net
+        }
+        $buffer setLocation [expr {round($x * $units) - [[$buffer getMaster] getWidth] / 2}] [expr {round($y * $units)}]
+        $buffer setPlacementStatus PLACED
+        $net setDoNotTouch 1
+        if {$rule ne "NULL" && $rule ne ""} { $new_net setNonDefaultRule $rule }
+        $new_net setDoNotTouch 1
+        puts [format "Clock slew (global route): %s at its largest size, repeater clock_grt_repeater_%d at (%.1f %.1f) to %d loads" \
+          [$inst getName] $repeaters $x $y [llength $pins]]
+        incr repeaters
       }
-      foreach entry $over {
-        set load [lindex $entry 1]
-        $load disconnect
-        $load connect $new_net
-      }
-      $buffer setLocation [expr {round($x * $units) - [[$buffer getMaster] getWidth] / 2}] [expr {round($y * $units)}]
-      $buffer setPlacementStatus PLACED
-      $net setDoNotTouch 1
-      if {$rule ne "NULL" && $rule ne ""} { $new_net setNonDefaultRule $rule }
-      $new_net setDoNotTouch 1
-      puts [format "Clock slew (global route): %s at its largest size, repeater clock_grt_repeater_%d at (%.1f %.1f) to %d loads" \
-        [$inst getName] $repeaters $x $y [llength $pins]]
-      incr repeaters
+      global_connect
+      detailed_placement
+      if {$::clock_slew_grt_incremental} { global_route -end_incremental }
     }
-    global_connect
-    detailed_placement
-    if {$::clock_slew_grt_incremental} { global_route -end_incremental }
+    if {![llength $repeat]} break
+    estimate_parasitics -global_routing
   }
   estimate_parasitics -global_routing
   set worst 0.0

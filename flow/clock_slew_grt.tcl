@@ -19,8 +19,9 @@
 # ::clock_slew_grt_limit. Sizing keeps the net and its route as they are,
 # and the larger cell's delay is lower, which moves the registers below it
 # by a few ps at most. A driver already at its largest size (a BUFx24 or
-# an ICGx5) gets a BUFx24 halfway to its loads over the limit, routed in an
-# incremental global route. Drivers still over the limit are counted in the
+# an ICGx5) gets a BUFx24 halfway to its loads over the limit, by the
+# resizer's insert_buffer, which routes its nets; the stage's legalization
+# and incremental routing follow. Drivers still over the limit are counted in the
 # step's last line; the clock check after global routing reads them.
 # The flow sources this file from inside a procedure, so its settings are
 # global.
@@ -28,8 +29,6 @@
 # 10 ps under the SDC's 75 ps, for the difference between the global
 # route's estimate and the extracted routed wire.
 set ::clock_slew_grt_limit [expr {[info exists ::env(CLOCK_SLEW_GRT_LIMIT)] ? $::env(CLOCK_SLEW_GRT_LIMIT) : 65.0}]
-# Off only in a session without a global route of its own
-set ::clock_slew_grt_incremental 1
 set ::clock_slew_grt_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set ::clock_slew_grt_gates   {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 
@@ -142,10 +141,9 @@ proc clock_slew_grt_repair {} {
       lappend repeat $inst
     }
     if {[llength $repeat]} {
-      if {$::clock_slew_grt_incremental} { global_route -start_incremental }
       foreach inst $repeat {
         set over [clock_slew_grt_over_loads $inst]
-        set pins [lmap entry $over { lindex $entry 0 }]
+        set pins [get_pins [lmap entry $over { get_full_name [lindex $entry 0] }]]
         set xs 0.0
         set ys 0.0
         foreach entry $over {
@@ -158,38 +156,25 @@ proc clock_slew_grt_repair {} {
         set y [expr {(($ys / [llength $over]) + ([$box yMin] + [$box yMax]) / 2.0) / 2.0 / $units}]
         set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getNet]
         set rule [$net getNonDefaultRule]
-        # Built in the database directly, as flow/clock_slew.tcl splits a
-        # driver; the stage's legalization follows.
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_R] clock_grt_repeater_$repeaters]
-        if {$buffer eq "NULL"} {
-          error "clock_slew_grt.tcl: clock_grt_repeater_$repeaters could not be made"
-        }
-        set new_net [odb::dbNet_create $block clock_grt_repeater_net_$repeaters]
-        $new_net setSigType CLOCK
+        # The resizer's insert_buffer routes the new net in its own
+        # incremental global route; direct database edits between
+        # global_route -start_incremental and -end_incremental left the
+        # estimator inconsistent for the port step's insertions (EST-0104).
         $net setDoNotTouch 0
-        foreach iterm [$buffer getITerms] {
-          switch -- [[$iterm getMTerm] getName] {
-            A { $iterm connect $net }
-            Y { $iterm connect $new_net }
-          }
-        }
-        foreach entry $over {
-          set load [lindex $entry 1]
-          $load disconnect
-          $load connect $new_net
-        }
-        $buffer setLocation [expr {round($x * $units) - [[$buffer getMaster] getWidth] / 2}] [expr {round($y * $units)}]
-        $buffer setPlacementStatus PLACED
+        insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+          -buffer_name clock_grt_repeater_$repeaters -net_name clock_grt_repeater_net_$repeaters
         $net setDoNotTouch 1
+        set new_net [$block findNet clock_grt_repeater_net_$repeaters]
+        if {$new_net eq "NULL"} {
+          error "clock_slew_grt.tcl: repeater net clock_grt_repeater_net_$repeaters not found"
+        }
+        $new_net setSigType CLOCK
         if {$rule ne "NULL" && $rule ne ""} { $new_net setNonDefaultRule $rule }
         $new_net setDoNotTouch 1
         puts [format "Clock slew (global route): %s at its largest size, repeater clock_grt_repeater_%d at (%.1f %.1f) to %d loads" \
-          [$inst getName] $repeaters $x $y [llength $pins]]
+          [$inst getName] $repeaters $x $y [llength $over]]
         incr repeaters
       }
-      global_connect
-      detailed_placement
-      if {$::clock_slew_grt_incremental} { global_route -end_incremental }
     }
     if {![llength $repeat]} break
     estimate_parasitics -global_routing

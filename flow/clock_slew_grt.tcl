@@ -164,15 +164,20 @@ proc clock_slew_grt_repair {} {
         insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
           -buffer_name clock_grt_repeater_$repeaters -net_name clock_grt_repeater_net_$repeaters
         $net setDoNotTouch 1
-        set new_net [$block findNet clock_grt_repeater_net_$repeaters]
-        if {$new_net eq "NULL"} {
-          error "clock_slew_grt.tcl: repeater net clock_grt_repeater_net_$repeaters not found"
+        # The loads now hang on the repeater's net, whatever name it took
+        set new_net [[lindex $over 0 1] getNet]
+        set buffer ""
+        foreach iterm [$new_net getITerms] {
+          if {[$iterm isOutputSignal]} { set buffer [[$iterm getInst] getName] }
+        }
+        if {$new_net eq "NULL" || $new_net eq $net || $buffer eq ""} {
+          error "clock_slew_grt.tcl: no repeater net after insert_buffer on [$net getName]"
         }
         $new_net setSigType CLOCK
         if {$rule ne "NULL" && $rule ne ""} { $new_net setNonDefaultRule $rule }
         $new_net setDoNotTouch 1
-        puts [format "Clock slew (global route): %s at its largest size, repeater clock_grt_repeater_%d at (%.1f %.1f) to %d loads" \
-          [$inst getName] $repeaters $x $y [llength $over]]
+        puts [format "Clock slew (global route): %s at its largest size, repeater %s on %s at (%.1f %.1f) to %d loads" \
+          [$inst getName] $buffer [$new_net getName] $x $y [llength $over]]
         incr repeaters
       }
     }

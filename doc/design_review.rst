@@ -428,3 +428,24 @@ north row and the rest stand up to about 31 um south of it. Their registers sit
 at the pins and the path on to the macro has a whole cycle, so this holds. The
 delays of a ``ctrl_clk`` chain stage and of the 80 um feed are not given in the
 text and were not checked.
+
+State of the findings
+---------------------
+
+The column "Covered by" names the final database of run route_8, which did
+not complete: its detailed routing was stopped in pass 4, and the rule of
+double width that it carried is outside the kit's width table (run route_9,
+section 1). The checks named there apply to the first signed-off run of
+this tree. At this record none of C1 to C7 is closed, and none of the fixes
+proposed above is in the flow. What the later runs show on the global
+route's estimate, which is not the database that the findings name:
+
+* C2: ``ctrl_clk`` stood within 17.0 ps of clk at SS, TT and FF in run
+  route_9 and within 4.4 ps in trial T9, with the chain's stop rule
+  unchanged (run route_9, sections 2 and 3).
+* C4: the port step left the input endpoints' worst hold at +10.7 ps in
+  route_9 and at -1.7 ps in T9, where 27.6 ps more insertion delay narrowed
+  the window.
+* C7: ``flow/clock_slew_grt.tcl`` now repairs the clock network to 65 ps at
+  SS on the global route's estimate, and route_9 read 64.6 ps at SS and
+  58.1 ps at TT there. The SDC's limit is still 75 ps.

@@ -331,13 +331,13 @@ on.
 ==================  ==========================  ============================================  ====================================
 Level               Cells                       Placement                                     Nets routed on
 ==================  ==========================  ============================================  ====================================
-Feed                ``BUFx24`` at the pin and   From the ``clk`` pin north to the height of   M5 to M7, double width and spacing
+Feed                ``BUFx24`` at the pin and   From the ``clk`` pin north to the height of   M5 to M7, double spacing
                     every 80 um                 the sinks' centre, then east or west to it
-H-tree              Root and 30 ``BUFx24`` in   At the centres of the box over the sinks,     M5 to M7, double width and spacing
+H-tree              Root and 30 ``BUFx24`` in   At the centres of the box over the sinks,     M5 to M7, double spacing
                     four levels, 16 taps        halved four times
-Tap stages          A chain of ``BUFx24`` at    Beside the tap, 1 um apart                    M5 to M7, double width and spacing
+Tap stages          A chain of ``BUFx24`` at    Beside the tap, 1 um apart                    M5 to M7, double spacing
                     each tap
-Gated branches      ``ICGx1`` to ``ICGx5``,     The builder's, over their registers           M5 to M7, double width and spacing,
+Gated branches      ``ICGx1`` to ``ICGx5``,     The builder's, over their registers           M5 to M7, double spacing,
                     with ``BUFx4`` to                                                         where a net drives no register
                     ``BUFx16f`` below
 Leaf buffers        ``BUFx4`` to ``BUFx24``     At most 16 registers within 25 um             M1 to M3, by the router
@@ -349,11 +349,16 @@ SRAM clock buffers  ``BUFx12f``                 Beside the macro's clock pin    
                                                 alternately
 ==================  ==========================  ============================================  ====================================
 
-The nets above the leaves carry a non-default rule of double width and
-double spacing on M5 to M7 (``clock_trunk``), and every clock net gets M5 to
-M7 as its layer range. These layers have 19 ohm/um, against the 51 ohm/um
-that the platform assumes for a clock wire, and the wider wire and spacing
-lower the resistance and the coupling of the long nets further. The macros
+The nets above the leaves carry a non-default rule of double spacing at
+each layer's own width on M5 to M7 (``clock_trunk``), and every clock net
+gets M5 to M7 as its layer range. These layers have 19 ohm/um, against the
+51 ohm/um that the platform assumes for a clock wire, and the spacing lowers
+the coupling of the long nets. The rule cannot widen the wire: the kit's
+width table allows 0.024 um and then 0.12 um on M5, and 0.032 um and then
+0.16 um on M6 and M7, and the layers are rectangle-only, so that a wide
+wire meeting a via of the single width is a violation. Run route_8, with
+double width, left 3,470 such violations on M5 after detailed routing's
+pass 3 (run route_9, section 1). The macros
 block only M1 to M4, so the trunk crosses the macro rows, and M8 and M9
 carry power only. The flow estimates every clock wire on M5
 (``flow/clock.tcl``). The leaf nets, which reach the register pins, carry no
@@ -417,6 +422,20 @@ which the tap stages balance only as part of the gate's mean, so the
 gate's other leaves stand one level earlier. An ungated far leaf gains no
 level, because the trunk rebuild removes its old leaf buffer and the new
 one becomes the sink.
+
+On the global route, a net is longer than its Steiner tree where it must
+go round the congested M6 over the macro rows, and the tree stage's 60 ps
+can become more. At global routing ``flow/clock_slew_grt.tcl`` therefore
+reads every clock driver's loads on the global route's estimate, after the
+resizer's repair and before the port hold step, and sizes up a driver whose
+load reads over 65 ps at the slowest corner (10 ps under the SDC's 75 ps,
+for the difference between the estimate and extraction). A driver already
+at ``BUFx24`` or ``ICGx5`` gets a ``BUFx24`` halfway to those loads, with
+the rule of its net. The repeater adds a level to the registers below it
+after the tap stages have balanced the tree, so it costs skew: in run
+route_9 ten repeaters took the worst load from 115.0 to 64.6 ps at SS and
+the clk skew on the global route's estimate from route_8's 94.8 to
+140.4 ps (run route_9, section 2).
 
 Each SRAM clock pin (25 fF) is driven by a ``BUFx12f`` of its own, placed
 1 um outside the macro's keep-out at the height of the pin. The buffer's

@@ -67,7 +67,9 @@ that the testbench run `bist_reset_exit` showed), the testbench (11 runs,
 all passing), the constraints of the four modes, the flow from RTL to GDS,
 the hand-off views and their checks (`doc/handoff.rst`), the integration
 notes (`doc/integration.rst`), the BIST and scan descriptions, and the
-sign-off above. Nothing is listed in `signoff/pending`.
+sign-off above. No sign-off check is listed in `signoff/pending`; it holds
+two rows of the project's own for release 1.2's clock skew and hold-buffer
+targets, with their best figures so far.
 
 Listed weaknesses of route_7:
 
@@ -158,11 +160,40 @@ Work towards release 1.2 on this branch, after release 1.1:
   the changed clock tree and pin spread were reviewed against the
   requirements (`doc/design_review.rst` section 4, findings C1 to C7, each
   with the check that would close it; none is closed yet).
-- Open for release 1.2: a signed-off run of the new tree; the clock slew of
-  the ruled nets' detours; skew over 50 ps; fewer than 3,000 hold buffers
-  (4,162 in route_8, 4,245 in T2, 9,713 in route_7); `doc/pins.rst`,
-  `doc/pins.csv` and the integration notes' pin section, which still
-  describe release 1.1.
+- The clock rule now keeps each layer's own width with double spacing.
+  Route_8's double width is outside the kit's width table, and after its
+  detailed routing's pass 3, 3,470 of its 3,977 violations were "Rect Only"
+  on M5 (`runs/route_9.rst`, section 1).
+- `flow/clock_slew_grt.tcl` repairs the clock network's slew on the global
+  route's estimate: drivers whose loads read over 65 ps at SS are sized up,
+  or get a `BUFx24` repeater at their largest size.
+- Run route_9 (`runs/route_9.rst`) is a `make signoff THREADS=12` of this
+  flow (commit bba39e8) on route_8's clone, from the global route stage on
+  (the tree stage built on 6a339d7, whose inputs are unchanged).
+  - Global route: 0 overflow; ten repeaters took the worst clock-network
+    load from 115.0 to 64.6 ps at SS, and the clock check passes (58.1 ps
+    at TT).
+  - The repeaters cost skew: clk skew 140.4 ps at SS (route_8: 94.8).
+  - `ctrl_clk` is within 17.0 ps of clk at every corner, and the input
+    endpoints' worst hold is +10.7 ps after the port step.
+  - 4,554 hold buffers.
+  - Detailed routing: 30,948, 5,075 and 4,237 violations after passes 0 to
+    2 (route_7: 31,129, 5,688, 4,544), none of them "Rect Only".
+  - Its state at this record is in `runs/route_9.rst`, section 4. It has no
+    sign-off yet.
+- Trial T9, the tree stage's slew limit at 45 ps, on the global route:
+  - clk skew 99.0 ps at SS, SRAM pins within 54.8 ps, `ctrl_clk` within
+    4.4 ps.
+  - 27.6 ps more insertion delay and 4,690 hold buffers.
+  - Input hold left at -1.7 ps on the estimate (`runs/route_9.rst`,
+    section 3). Not in the flow.
+- Open for release 1.2:
+  - a signed-off run of the new tree;
+  - skew over 50 ps;
+  - fewer than 3,000 hold buffers (listed in `signoff/pending` with the
+    best figures and the attempts);
+  - `doc/pins.rst`, `doc/pins.csv` and the integration notes' pin section,
+    which still describe release 1.1.
 
 Not run or not checked: test pattern generation, fault coverage and
 capture simulation at block level (`doc/scan.rst`); power during the

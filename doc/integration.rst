@@ -63,9 +63,9 @@ The rules for placing the instances are these:
 The signal pins are placed by ``flow/pins.tcl`` in bit order along their edge.
 The west and east edges carry 274 pins each on M4, and the south edge 171 on
 M5. Each pin is 0.084 um deep from the outline and 0.024 um wide, and pins
-stand 0.096 um apart. The ports are listed in the following table, generated
-from the final database of run route_7, with the positions of the lowest and
-highest bit along the edge in block coordinates at R0.
+stand at least 0.096 um apart. The ports are listed in the following table,
+generated from the final database of run route_9, with the positions of the
+lowest and highest bit along the edge in block coordinates at R0.
 
 .. include:: pins.rst
 
@@ -82,11 +82,23 @@ other outputs. It stops with an error when the database is missing, or when a
 signal pin has no placed shape, more than one, or a shape on no die edge or on
 two.
 
-The leaf pins take y = 70.0 to 96.3 um on the west edge and the digest pins
-y = 70.0 to 96.2 um on the east edge, near the middle of each edge. The south
-pins take x = 153.7 to 173.6 um, east of the south macro row, with the clock
-and reset pins at the west end of the group. ``clk`` and ``ctrl_clk`` stand
-0.288 um apart.
+The leaf and digest pins spread along their edges in bit order, bit 0 at
+the north (``flow/pins.tcl``). On the west edge ``leaf_index`` takes y =
+163.1 to 154.5 um and ``leaf_data`` y = 153.9 to 5.9 um, at 0.576 um, with
+``leaf_valid`` and ``leaf_ready`` at y = 79.6 and 80.2 um among the data
+bits. On the east edge ``digest_index`` takes y = 163.1 to 156.6 um and
+``digest_data`` y = 156.2 to 45.2 um, at 0.432 um, with ``digest_valid``
+and ``digest_ready`` at y = 100.5 and 100.9 um. At these pitches each pin
+has 12 M4 tracks (0.048 um pitch) on the west edge and 9 on the east. In run
+route_9's final database the leaf input registers stand a median of 8.4 um
+from their pins, 90% within 10.1 um and at most 12.8 um
+(``scripts/port_distance.tcl``); ``leaf_valid`` reaches
+``u_leaf_ingress/queue_write`` through logic, 39.6 um away. The egress
+registers stand a median of 6.9 um from the digest pins, 90% within
+11.1 um, and ``digest_valid``'s register 51.3 um. The south pins take x =
+153.7 to 173.6 um, east of the south macro row, with the clock and reset
+pins at the west end of the group. ``clk`` and ``ctrl_clk`` stand 0.288 um
+apart.
 
 4 Power
 =======

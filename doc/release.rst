@@ -2,10 +2,83 @@
 poseidon_engine releases
 ########################
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Commit and verdict
+----------------------
+
+Release 1.2 of ``poseidon_engine`` is the commit that adds this section.
+It is the design that run route_9 signed off (``runs/route_9.rst``): one
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` of commit bba39e8 with an
+empty home folder, on a clone whose stage inputs were unchanged since a
+clean clone of dd6ac5c built to placement, and whose tree stage ran on
+6a339d7 with inputs that bba39e8 leaves unchanged. It ended **SIGNOFF PASS**
+(28 checks passing, none failing or pending), every project check and
+hand-off check passed, and the run exited with status 0 at 04:16 UTC on
+2026-12-29. The commits after bba39e8 change no input of a flow stage: they
+change the records, the documents, the pin table generated from route_9's
+final database and ``signoff/pending``. No ``--release`` sign-off of the
+release commit has been run.
+
+1.2 Changes since release 1.1
+-----------------------------
+
+* Pins (``flow/pins.tcl``): the leaf and digest pins spread along their
+  edges in bit order. The leaf input registers stand a median of 8.4 um
+  from their pins, 90% within 10.1 um, at most 12.8 um (route_7: up to
+  27.9 um).
+* Scan chains grouped by clock gate (``flow/scan_stitch.tcl``); 24 chains,
+  at most 463 flops, flush passing against ``doc/scan_chains.txt``.
+* Clock tree (``flow/clock_repair.tcl``, ``flow/clock_slew.tcl``,
+  ``flow/clock_ports.tcl``): the builder's trunk replaced by a feed
+  repeated every 80 um, an H-tree to 16 taps and tap stages that balance
+  the gates and ungated leaves; far-leaf buffers; input-capture sinks aimed
+  15 ps early; nets above the leaves on M5 to M7 with a rule of double
+  spacing at each layer's width; ``ctrl_clk`` balanced by a chain of
+  ``BUFx24`` (specification, section 9).
+* Hold on the input ports after the resizer (``flow/port_hold.tcl``), at the
+  tree and global-route stages.
+* Clock-network slew repaired on the global route's estimate
+  (``flow/clock_slew_grt.tcl``).
+
+1.3 Figures against release 1.1
+-------------------------------
+
+=========================================  ===========================  ===========================
+Item                                       route_7 (release 1.1)        route_9 (release 1.2)
+=========================================  ===========================  ===========================
+Setup, func, SS / TT / FF                  +12.2 / +107.5 / +152.4 ps   +7.0 / +102.5 / +148.7 ps
+Hold, func, SS / TT / FF                   +17.5 / +5.2 / +1.1 ps       +21.0 / +12.5 / +5.2 ps
+Hold, scan modes, FF                       +1.1 ps                      +0.7 ps
+clk skew at SS                             181.1 ps                     132.0 ps (97.3 TT, 77.2 FF)
+SRAM clock pins at SS                      141.5 ps                     69.3 ps
+ctrl_clk mean less clk, SS / FF            +24.1 / -13.6 ps             -18.3 / -4.0 ps
+Port registers, worst from the mean, SS    +28.1 ps                     -16.8 ps
+Register clock pins' slew, TT              35.5 ps                      35.5 ps
+Worst clock-network pin, TT / SS           55.6 / 62.4 ps               51.7 / 61.1 ps
+Standard cells                             82,843                       77,920
+Hold buffers                               9,713                        4,026, and 528 of the port step
+Standard-cell area                         11,278.2 um2                 10,965.0 um2
+Power at TT over the bench workload        73.8 mW                      73.55 mW
+IR drop                                    1.39% VSS, 1.20% VDD         1.45% (worst rail)
+Routing, DRC, LVS                          Clean                        Clean
+=========================================  ===========================  ===========================
+
+1.4 Open
+--------
+
+* clk skew 132.0 ps at SS against about 50 ps, and 4,554 hold buffers
+  against fewer than 3,000: rows in ``signoff/pending`` with the attempts.
+* Hold at FF in the scan modes is +0.7 ps.
+* The hold correlation, hold and skew breakdowns and chain transitions on
+  route_9's final database were not part of its record.
+* Review findings C1 to C7 (``doc/design_review.rst``, section 4).
+
+2 Release 1.1
+=============
+
+2.1 Commit and verdict
 ----------------------
 
 Release 1.1 of ``poseidon_engine`` is commit a545a73 of this repository,
@@ -25,7 +98,7 @@ It ran from 04:44 to 05:29 UTC on 2026-12-28 and ended **SIGNOFF PASS** with
 nothing open: 29 checks passed, record among them, and frozen, antenna,
 rebuilt, levels and faults had nothing to judge. Its
 summary is in ``runs/release_1.1_signoff.txt``, and its checks are given
-in section 1.5. ``make check-final`` in the same clone, on the same
+in section 2.5. ``make check-final`` in the same clone, on the same
 database and the release sign-off's parasitics, passed: cell counts, the
 scan flush against the committed ``doc/scan_chains.txt``, and the clock
 check in all four modes at SS, TT and FF.
@@ -56,7 +129,7 @@ Cells                     82,843 standard cells, 57.2% utilization, 16.0% SLVT
 Routing, DRC, LVS         Clean
 ========================  ============================================================
 
-1.2 Changes since release 1.0
+2.2 Changes since release 1.0
 -----------------------------
 
 Release 1.0 (commit 52223e2) came from run route_4, whose sign-off failed
@@ -119,7 +192,7 @@ changes that closed them, and the others since, are as follows.
   It now runs plain pdr with z3 for the trace: four runs passed in 69 to
   96 s, and it fails on the edited copy of the RTL.
 
-1.3 Listed weaknesses
+2.3 Listed weaknesses
 ---------------------
 
 The release is signed off, with the following weaknesses, all from route_7.
@@ -149,7 +222,7 @@ The release is signed off, with the following weaknesses, all from route_7.
   draws them, and 55,382 markers lie in 17 rules that stock blocks break
   too, which sign-off does not judge.
 
-1.4 The ECO stage
+2.4 The ECO stage
 -----------------
 
 ``make eco`` (``flow/eco.tcl``) is a repair round on the routed database
@@ -161,11 +234,11 @@ on route_3's (497 cells added). Its detailed route on route_3's database
 reported 1,289,377 violations a third into its first pass and was stopped
 (``runs/route_3.rst``, section 8), and the cause has not been found. The
 stage is therefore not part of ``make signoff``, and the final stage takes
-the routed database. The threshold-voltage ECO of section 1.2, which
+the routed database. The threshold-voltage ECO of section 2.2, which
 changes no wire, is the only repair on the routed database in this
 release.
 
-1.5 Release sign-off
+2.5 Release sign-off
 --------------------
 
 The checks of the release sign-off are given in the following table,
@@ -210,7 +283,7 @@ faults       n/a     0 of 0        0
 record       pass    19 of 19      0
 ===========  ======  ============  =======
 
-1.6 Tests and CI
+2.6 Tests and CI
 ----------------
 
 The test command is ``make ci`` (``.ci/run``). Trials of ``.ci/run`` on
@@ -231,7 +304,7 @@ commit 6701bbb released ``scan_enable`` for its measurement, and then
 passed in all four modes (``runs/route_6.rst``, section 6). In route_7
 every project check passed within its ``make signoff``.
 
-1.7 Tools
+2.7 Tools
 ---------
 
 The release was built and checked with the tools in the following table.
@@ -250,10 +323,10 @@ KLayout, with its Python module        0.30.8
 Python                                 3.11.7, with ``model/requirements.txt``
 =====================================  ==========================================
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Commit and verdict
+3.1 Commit and verdict
 ----------------------
 
 Release 1.0 of ``poseidon_engine`` is commit 52223e2 of this repository,
@@ -278,7 +351,7 @@ the frozen BIST controller. The release goes out from the route_4 final
 database, which has no router, deck or LVS error, meets hold in every mode
 and corner, and meets every electrical and IR limit.
 
-2.2 Open items
+3.2 Open items
 --------------
 
 The rows of ``signoff/pending`` at the release, each with its figure from
@@ -308,7 +381,7 @@ bench_bist_reset_exit      The run fails on the frozen RTL. A core reset that en
 The ECO stage's rerouting (``runs/route_3.rst``, section 8) is also still
 broken, so no repair on the routed database was possible.
 
-2.3 Sign-off of the release
+3.3 Sign-off of the release
 ---------------------------
 
 The checks of the route_4 sign-off are given in the following table
@@ -356,7 +429,7 @@ faults       n/a     0 of 0        0
 record       n/a     0 of 0        0      
 ===========  ======  ============  =======
 
-2.4 Tools
+3.4 Tools
 ---------
 
 The release was built and checked with the tools in the following table.

@@ -136,3 +136,93 @@ input ports' window a tenth of itself at each corner (specification,
 section 9.3), which is the likely reason for the hold miss; it was not
 traced. T9 is not in the flow. Its latest registers at SS are
 ``u_queue_data_3``'s read registers, no longer the repeated branches.
+
+4 Detailed routing
+==================
+
+Detailed routing ran from 00:11 to 03:23 UTC with 12 threads, 3 h 5 min 40 s
+in the router (peak 32.4 GB). Its passes, against route_8's and route_7's:
+
+=========  ===================  =================  ===================  ===================
+Pass       route_9 violations   route_9 time       route_8 violations   route_7 violations
+=========  ===================  =================  ===================  ===================
+0          30,948               39 min 57 s        39,415               31,129
+1          5,075                65 min 22 s        11,884               5,688
+2          4,237                41 min 41 s        10,363               4,544
+3          185                  29 min 37 s        3,977                114
+4          7                    4 min 36 s         not run              3
+5, 6       1, 1                 45 s, 36 s                              3, then 0
+7          0                    3 min 1 s
+=========  ===================  =================  ===================  ===================
+
+No "Rect Only" violation appeared in any pass (route_8: 6,347 after pass 0
+on M5, M6 and M7). The passes still take longer than route_7's: passes 0 to
+3 took 2 h 57 min against route_7's 2 h 3 min, most of the difference in
+pass 1. Why is not analysed; the 392 nets at double spacing on M5 to M7
+and the 4,554 hold buffers against route_7's 9,713 in a different placement
+are not separated.
+
+5 Sign-off
+==========
+
+The final stage (03:24 to about 03:37 UTC) and the sign-off followed. The
+sign-off (``signoff run signoff/poseidon_engine.toml -j 12 --record``) ended
+**SIGNOFF PASS**: 28 checks passed, none failed or pending, and frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge (record
+wrote its 17 figures to ``runs/signoff.csv``). ``check-reset``,
+``check-final`` (cell counts, the scan flush of 24 chains against the
+committed ``doc/scan_chains.txt``, and ``scripts/check_clocks.tcl`` in all
+four modes at SS, TT and FF on sign-off's parasitics) and the hand-off
+checks passed (Liberty models within 0.97, 0.93 and 0.95 ps of the block at
+SS, TT and FF), and ``make signoff`` exited with status 0 at 04:16 UTC.
+
+Route_9 against route_7 (release 1.1), on the final databases, sign-off's
+figures unless the row names ``check_clocks.tcl`` (func) or
+``check_counts.py``:
+
+===========================================  ===========================  ===========================
+Item                                         route_7                      route_9
+===========================================  ===========================  ===========================
+Setup, func, SS / TT / FF                    +12.2 / +107.5 / +152.4 ps   +7.0 / +102.5 / +148.7 ps
+Hold, func, SS / TT / FF                     +17.5 / +5.2 / +1.1 ps       +21.0 / +12.5 / +5.2 ps
+Hold, scan modes, FF                         +1.1 ps                      +0.7 ps
+clk skew SS / TT / FF (check_clocks.tcl)     181.1 / n.r. / n.r. ps       132.0 / 97.3 / 77.2 ps
+clk mean insertion SS / TT / FF              n.r.                         544.1 / 395.6 / 309.4 ps
+SRAM clock pins SS (check_clocks.tcl)        141.5 ps                     69.3 ps
+ctrl_clk mean less clk SS / TT / FF          +24.1 / n.r. / -13.6 ps      -18.3 / -8.8 / -4.0 ps
+Port registers, worst from the mean, SS      +28.1 ps                     -16.8 ps (leaf), -15.7 (digest)
+Register clock pins' slew, TT (sign-off)     35.5 ps                      35.5 ps
+Worst clock-network pin, TT / SS             55.6 / 62.4 ps               51.7 / 61.1 ps
+Standard cells (check_counts.py)             82,843                       77,920
+Hold buffers (named hold*)                   9,713                        4,026, and 528 of the port step
+Repair buffers / clock-tree cells            3,428 / 1,572                3,633 / 1,606
+Standard-cell area                           11,278.2 um2                 10,965.0 um2
+Utilization                                  57.2%                        56.3%
+SLVT share                                   16.0%                        17.3%
+Power at TT over the bench workload          73.8 mW                      73.55 mW
+Wire                                         713,467 um                   711,460 um
+IR drop                                      1.39% VSS, 1.20% VDD         1.45% (worst rail)
+===========================================  ===========================  ===========================
+
+"n.r." marks a figure that route_7's record does not give. The standard
+cells fall by 4,923 and the hold buffers by 5,159 (about 4,600 counting
+the port step's). The power falls by 0.25 mW only: 59.0 of the 73.55 mW
+are the macros'. Hold at FF is thinner in the scan modes (+0.7 ps) and
+better in func and bist (+5.2 ps).
+
+6 Open
+======
+
+* clk skew 132.0 ps at SS against about 50 ps: the latest registers are
+  ``u_state_unit/u_adder.operand_propagate``, below two global-route
+  repeaters of ``u_adder.operand_clk`` (section 2). Trial T9 (section 3)
+  reads 99.0 ps on its global route. Listed in ``signoff/pending``.
+* 4,554 hold buffers against fewer than 3,000. Listed in
+  ``signoff/pending``.
+* The input ports' hold: the resizer and the port step left +10.7 ps on
+  the global route's estimate; sign-off reads +5.2 ps at FF in func. The
+  correlation of estimate and extraction (``scripts/hold_correlation.tcl``),
+  the hold and skew breakdowns and ``scripts/chain_transitions.tcl`` on this
+  database had not ended when this record was made.
+* The SDC's clock-path limit stays 75 ps (review finding C7); two
+  clock-network pins read 61.1 ps at SS.

@@ -59,6 +59,10 @@ place_8b (trial)              6253ec2     place      +31.4   n/r     not run   n
 place_8b, route_7's tree      6253ec2     cts        +30.2   n/r     -12.8     n/a    n/a      n/r          n/r
 cts_8 T2 on place_8b          6253ec2     cts        +30.2   n/r     -11.1     n/a    n/a      83,375       n/r
 cts_8 T2 on place_8b          6253ec2     grt        +30.0   n/r     +10.2     0      n/a      n/r          n/r
+route_8 (stopped in drt)      6253ec2     grt        +30.0   n/r     +9.1      0      n/a      n/r          n/r
+route_9 (record below)        6253ec2     grt        +30.0   n/r     +10.7     0      n/a      n/r          n/r
+route_9                       6253ec2     drt        n/r     n/r     n/r       0      0        n/r          n/r
+route_9                       6253ec2     final      +7.0    0       +0.7      0      0        77,920       10,965
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit

@@ -9,24 +9,28 @@ digest with its tree index out of the east edge. Constants sit in fifteen
 256x32 SRAMs loaded over AXI4-Lite, a March C- controller tests all 20 SRAMs,
 and every flop but the reset synchronizers is on one of 24 scan chains.
 
-<img src="runs/route_7.png" width="480" alt="Final routed database of run route_7, cells coloured by unit">
+<img src="runs/route_9.png" width="480" alt="Final routed database of run route_9, cells coloured by unit">
 
-Final database of run route_7 (217.0 x 166.3 um die): lanes 1 and 2
+Final database of run route_9 (217.0 x 166.3 um die): lanes 1 and 2
 orange and olive at the west, state unit blue in the middle, lane 0 red and
 the egress purple at the east, sequencer cyan, ingress green, control
 brown, BIST pink, SRAM wrappers and repair grey, macros hatched.
 
 ## Status
 
-The design is signed off. Run route_7 (`runs/route_7.rst`) is one
-`make signoff THREADS=12 SIGNOFF_ARGS=--record` on a clean clone of commit
-57f6ccf, with an empty home folder. It ended **SIGNOFF PASS** (28 checks
-passing, none failing or pending, in all four modes at SS, TT and FF), every
-project check and hand-off check passed, and the run exited with status 0.
-Every figure below comes from route_7. The commits from 57f6ccf to release
-1.1 (a545a73) change no input of a flow stage. The commits after release 1.1
-change the pins, the scan order and the clock tree towards release 1.2, and
-have not been run to sign-off (section Closed and open).
+The design is signed off, and release 1.2 is run route_9's design. Run
+route_9 (`runs/route_9.rst`) is one `make signoff THREADS=12
+SIGNOFF_ARGS=--record` of commit bba39e8 with an empty home folder, on a
+clone built from a clean clone of dd6ac5c whose stage inputs up to placement
+are unchanged since; its tree stage ran on 6a339d7, whose tree inputs
+bba39e8 leaves unchanged, and the run of record started from global
+routing. It ended **SIGNOFF PASS** (28 checks passing, none failing or
+pending, in all four modes at SS, TT and FF), every project check and
+hand-off check passed, and the run exited with status 0. Route_9's figures
+against route_7's are in `runs/route_9.rst`, section 5, and in
+`doc/release.rst`. The table below still gives route_7's (release 1.1)
+except where a row names route_9. The commits after bba39e8 change no input
+of a flow stage.
 
 Release 1.1 is commit a545a73: route_7's design, with the scan description
 and the integration notes brought to its netlist. Its `--release` sign-off
@@ -36,25 +40,25 @@ on route_7's database ended SIGNOFF PASS with nothing open
 
 ## Targets and results
 
-| Target | Specification | Result in route_7 | Source |
+| Target | Specification | Result in route_9 | Source |
 |---|---|---|---|
-| Clock, func and bist | 0.937 ns at SS, hold at FF | setup +12.2 ps at SS, +107.5 at TT, +152.4 at FF; hold +17.5 ps at SS, +5.2 at TT, +1.1 at FF | sign-off (slack) |
-| Scan modes | hold at every corner | hold +17.5 ps at SS, +5.2 at TT, +1.1 at FF | sign-off (slack) |
+| Clock, func and bist | 0.937 ns at SS, hold at FF | setup +7.0 ps at SS, +102.5 at TT, +148.7 at FF; hold +21.0 ps at SS, +12.5 at TT, +5.2 at FF | sign-off (slack) |
+| Scan modes | hold at every corner | hold +21.0 ps at SS, +12.5 at TT, +0.7 at FF | sign-off (slack) |
 | Compression | at most 45,000 cycles | 38,376 cycles | sign-off (bench) |
 | Product time | at most 150 cycles | 131 cycles | sign-off (bench) |
 | Memory BIST | under 30,000 cycles | 10,252 cycles | sign-off (bench) |
 | Outline | die at most 36,096 um2, aspect 1.0 to 1.5 | 217.026 x 166.32 um, 36,096 um2, aspect 1.30 | sign-off (goals) |
-| Placed cells | about 50,000 planned, corrected to about 81,000 | 82,843 standard cells (2.3% over 81,000): 57,300 logic cells, 10,744 flops, 86 clock gates, 9,713 hold buffers, 3,428 repair buffers, 1,572 clock-tree cells, besides 6,090 taps | `check_counts.py` |
-| Utilization | 52% at the start | 57.2% in the final database | `check_counts.py` |
-| Routing | M1 to M7, M8 and M9 power | 0 violations, 713,467 um on M2 to M7, 916,768 vias | sign-off (routing) |
-| DRC and LVS | no class of error beyond a stock block's | drc 0 violations of 258 rules; lvs 0 shorts, 0 of 83,604 nets open | sign-off (drc, lvs) |
-| Electrical | slew, capacitance and fanout limits | all pins within limits (worst slew 0.294 ns at SS against 0.32) | sign-off (electrical) |
-| Static IR drop | within 3% per rail | 1.39% on VSS, 1.20% on VDD, with the bump sources | sign-off (ir) |
-| Power | | 73.8 mW at TT over the bench workload | sign-off (power) |
-| SLVT share | at most 35% | 16.0% | `check_counts.py` |
+| Placed cells | about 50,000 planned, corrected to about 81,000 | 77,920 standard cells: 57,825 logic cells, 10,744 flops, 86 clock gates, 4,026 hold buffers from the resizer (the port hold step added 528 more, by its logs), 3,633 repair buffers, 1,606 clock-tree cells, besides 6,090 taps | `check_counts.py` |
+| Utilization | 52% at the start | 56.3% in the final database | `check_counts.py` |
+| Routing | M1 to M7, M8 and M9 power | 0 violations, 711,460 um on M2 to M7, 891,011 vias | sign-off (routing) |
+| DRC and LVS | no class of error beyond a stock block's | route_9: drc and lvs pass; route_7: drc 0 violations of 258 rules, lvs 0 shorts, 0 of 83,604 nets open | sign-off (drc, lvs) |
+| Electrical | slew, capacitance and fanout limits | route_9: all pins within limits; route_7: worst slew 0.294 ns at SS against 0.32 | sign-off (electrical) |
+| Static IR drop | within 3% per rail | 1.45% on the worst rail, with the bump sources | sign-off (ir) |
+| Power | | 73.55 mW at TT over the bench workload (59.0 mW of it the macros') | sign-off (power) |
+| SLVT share | at most 35% | 17.3% | `check_counts.py` |
 | Scan | at most 24 chains of 500 | 24 chains (22 of 463 flops, 452 and 102); flush passes against `doc/scan_chains.txt` | `check_scan_flush.py` |
-| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | sign-off: port registers within 28.1 ps at SS, 23.9 at TT, 21.0 at FF (window 46.85 ps), register clock pins at most 35.5 ps at TT; own check (func): worst port register +28.1 ps from its mean at SS and -10.8 ps at FF, worst clock-network pin 55.6 ps at TT and 62.4 ps at SS (SDC limit 75 ps), clk skew 181.1 ps at SS | sign-off (clocks), `check_clocks.tcl` |
-| Middle band | no cut above about 80% of its capacity | 70.6% of the M4 and M6 tracks at placement, 78% of the horizontal capacity at global routing | `band_cut.tcl`, `congestion_map.py` |
+| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | sign-off: register clock pins at most 35.5 ps at TT; own check (func, every mode alike): port registers within 16.8 ps of their mean at SS, 12.5 at TT, 10.8 at FF (window 46.85 ps), worst clock-network pin 51.7 ps at TT and 61.1 ps at SS (SDC limit 75 ps), clk skew 132.0 ps at SS (route_7: 181.1), SRAM clock pins within 69.3 ps, `ctrl_clk` within 18.3 ps of clk | sign-off (clocks), `check_clocks.tcl` |
+| Middle band | no cut above about 80% of its capacity | route_7: 70.6% of the M4 and M6 tracks at placement, 78% of the horizontal capacity at global routing | `band_cut.tcl`, `congestion_map.py` |
 | Equivalence to the RTL | | every compare point proved | sign-off (rtl, equiv) |
 | Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | sign-off (mutants) |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.4% branches, no exclusion | sign-off (coverage) |
@@ -71,7 +75,8 @@ sign-off above. No sign-off check is listed in `signoff/pending`; it holds
 two rows of the project's own for release 1.2's clock skew and hold-buffer
 targets, with their best figures so far.
 
-Listed weaknesses of route_7:
+Listed weaknesses of route_7 (release 1.1); route_9 changes them as the
+list after it says:
 
 - Hold at FF is met by only 1.1 ps, on the input path from `leaf_valid` to
   `u_leaf_ingress/queue_write`. The flow repairs hold to 15 ps on its
@@ -179,21 +184,29 @@ Work towards release 1.2 on this branch, after release 1.1:
   - 4,554 hold buffers.
   - Detailed routing: 30,948, 5,075 and 4,237 violations after passes 0 to
     2 (route_7: 31,129, 5,688, 4,544), none of them "Rect Only".
-  - Its state at this record is in `runs/route_9.rst`, section 4. It has no
-    sign-off yet.
+  - Detailed routing ended with 0 violations after pass 7, and the
+    sign-off ended SIGNOFF PASS with every project check passing
+    (`runs/route_9.rst`, sections 4 and 5). On the final database clk
+    skew is 132.0 ps at SS and input hold +5.2 ps at FF in func; hold in
+    the scan modes at FF is +0.7 ps.
 - Trial T9, the tree stage's slew limit at 45 ps, on the global route:
   - clk skew 99.0 ps at SS, SRAM pins within 54.8 ps, `ctrl_clk` within
     4.4 ps.
   - 27.6 ps more insertion delay and 4,690 hold buffers.
   - Input hold left at -1.7 ps on the estimate (`runs/route_9.rst`,
     section 3). Not in the flow.
-- Open for release 1.2:
-  - a signed-off run of the new tree;
-  - skew over 50 ps;
+- Open after release 1.2:
+  - skew over 50 ps (132.0 ps at SS in route_9);
   - fewer than 3,000 hold buffers (listed in `signoff/pending` with the
     best figures and the attempts);
-  - `doc/pins.rst`, `doc/pins.csv` and the integration notes' pin section,
-    which still describe release 1.1.
+  - the hold correlation of estimate and extraction, the hold and skew
+    breakdowns and the chain transitions on route_9's final database, which
+    had not ended when its record was made;
+  - review findings C1 to C7 (`doc/design_review.rst`, section 4), none
+    closed.
+- `doc/pins.rst`, `doc/pins.csv` and the integration notes' pin section now
+  come from route_9's final database: the leaf input registers stand a
+  median of 8.4 um from their pins, 90% within 10.1 um, at most 12.8 um.
 
 Not run or not checked: test pattern generation, fault coverage and
 capture simulation at block level (`doc/scan.rst`); power during the

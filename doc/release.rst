@@ -71,8 +71,10 @@ Routing, DRC, LVS                          Clean                        Clean
 * clk skew 132.0 ps at SS against about 50 ps, and 4,554 hold buffers
   against fewer than 3,000: rows in ``signoff/pending`` with the attempts.
 * Hold at FF in the scan modes is +0.7 ps.
-* The hold correlation, hold and skew breakdowns and chain transitions on
-  route_9's final database were not part of its record.
+* The estimate was more optimistic than extraction by up to 13.4 ps on
+  the worst 100 hold endpoints at FF in func, and 15.7 ps in scan_shift
+  (``runs/route_9_clock_hold_tables.txt``); the chain transitions on
+  route_9's final database were not run to the end.
 * Review findings C1 to C7 (``doc/design_review.rst``, section 4).
 
 2 Release 1.1

@@ -220,9 +220,18 @@ better in func and bist (+5.2 ps).
 * 4,554 hold buffers against fewer than 3,000. Listed in
   ``signoff/pending``.
 * The input ports' hold: the resizer and the port step left +10.7 ps on
-  the global route's estimate; sign-off reads +5.2 ps at FF in func. The
-  correlation of estimate and extraction (``scripts/hold_correlation.tcl``),
-  the hold and skew breakdowns and ``scripts/chain_transitions.tcl`` on this
-  database had not ended when this record was made.
+  the global route's estimate; sign-off reads +5.2 ps at FF in func.
+  ``route_9_clock_hold_tables.txt`` holds the hold and skew breakdowns and
+  the correlation of estimate and extraction (``scripts/hold_breakdown.tcl``,
+  ``skew_breakdown.tcl`` and ``hold_correlation.tcl`` in one-corner sessions
+  on the final database with sign-off's parasitics and on the global-route
+  and tree-stage databases with the flow's estimates, as in
+  ``route_7_clock_hold.rst``, then ``scripts/clock_hold_tables.py``). On
+  the worst 100 hold endpoints at FF in func the global route's estimate
+  was more optimistic than extraction by a median of 2.5 ps and at most
+  13.4 ps (scan_shift: 1.5 and 15.7 ps), under the flow's 15 ps hold
+  margin in func but not in scan_shift. The tables were not read further
+  for this record, and ``scripts/chain_transitions.tcl`` on this database
+  had not ended.
 * The SDC's clock-path limit stays 75 ps (review finding C7); two
   clock-network pins read 61.1 ps at SS.

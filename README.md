@@ -199,9 +199,10 @@ Work towards release 1.2 on this branch, after release 1.1:
   - skew over 50 ps (132.0 ps at SS in route_9);
   - fewer than 3,000 hold buffers (listed in `signoff/pending` with the
     best figures and the attempts);
-  - the hold correlation of estimate and extraction, the hold and skew
-    breakdowns and the chain transitions on route_9's final database, which
-    had not ended when its record was made;
+  - the chain transitions on route_9's final database; its hold and skew
+    breakdowns and hold correlation are in
+    `runs/route_9_clock_hold_tables.txt` (estimate optimistic by up to
+    13.4 ps at FF in func, 15.7 in scan_shift), not yet read further;
   - review findings C1 to C7 (`doc/design_review.rst`, section 4), none
     closed.
 - `doc/pins.rst`, `doc/pins.csv` and the integration notes' pin section now

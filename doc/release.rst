@@ -18,7 +18,9 @@ clean clone of dd6ac5c built to placement, and whose tree stage ran on
 hand-off check passed, and the run exited with status 0 at 04:16 UTC on
 2026-12-29. The commits after bba39e8 change no input of a flow stage: they
 change the records, the documents, the pin table generated from route_9's
-final database and ``signoff/pending``. No ``--release`` sign-off of the
+final database and, for a time, ``signoff/pending``, whose two rows of the
+project's own the locked pending list does not admit (section 1.4); the
+file is empty again, as at bba39e8. No ``--release`` sign-off of the
 release commit has been run.
 
 1.2 Changes since release 1.1
@@ -68,8 +70,31 @@ Routing, DRC, LVS                          Clean                        Clean
 1.4 Open
 --------
 
-* clk skew 132.0 ps at SS against about 50 ps, and 4,554 hold buffers
-  against fewer than 3,000: rows in ``signoff/pending`` with the attempts.
+Two targets of the specification are missed. They are not rows of
+``signoff/pending``: the pending list is locked with the testbench, and a
+project's copy of a locked list may add only rows whose reason starts with
+'tool:' (``signoff help project``, lock). A commit that held them as rows
+of the project's own failed the lock check. They stand here, with their best
+figure and three attempts each.
+
+=====================  ==============================================================
+Target                 Figure, attempts and limit
+=====================  ==============================================================
+clk skew about 50 ps   132.0 ps on route_9's final database (``runs/route_9.rst``).
+at SS (specification   On the global route's estimate: trial T7 74.8 ps
+section 9.2)           (``runs/cts_8.rst`` section 11; 51.3 at the tree stage),
+                       route_8 94.8, trial T9 99.0, route_9 140.4. Limited by uneven
+                       builder branches below the gates, far-leaf levels, and the
+                       repeaters that the global route's slew needs after the
+                       balance.
+Fewer than 3,000       4,554 on route_9's final database (4,026 from the resizer, 528
+hold buffers           from the port step). Route_8 4,162 and trial T2 4,245 at global
+                       route, T9 4,690, route_7 9,713. Limited by the skew above on
+                       scan-shift paths between gate groups
+                       (``runs/route_7_clock_hold.rst``) and by the input ports'
+                       window (``doc/design_review.rst``, C4).
+=====================  ==============================================================
+
 * Hold at FF in the scan modes is +0.7 ps.
 * The estimate was more optimistic than extraction by up to 13.4 ps on
   the worst 100 hold endpoints at FF in func, and 15.7 ps in scan_shift

@@ -71,9 +71,10 @@ that the testbench run `bist_reset_exit` showed), the testbench (11 runs,
 all passing), the constraints of the four modes, the flow from RTL to GDS,
 the hand-off views and their checks (`doc/handoff.rst`), the integration
 notes (`doc/integration.rst`), the BIST and scan descriptions, and the
-sign-off above. No sign-off check is listed in `signoff/pending`; it holds
-two rows of the project's own for release 1.2's clock skew and hold-buffer
-targets, with their best figures so far.
+sign-off above. `signoff/pending` is empty. Release 1.2's missed clock
+skew and hold-buffer targets are listed with their best figures and
+attempts in `doc/release.rst`, section 1.4: the pending list is locked with
+the testbench and admits no row of the project's own.
 
 Listed weaknesses of route_7 (release 1.1); route_9 changes them as the
 list after it says:
@@ -197,8 +198,8 @@ Work towards release 1.2 on this branch, after release 1.1:
     section 3). Not in the flow.
 - Open after release 1.2:
   - skew over 50 ps (132.0 ps at SS in route_9);
-  - fewer than 3,000 hold buffers (listed in `signoff/pending` with the
-    best figures and the attempts);
+  - fewer than 3,000 hold buffers (both listed in `doc/release.rst`,
+    section 1.4, with the best figures and the attempts);
   - the chain transitions on route_9's final database; its hold and skew
     breakdowns and hold correlation are in
     `runs/route_9_clock_hold_tables.txt` (estimate optimistic by up to

@@ -41,8 +41,8 @@ all: final
 SYNTH_INPUTS     = $(sort $(RTL)) $(sort $(SDC)) flow/synth_units.tcl
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/setup.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl flow/detail_place.tcl
-CTS_INPUTS       = $(STAMPS)/place flow/clock.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/clock_ports.tcl flow/port_hold.tcl
-ROUTE_INPUTS     = $(STAMPS)/cts flow/route.tcl flow/port_hold.tcl flow/clock_slew_grt.tcl
+CTS_INPUTS       = $(STAMPS)/place flow/clock.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/clock_ports.tcl flow/port_hold.tcl flow/hold_cells.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts flow/route.tcl flow/port_hold.tcl flow/hold_cells.tcl flow/clock_slew_grt.tcl
 ECO_INPUTS       = $(STAMPS)/route flow/eco.tcl flow/setup.tcl
 FINAL_INPUTS     = $(STAMPS)/route flow/final.tcl flow/vt_swap.tcl flow/setup.tcl
 

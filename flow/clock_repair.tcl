@@ -763,7 +763,8 @@ for {set count 0} {$count < 24} {incr count} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-repair_timing_helper
+source flow/hold_cells.tcl
+hold_cells_repair repair_timing_helper
 source flow/port_hold.tcl
 port_hold_repair placement cts
 detailed_placement

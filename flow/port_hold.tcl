@@ -24,9 +24,19 @@
 # reported, so that an endpoint the setup side stops is seen. The flow
 # sources this file from inside a procedure, so its settings are global. The buffers
 # are named <prefix>_port_hold_<n>, by stage.
+#
+# The scan inputs take the same step with a margin of their own. Their
+# setup is false at the functional clocks (constraints/flow.sdc) and has
+# over 4 ns in the scan modes, so no floor applies. In run route_9 the
+# flow's repair left scan_in[15] to u_lane_0/operation[1] at +0.7 ps of hold
+# at FF in scan_shift after extraction, and the worst 100 hold endpoints of
+# scan_shift lost up to 15.7 ps from the global route's estimate to the
+# extraction (runs/route_9_clock_hold_tables.txt, table 3.1). Their margin
+# is the flow's hold margin plus that loss, rounded up.
 
 set ::port_hold_margin      [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 15.0}]
 set ::port_hold_setup_floor [expr {[info exists ::env(PORT_HOLD_SETUP_FLOOR)] ? $::env(PORT_HOLD_SETUP_FLOOR) : 12.0}]
+set ::port_hold_scan_margin [expr {$::port_hold_margin + 16.0}]
 set ::port_hold_cell        BUFx2_ASAP7_75t_R
 # Setup cost of one port_hold_cell at SS, with its short wire (T2, SS)
 set ::port_hold_cost        25.0
@@ -45,12 +55,14 @@ proc port_hold_slacks {pin} {
 proc port_hold_repair {parasitics prefix} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
+  # Each endpoint with its margin, and whether the setup floor applies
   set endpoints [dict create]
-  foreach pattern {leaf_* digest_*} {
+  foreach {pattern margin floor} [list leaf_* $::port_hold_margin 1 digest_* $::port_hold_margin 1 \
+                                    scan_in* $::port_hold_scan_margin 0] {
     foreach port [get_ports $pattern] {
       if {[get_property $port direction] ne "input"} continue
       foreach pin [get_fanout -from $port -endpoints_only] {
-        dict set endpoints [get_full_name $pin] 1
+        dict set endpoints [get_full_name $pin] [list $margin $floor]
       }
     }
   }
@@ -62,12 +74,19 @@ proc port_hold_repair {parasitics prefix} {
   for {set round 0} {$round < 4} {incr round} {
     set under {}
     set worst 1e9
-    dict for {name flag} $endpoints {
+    set under_scan 0
+    dict for {name setting} $endpoints {
+      lassign $setting margin floor
       set pin [get_pins $name]
       lassign [port_hold_slacks $pin] hold setup
       if {$hold eq ""} continue
       set worst [expr {min($worst, $hold)}]
-      if {$hold >= $::port_hold_margin || [dict exists $stopped $name]} continue
+      if {$hold >= $margin || [dict exists $stopped $name]} continue
+      if {!$floor} {
+        lappend under $pin
+        incr under_scan
+        continue
+      }
       if {$setup eq "" || $setup - $::port_hold_cost < $::port_hold_setup_floor} {
         dict set stopped $name [format "hold %+.1f ps, setup %+.1f ps" $hold $setup]
         continue
@@ -75,8 +94,9 @@ proc port_hold_repair {parasitics prefix} {
       lappend under $pin
     }
     if {$worst_before eq ""} { set worst_before $worst }
-    puts [format "Port hold: round %d, worst hold %+.1f ps over %d input endpoints, %d under %.1f ps to buffer" \
-      $round $worst [dict size $endpoints] [llength $under] $::port_hold_margin]
+    puts [format "Port hold: round %d, worst hold %+.1f ps over %d input endpoints, %d to buffer (%d under %.1f ps, %d scan heads under %.1f ps)" \
+      $round $worst [dict size $endpoints] [llength $under] [expr {[llength $under] - $under_scan}] \
+      $::port_hold_margin $under_scan $::port_hold_scan_margin]
     if {![llength $under]} break
     foreach pin $under {
       set inst [sta::sta_to_db_inst [$pin instance]]
@@ -95,7 +115,7 @@ proc port_hold_repair {parasitics prefix} {
     }
   }
   set worst 1e9
-  dict for {name flag} $endpoints {
+  dict for {name setting} $endpoints {
     set hold [lindex [port_hold_slacks [get_pins $name]] 0]
     if {$hold ne ""} { set worst [expr {min($worst, $hold)}] }
   }

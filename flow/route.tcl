@@ -34,17 +34,19 @@ puts "route.tcl: $clock_nets clock nets kept out of repair"
 # Hold on the input ports' capture registers after the resizer's repair
 # (flow/port_hold.tcl): the global route stage calls repair_timing_helper
 # once, and the port step follows it there, before the stage's own
-# legalization and incremental routing.
+# legalization and incremental routing. The resizer's hold repair may use
+# the kit's hold buffers (flow/hold_cells.tcl).
 #
 # Clock drivers whose loads read over 65 ps on the global route's estimate
 # are sized up first (flow/clock_slew_grt.tcl), so that the port step
 # times its endpoints with the clock as it will stay.
 source flow/port_hold.tcl
+source flow/hold_cells.tcl
 source flow/clock_slew_grt.tcl
 if {[info commands repair_timing_helper_orfs] eq ""} {
   rename repair_timing_helper repair_timing_helper_orfs
   proc repair_timing_helper {args} {
-    repair_timing_helper_orfs {*}$args
+    hold_cells_repair repair_timing_helper_orfs
     clock_slew_grt_repair
     port_hold_repair global_routing grt
   }

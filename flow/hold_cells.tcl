@@ -25,9 +25,9 @@ set ::hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB
 proc hold_cells_repair {helper} {
   $helper -setup
   set cells [get_lib_cells $::hold_cells]
-  set_dont_use $cells false
+  unset_dont_use $cells
   $helper -hold
-  set_dont_use $cells true
+  set_dont_use $cells
   # The hold buffers that this repair placed, by cell
   set count [dict create]
   foreach inst [[ord::get_db_block] getInsts] {

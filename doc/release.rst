@@ -8,8 +8,8 @@ poseidon_engine releases
 1.1 Commit and verdict
 ----------------------
 
-Release 1.2 of ``poseidon_engine`` is the commit that adds this section.
-It is the design that run route_9 signed off (``runs/route_9.rst``): one
+Release 1.2 of ``poseidon_engine`` is commit 88527e6 of this repository,
+with this note added in later commits. It is the design that run route_9 signed off (``runs/route_9.rst``): one
 ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` of commit bba39e8 with an
 empty home folder, on a clone whose stage inputs were unchanged since a
 clean clone of dd6ac5c built to placement, and whose tree stage ran on
@@ -19,9 +19,22 @@ hand-off check passed, and the run exited with status 0 at 04:16 UTC on
 2026-12-29. The commits after bba39e8 change no input of a flow stage: they
 change the records, the documents, the pin table generated from route_9's
 final database and, for a time, ``signoff/pending``, whose two rows of the
-project's own the locked pending list does not admit (section 1.4); the
-file is empty again, as at bba39e8. No ``--release`` sign-off of the
-release commit has been run.
+project's own the locked pending list does not admit (section 1.4). Commit
+dc36e1a, which first recorded this release, held them and fails the lock
+check; 88527e6 empties the file again, as at bba39e8.
+
+The release sign-off, ``signoff run signoff/poseidon_engine.toml --release
+-j 12``, ran on a clean clone of commit 88527e6 whose ``build/flow`` was
+route_9's, with an empty home folder and the locked files beside the
+clone. ``make final`` in that clone first found every stage's inputs
+unchanged since route_9's databases. The sign-off ran from 07:34 to 08:11
+UTC on 2026-12-29 and ended **SIGNOFF PASS** with nothing open: 29 checks
+passed, record among them, and frozen, antenna, rebuilt, levels and faults
+had nothing to judge (``runs/release_1.2_signoff.txt``). ``make
+check-final`` in the same clone, on the same database and the release
+sign-off's parasitics, passed: cell counts, the scan flush against the
+committed ``doc/scan_chains.txt``, and the clock check in all four modes at
+SS, TT and FF.
 
 1.2 Changes since release 1.1
 -----------------------------

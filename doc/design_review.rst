@@ -435,17 +435,52 @@ State of the findings
 The column "Covered by" names the final database of run route_8, which did
 not complete: its detailed routing was stopped in pass 4, and the rule of
 double width that it carried is outside the kit's width table (run route_9,
-section 1). The checks named there apply to the first signed-off run of
-this tree. At this record none of C1 to C7 is closed, and none of the fixes
-proposed above is in the flow. What the later runs show on the global
-route's estimate, which is not the database that the findings name:
+section 1). The same checks were run on the final database of run route_9,
+the first signed-off run of this tree (release 1.2), with sign-off's
+extracted parasitics: sign-off itself (``runs/release_1.2_signoff.txt``),
+``scripts/check_clocks.tcl`` in all four modes at SS, TT and FF, the scan
+flush of ``make check-final``, and the hold breakdowns of
+``runs/route_9_clock_hold_tables.txt``. The following table gives what they
+read and the state of each finding.
 
-* C2: ``ctrl_clk`` stood within 17.0 ps of clk at SS, TT and FF in run
-  route_9 and within 4.4 ps in trial T9, with the chain's stop rule
-  unchanged (run route_9, sections 2 and 3).
-* C4: the port step left the input endpoints' worst hold at +10.7 ps in
-  route_9 and at -1.7 ps in T9, where 27.6 ps more insertion delay narrowed
-  the window.
-* C7: ``flow/clock_slew_grt.tcl`` now repairs the clock network to 65 ps at
-  SS on the global route's estimate, and route_9 read 64.6 ps at SS and
-  58.1 ps at TT there. The SDC's limit is still 75 ps.
++------+--------------------------------------------------------------------+----------------------------------------------+
+| ID   | Route_9, final database                                            | State                                        |
++======+====================================================================+==============================================+
+| C1   | Hold at FF in scan_shift +0.7 ps, on ``scan_in[15]`` to the chain  | Closed for hold: the chains follow the gate  |
+|      | head ``u_lane_0/operation[1]``, a port path; the worst chain hop   | groups (``flow/scan_stitch.tcl``) and the    |
+|      | holds +5.2 ps. Hold buffers on chain hops between gate groups: 9   | hops between groups took 9 buffers, so no    |
+|      | (route_7: 4,906); under one gate: 618. check_clocks skew/clk/      | lock-up latch was added. Section 9.2 now     |
+|      | func/ss 132.0 ps, skew/clk/scan_shift/ff 77.2 ps. The scan flush   | states the skew at FF and between the leaves |
+|      | shifted every chain on the final netlist and passed.               | of one gate. The skew itself stays open      |
+|      |                                                                    | (``doc/release.rst``, section 1.4), and so   |
+|      |                                                                    | does the scan input's +0.7 ps.               |
++------+--------------------------------------------------------------------+----------------------------------------------+
+| C2   | ``ctrl_clk`` mean less clk's: -18.3 / -8.8 / -4.0 ps at SS / TT /  | Closed: within 20 ps at every corner. The    |
+|      | FF.                                                                | chain's stop rule is unchanged; the margin   |
+|      |                                                                    | at SS is 1.7 ps.                             |
++------+--------------------------------------------------------------------+----------------------------------------------+
+| C3   | Setup at SS and hold at FF pass in every mode. The paths between   | Closed: section 9.2 states the hold budget   |
+|      | the clocks carry 37 hold buffers on 35 chains; the worst holds     | between the clocks. No multicycle exception  |
+|      | +8.0 ps at FF (``u_control_regs/const_wdata[2]`` to                | was added.                                   |
+|      | ``u_round_sequencer/bank_wdata[2]``).                              |                                              |
++------+--------------------------------------------------------------------+----------------------------------------------+
+| C4   | ``leaf_valid`` to ``queue_write``: hold +13.6 ps at FF, setup      | Closed for the release: met at sign-off.     |
+|      | +22.9 ps at SS. The port step of the global route stage left the   | The fixed floor stays, and the 0 ps minimum  |
+|      | input endpoints at +10.7 ps on the estimate, with 94 endpoints     | input delay stays an assumption (section     |
+|      | stopped by the floor (hold +5.5 to +8.4 ps, setup about 35 ps);    | 9.4).                                        |
+|      | ``queue_data_wdata[167]``, one of them, holds +20.1 ps at FF after |                                              |
+|      | extraction.                                                        |                                              |
++------+--------------------------------------------------------------------+----------------------------------------------+
+| C5   | Leaf port registers -16.8 ps from the clk mean at SS and -10.8 ps  | Closed: within the window at every corner.   |
+|      | at FF, digest -15.7 and -9.4 ps; window 46.85 ps. Sign-off's       | No FF budget of its own was added.           |
+|      | clocks check passes 32 of 32 items.                                |                                              |
++------+--------------------------------------------------------------------+----------------------------------------------+
+| C6   | Sign-off's port budgets pass in every mode at SS, TT and FF        | Closed: section 9.3 now states the reference |
+|      | (constrained 33 of 33, slack 72 of 72).                            | of every port.                               |
++------+--------------------------------------------------------------------+----------------------------------------------+
+| C7   | Worst clock-network pin 51.7 ps at TT (0 over 60 ps) and 61.1 ps   | Closed: sign-off's limit at TT is met with   |
+|      | at SS (2 over 60, 0 over 75 ps), in every mode.                    | 8.3 ps to spare. The SDC's limit stays at    |
+|      |                                                                    | 75 ps; the fix that would set it to 60 ps    |
+|      |                                                                    | was not taken, since the slow corner reads   |
+|      |                                                                    | 61.1 ps.                                     |
++------+--------------------------------------------------------------------+----------------------------------------------+

@@ -528,6 +528,34 @@ others; runs cts_8, section 10) and the clock-pin slew on the inputs of
 three buffers above the leaves, whose ruled nets the global route takes on
 detours (run cts_8, section 11).
 
+Run route_9, release 1.2, is the first signed-off run of this tree. On its
+final database with sign-off's extracted parasitics (``scripts/check_clocks.tcl``
+in func, run route_9 and ``runs/release_1.2_signoff.txt``) it reads as
+follows.
+
+==========================  ================================================================
+Quantity                    route_9, final database
+==========================  ================================================================
+Clock-pin slew, TT          0 pins over 60 ps, worst 51.7 ps (an SRAM clock buffer's input);
+                            register clock pins at most 35.5 ps (sign-off)
+Clock-pin slew, SS          2 pins over 60 ps, 0 over 75 ps, worst 61.1 ps
+Trunk                       Feed every 80 um, 4 levels, 16 taps, and ten repeaters placed at
+                            global routing (``flow/clock_slew_grt.tcl``)
+Skew, clk                   132.0 ps at SS, 97.3 ps at TT, 77.2 ps at FF
+Port registers              -16.8 ps (leaf) and -15.7 ps (digest) at SS, -10.8 and -9.4 ps
+                            at FF
+Input setup and hold        ``leaf_valid`` to ``queue_write``: setup +22.9 ps at SS, hold
+                            +13.6 ps at FF
+Insertion delay, clk        544.1 ps mean at SS, 395.6 ps at TT, 309.4 ps at FF
+ctrl_clk against clk        -18.3 / -8.8 / -4.0 ps at SS / TT / FF
+SRAM clock pins             69.3 ps at SS, within clk's skew
+==========================  ================================================================
+
+Route_9 meets every budget of the table but the skew. Its latest
+registers, ``u_state_unit/u_adder.operand_propagate``, sit below two of the
+repeaters that global routing adds for the clock-pin slew after the tree is
+balanced (run route_9, section 2).
+
 The skew budget comes from the port window. Sign-off holds every register
 on a port path within 5% of the period of the mean arrival at every corner,
 46.85 ps at 937 ps. The mean lies between the earliest and the latest
@@ -538,6 +566,15 @@ are short by their logic. In run route_7 half of the 9,713 hold buffers
 served scan shift paths between gate groups and followed the skew between
 them. On route_7's placement, trial T2's tree (57.6 ps at SS) took the hold
 buffers of the tree stage from 9,145 to 6,961 (run cts_8).
+
+The window applies at every corner, so the same 46.85 ps bounds the spread
+at FF, where hold is checked. No budget is set for the spread between the
+leaves of one gate. The scan chains follow the gate groups
+(``doc/scan.rst``), so that a chain changes group seldom, and hold repair
+covers the hops that remain: in run route_9, 9 hold buffers served chain
+hops between gate groups and 618 served hops under one gate
+(``runs/route_9_clock_hold_tables.txt``, table 1.1). No lock-up latch is
+used.
 
 Sign-off's port-register window for ASAP7 is 5% of the period, 46.85 ps
 for the clk ports and 93.7 ps for the ``ctrl_clk`` ports. The tree aims
@@ -563,6 +600,16 @@ every corner, because a chain that scales with the corner otherwise than
 the clk trunk meets it at one corner only, as the chain of run route_7 did.
 The flow balances at SS and FF, and TT lies between them.
 
+The two trees share no clock path inside the block, so a path between the
+domains also carries the derates on both whole insertion delays, as a port
+path does, and the 28 ps of uncertainty between the clocks. At a clk mean
+of 337.8 ps at FF a crossing needs 67.5 ps of data delay for hold with equal
+means, and up to 88.5 ps at the 20 ps offset; setup at SS has over 700 ps of
+room (``doc/design_review.rst``, C3). The flow's hold repair buffers the
+short crossings, and their buffers count with the others: in run route_9,
+37 hold buffers on 35 chains, and the worst crossing held +8.0 ps at FF
+after extraction.
+
 Sign-off limits every clock pin to 60 ps at TT. The library's buffer tables
 give slews at SS 1.4 to 1.6 times those at TT, but the wire's share of the
 slew does not scale. In run route_7 the worst routed pin read 62.4 ps at SS
@@ -574,6 +621,16 @@ TT by the ratio of run route_4.
 
 9.3 Setup and hold on the input ports
 -------------------------------------
+
+Every port budget, input and output, counts from a reference register of
+its clock: the leaf and digest ports from the clk register, and the south
+ports (AXI4-Lite, BIST and scan) from the ``ctrl_clk`` register, each
+nearest the mean arrival at every corner (``constraints/interfaces.sdc``).
+An output such as ``leaf_ready`` (610 ps of output delay) therefore keeps
+the period less its budget, less the reference's lead over its launch
+register and the uncertainty, for clock-to-Q and wire to its pin, about
+236 ps at SS (``doc/design_review.rst``, C6). It pays the derates on the
+two clock paths, not the whole insertion delay. Sign-off times every port in every mode at SS, TT and FF.
 
 The input delays of the leaf and digest ports count from a reference
 register, the clk register nearest the mean arrival at every corner, as
@@ -667,8 +724,11 @@ The following points of the tree are not designed, or not checked:
   (run cts_8), where the two-corner session on that database reads
   -13.1 ps. No run record explains the difference.
 * The tree with the far-leaf buffers, the 80 um feed, the input lead and
-  the port hold step has figures up to global routing only (run route_8,
-  section 2). No extracted or signed-off figure exists for it.
+  the port hold step was first signed off in run route_9 (section 9.2). Its
+  skew at SS is 132.0 ps against about 50 ps.
+* The minimum input delay of the leaf and digest inputs is taken as 0 ps at
+  FF. The requirements state one input delay (610 ps); the channel's
+  minimum is not given.
 
 10 Resets
 =========

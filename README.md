@@ -32,6 +32,11 @@ against route_7's are in `runs/route_9.rst`, section 5, and in
 except where a row names route_9. The commits after bba39e8 change no input
 of a flow stage.
 
+Release 1.2 is commit 88527e6. Its `--release` sign-off on route_9's
+database, in a clean clone whose `make final` found every stage's inputs
+unchanged, ended SIGNOFF PASS with nothing open (29 checks, record among
+them; `runs/release_1.2_signoff.txt`), and `make check-final` passed there.
+
 Release 1.1 is commit a545a73: route_7's design, with the scan description
 and the integration notes brought to its netlist. Its `--release` sign-off
 on route_7's database ended SIGNOFF PASS with nothing open
@@ -200,12 +205,20 @@ Work towards release 1.2 on this branch, after release 1.1:
   - skew over 50 ps (132.0 ps at SS in route_9);
   - fewer than 3,000 hold buffers (both listed in `doc/release.rst`,
     section 1.4, with the best figures and the attempts);
-  - the chain transitions on route_9's final database; its hold and skew
-    breakdowns and hold correlation are in
+  - the chain transitions on route_9's final database (not run to the
+    end); its hold and skew breakdowns and hold correlation are in
     `runs/route_9_clock_hold_tables.txt` (estimate optimistic by up to
-    13.4 ps at FF in func, 15.7 in scan_shift), not yet read further;
-  - review findings C1 to C7 (`doc/design_review.rst`, section 4), none
-    closed.
+    13.4 ps at FF in func, 15.7 in scan_shift);
+  - hold at FF in the scan modes is +0.7 ps, on the scan input
+    `scan_in[15]` to its chain head, less than that loss.
+- Review findings C1 to C7 (`doc/design_review.rst`, section 4) were read
+  on route_9's final database and are closed; the skew and the scan
+  input's thin hold stay open as above. The specification's sections 9.2
+  to 9.4 carry route_9's figures and the budgets that the findings asked
+  for.
+- Of route_9's 4,026 resizer hold buffers, 2,145 stand on SRAM pins (the
+  macro view's input hold) and 1,010 on input ports; 9 serve chain hops
+  between gate groups (`runs/route_9_clock_hold_tables.txt`, table 1.1).
 - `doc/pins.rst`, `doc/pins.csv` and the integration notes' pin section now
   come from route_9's final database: the leaf input registers stand a
   median of 8.4 um from their pins, 90% within 10.1 um, at most 12.8 um.

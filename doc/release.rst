@@ -102,10 +102,12 @@ section 9.2)           (``runs/cts_8.rst`` section 11; 51.3 at the tree stage),
                        balance.
 Fewer than 3,000       4,554 on route_9's final database (4,026 from the resizer, 528
 hold buffers           from the port step). Route_8 4,162 and trial T2 4,245 at global
-                       route, T9 4,690, route_7 9,713. Limited by the skew above on
-                       scan-shift paths between gate groups
-                       (``runs/route_7_clock_hold.rst``) and by the input ports'
-                       window (``doc/design_review.rst``, C4).
+                       route, T9 4,690, route_7 9,713. Limited by the SRAM pins,
+                       whose macro view asks for up to 50 ps of input hold (2,145
+                       of the 4,026), and by the input ports (1,010, and the 528
+                       of the port step); 9 serve chain hops between gate groups
+                       and 618 hops under one gate
+                       (``runs/route_9_clock_hold_tables.txt``, table 1.1).
 =====================  ==============================================================
 
 * Hold at FF in the scan modes is +0.7 ps.
@@ -113,7 +115,9 @@ hold buffers           from the port step). Route_8 4,162 and trial T2 4,245 at 
   the worst 100 hold endpoints at FF in func, and 15.7 ps in scan_shift
   (``runs/route_9_clock_hold_tables.txt``); the chain transitions on
   route_9's final database were not run to the end.
-* Review findings C1 to C7 (``doc/design_review.rst``, section 4).
+* Review findings C1 to C7 (``doc/design_review.rst``, section 4) were
+  read on route_9's final database after the release and are closed; the
+  skew and the scan input's hold at FF remain as above.
 
 2 Release 1.1
 =============

@@ -113,8 +113,10 @@ hold buffers           from the port step). Route_8 4,162 and trial T2 4,245 at 
 * Hold at FF in the scan modes is +0.7 ps.
 * The estimate was more optimistic than extraction by up to 13.4 ps on
   the worst 100 hold endpoints at FF in func, and 15.7 ps in scan_shift
-  (``runs/route_9_clock_hold_tables.txt``); the chain transitions on
-  route_9's final database were not run to the end.
+  (``runs/route_9_clock_hold_tables.txt``). The chain transitions on
+  route_9's final database (``runs/route_9_chain_transitions_ff.txt``)
+  read 86 hops between gate groups with 9 hold buffers, and 689 hold
+  buffers on hops within groups.
 * Review findings C1 to C7 (``doc/design_review.rst``, section 4) were
   read on route_9's final database after the release and are closed; the
   skew and the scan input's hold at FF remain as above.

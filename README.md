@@ -205,10 +205,15 @@ Work towards release 1.2 on this branch, after release 1.1:
   - skew over 50 ps (132.0 ps at SS in route_9);
   - fewer than 3,000 hold buffers (both listed in `doc/release.rst`,
     section 1.4, with the best figures and the attempts);
-  - the chain transitions on route_9's final database (not run to the
-    end); its hold and skew breakdowns and hold correlation are in
+  - route_9's hold and skew breakdowns and hold correlation are in
     `runs/route_9_clock_hold_tables.txt` (estimate optimistic by up to
-    13.4 ps at FF in func, 15.7 in scan_shift);
+    13.4 ps at FF in func, 15.7 in scan_shift). Its chain transitions at
+    FF in scan_shift (`runs/route_9_chain_transitions_ff.txt`, from
+    `scripts/chain_transitions.tcl` with sign-off's parasitics): 86 of
+    10,716 chain hops cross gate groups, with 9 hold buffers and a worst
+    hold of +11.5 ps; the hops within groups have skew from -42.2 to
+    +38.8 ps (90% within 1.6 ps), 689 hold buffers and a worst hold of
+    +5.2 ps;
   - hold at FF in the scan modes is +0.7 ps, on the scan input
     `scan_in[15]` to its chain head, less than that loss.
 - Review findings C1 to C7 (`doc/design_review.rst`, section 4) were read

@@ -8,8 +8,8 @@ poseidon_engine releases
 1.1 Commit and verdict
 ----------------------
 
-Release 1.2 of ``poseidon_engine`` is the commit that adds this section.
-It is the design that run route_9 signed off (``runs/route_9.rst``): one
+Release 1.2 of ``poseidon_engine`` is commit 88527e6 of this repository,
+with this note added in later commits. It is the design that run route_9 signed off (``runs/route_9.rst``): one
 ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` of commit bba39e8 with an
 empty home folder, on a clone whose stage inputs were unchanged since a
 clean clone of dd6ac5c built to placement, and whose tree stage ran on
@@ -19,9 +19,22 @@ hand-off check passed, and the run exited with status 0 at 04:16 UTC on
 2026-12-29. The commits after bba39e8 change no input of a flow stage: they
 change the records, the documents, the pin table generated from route_9's
 final database and, for a time, ``signoff/pending``, whose two rows of the
-project's own the locked pending list does not admit (section 1.4); the
-file is empty again, as at bba39e8. No ``--release`` sign-off of the
-release commit has been run.
+project's own the locked pending list does not admit (section 1.4). Commit
+dc36e1a, which first recorded this release, held them and fails the lock
+check; 88527e6 empties the file again, as at bba39e8.
+
+The release sign-off, ``signoff run signoff/poseidon_engine.toml --release
+-j 12``, ran on a clean clone of commit 88527e6 whose ``build/flow`` was
+route_9's, with an empty home folder and the locked files beside the
+clone. ``make final`` in that clone first found every stage's inputs
+unchanged since route_9's databases. The sign-off ran from 07:34 to 08:11
+UTC on 2026-12-29 and ended **SIGNOFF PASS** with nothing open: 29 checks
+passed, record among them, and frozen, antenna, rebuilt, levels and faults
+had nothing to judge (``runs/release_1.2_signoff.txt``). ``make
+check-final`` in the same clone, on the same database and the release
+sign-off's parasitics, passed: cell counts, the scan flush against the
+committed ``doc/scan_chains.txt``, and the clock check in all four modes at
+SS, TT and FF.
 
 1.2 Changes since release 1.1
 -----------------------------
@@ -89,18 +102,24 @@ section 9.2)           (``runs/cts_8.rst`` section 11; 51.3 at the tree stage),
                        balance.
 Fewer than 3,000       4,554 on route_9's final database (4,026 from the resizer, 528
 hold buffers           from the port step). Route_8 4,162 and trial T2 4,245 at global
-                       route, T9 4,690, route_7 9,713. Limited by the skew above on
-                       scan-shift paths between gate groups
-                       (``runs/route_7_clock_hold.rst``) and by the input ports'
-                       window (``doc/design_review.rst``, C4).
+                       route, T9 4,690, route_7 9,713. Limited by the SRAM pins,
+                       whose macro view asks for up to 50 ps of input hold (2,145
+                       of the 4,026), and by the input ports (1,010, and the 528
+                       of the port step); 9 serve chain hops between gate groups
+                       and 618 hops under one gate
+                       (``runs/route_9_clock_hold_tables.txt``, table 1.1).
 =====================  ==============================================================
 
 * Hold at FF in the scan modes is +0.7 ps.
 * The estimate was more optimistic than extraction by up to 13.4 ps on
   the worst 100 hold endpoints at FF in func, and 15.7 ps in scan_shift
-  (``runs/route_9_clock_hold_tables.txt``); the chain transitions on
-  route_9's final database were not run to the end.
-* Review findings C1 to C7 (``doc/design_review.rst``, section 4).
+  (``runs/route_9_clock_hold_tables.txt``). The chain transitions on
+  route_9's final database (``runs/route_9_chain_transitions_ff.txt``)
+  read 86 hops between gate groups with 9 hold buffers, and 689 hold
+  buffers on hops within groups.
+* Review findings C1 to C7 (``doc/design_review.rst``, section 4) were
+  read on route_9's final database after the release and are closed; the
+  skew and the scan input's hold at FF remain as above.
 
 2 Release 1.1
 =============

@@ -5,24 +5,28 @@ Hold repair with the kit's hold buffers (route_10)
 1 Setup
 =======
 
-Run route_10 is one ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` of
-commit c1c7367 with an empty home folder and a copy of the locked files
-beside the clone. The clone was made from ab84b7f and brought to c1c7367 by
-``git checkout``. Its ``build/flow`` is a copy of run route_9's, whose stages
-up to placement come from a clean clone of dd6ac5c (``runs/route_9.rst``,
-section 1); the clone's source files were dated before the copied results,
-so that the flow's own make did not rebuild them, and ``make signoff``
-found the contents of every placement input unchanged. The tree stage,
-global routing, detailed routing, the final stage and sign-off ran from
-08:16 UTC on 2026-12-29.
+Run route_10 is one ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` on a
+clean clone of commit 2caf68b, with an empty home folder and a copy of the
+locked files beside the clone, every stage built from synthesis. It started
+at 14:29 UTC on 2026-12-29 with no other flow run on the machine. The
+commits from c1c7367 to 2caf68b change only this record.
 
-Two earlier starts stopped in the tree stage:
+Synthesis, the floorplan and placement took 21 minutes (14:30 to 14:50
+UTC), the tree stage 13 minutes (14:50 to 15:03), global routing 16 minutes
+(15:03 to 15:19), and detailed routing started at 15:19.
 
-* ab84b7f at 12 threads, 07:39: ``set_dont_use`` takes no value, and the
-  stage stopped with STA-0565 after the setup repair. c1c7367 uses
-  ``unset_dont_use``.
+Three earlier starts did not reach sign-off:
+
+* ab84b7f at 12 threads, 07:39 UTC, on a copy of route_9's ``build/flow``:
+  ``set_dont_use`` takes no value, and the stage stopped with STA-0565
+  after the setup repair. c1c7367 uses ``unset_dont_use``.
 * c1c7367 at 12 threads, 08:15: stopped by hand after a minute, to pin the
-  run at 14 threads while no other run used the machine.
+  run at 14 threads.
+* c1c7367 at 14 threads, 08:16, on the same copy of route_9's build (whose
+  stages up to placement came from a clean clone of dd6ac5c): it ran the
+  tree stage and global routing and was in detailed routing's first pass
+  when the machine was replaced and its build folder lost. Its figures to
+  global routing equal this run's in every digit of section 3.
 
 2 Cause and change
 ==================
@@ -87,3 +91,122 @@ The clock check on the global route's estimate (func) passes: clk skew
 SRAM pins within 72.2 ps at SS; ``ctrl_clk`` mean -10.1, -0.7 and +3.2 ps
 from clk's at SS, TT and FF; leaf port registers within 21.1 ps of the
 mean; worst clock-network pin 54.5 ps at TT and 64.2 ps at SS.
+
+4 Detailed routing
+==================
+
+Detailed routing ran from 15:19 to 16:31 UTC with 14 threads, 1 h 11 min 46 s
+in the router (peak 33.6 GB), with no other run on the machine. Its passes,
+against route_9's (12 threads, beside other runs):
+
+=========  ====================  ==================  ===================  ==================
+Pass       route_10 violations   route_10 time       route_9 violations   route_9 time
+=========  ====================  ==================  ===================  ==================
+0          30,888                16 min 2 s          30,948               39 min 57 s
+1          5,584                 23 min 56 s         5,075                65 min 22 s
+2          4,226                 16 min 53 s         4,237                41 min 41 s
+3          165                   11 min 45 s         185                  29 min 37 s
+4          13                    1 min 50 s          7                    4 min 36 s
+5, 6       1, 1                  15 s, 12 s          1, 1                 45 s, 36 s
+7          0                     47 s                0                    3 min 1 s
+=========  ====================  ==================  ===================  ==================
+
+The violations follow route_9's pass by pass; the time does not, and the
+difference is the machine's load and the thread count, which these two runs
+do not separate.
+
+5 Sign-off
+==========
+
+The final stage (16:31 to 16:42 UTC) and the sign-off followed. The
+sign-off (``signoff run signoff/poseidon_engine.toml -j 14 --record``) ended
+**SIGNOFF PASS**: 28 checks passed, none failed or pending, and frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge (record
+wrote its 17 figures to ``runs/signoff.csv``). ``check-reset``,
+``check-final`` (cell counts, the scan flush of 24 chains against the
+committed ``doc/scan_chains.txt``, and ``scripts/check_clocks.tcl`` in all
+four modes at SS, TT and FF on sign-off's parasitics) and the hand-off
+checks passed (Liberty models within 0.97, 0.93 and 0.96 ps of the block at
+SS, TT and FF), and ``make signoff`` exited with status 0 at 17:05 UTC.
+The check lines are in ``runs/route_10_signoff.txt``.
+
+Route_10 against route_9 (release 1.2) and route_7 (release 1.1), on the
+final databases, sign-off's figures unless the row names
+``check_clocks.tcl`` (func), ``check_counts.py`` or
+``port_hold_slack.tcl``:
+
+===========================================  =====================  =====================  =====================
+Item                                         route_7                route_9                route_10
+===========================================  =====================  =====================  =====================
+Setup, func, SS / TT / FF (ps)               +12.2 / +107.5 /       +7.0 / +102.5 /        +11.6 / +102.7 /
+                                             +152.4                 +148.7                 +150.1
+Hold, func, SS / TT / FF (ps)                +17.5 / +5.2 / +1.1    +21.0 / +12.5 / +5.2   +18.7 / +10.7 / +5.1
+Hold, scan modes, FF (ps)                    +1.1                   +0.7                   +5.1
+Worst hold at FF, scan modes                 ``leaf_valid`` to      ``scan_in[15]`` to     ``const_wdata[28]`` to
+                                             ``queue_write``        its chain head         ``bank_wdata[28]``
+Input ports' worst hold at FF, func          +1.1                   +5.2                   +14.7 (``leaf_valid``)
+(port_hold_slack.tcl, ps)
+Scan inputs' worst hold at FF, scan_shift    n.r.                   +0.7                   +12.8 (``scan_in[16]``)
+(ps)
+clk skew SS / TT / FF (check_clocks.tcl,     181.1 / n.r. / n.r.    132.0 / 97.3 / 77.2    134.2 / 99.4 / 79.1
+ps)
+clk mean insertion SS / TT / FF (ps)         n.r.                   544.1 / 395.6 / 309.4  543.1 / 394.8 / 308.8
+SRAM clock pins SS (check_clocks.tcl, ps)    141.5                  69.3                   68.0
+ctrl_clk mean less clk SS / TT / FF (ps)     +24.1 / n.r. / -13.6   -18.3 / -8.8 / -4.0    -16.3 / -6.5 / -1.5
+Port registers, worst from the mean, SS      +28.1                  -16.8 (leaf),          -17.8 (leaf),
+(ps)                                                                -15.7 (digest)         -14.6 (digest)
+Register clock pins' slew, TT (sign-off,     35.5                   35.5                   33.8
+ps)
+Worst clock-network pin, TT / SS (ps)        55.6 / 62.4            51.7 / 61.1            53.8 / 63.4
+Standard cells (check_counts.py)             82,843                 77,920                 76,193
+Hold buffers: resizer's (named hold*),       9,713                  4,026 + 528 = 4,554    1,855 + 987 = 2,842
+and the port step's, by its logs
+Repair buffers / clock-tree cells            3,428 / 1,572          3,633 / 1,606          3,621 / 1,604
+Logic cells (check_counts.py)                n.r.                   57,825                 58,283
+Standard-cell area (um2)                     11,278.2               10,965.0               10,885.7
+Utilization (check_counts.py)                57.2%                  56.3%                  56.0%
+SLVT share                                   16.0%                  17.3%                  17.7%
+Power at TT over the bench workload (mW)     73.8                   73.55                  73.55
+Wire (um) / vias                             713,467 / n.r.         711,460 / 891,011      711,207 / 879,726
+IR drop, worst rail                          1.39%                  1.45%                  1.45%
+===========================================  =====================  =====================  =====================
+
+"n.r." marks a figure that the run's record does not give. The hold
+buffers fall from 4,554 to 2,842, under the target of 3,000: the resizer's
+from 4,026 ``BUFx2`` to 1,683 ``HB4xp67`` and 172 cells that the flow's
+later repair sized to ``BUFx4`` SLVT, while the port step's rise from 528
+to 987, since ``HB4xp67`` does not fit the input ports' setup room at SS
+(section 3). The standard cells fall by 1,727 and their area by 79.3 um2;
+the power does not move (59.0 mW of the 73.55 are the macros'). Hold at FF
+in the scan modes rises from +0.7 to +5.1 ps, and the scan inputs from
++0.7 to +12.8 ps. The tree is route_9's, and its figures move by up to
+2.5 ps.
+
+The input-port rows come from ``scripts/port_hold_slack.tcl`` in one-corner
+sessions at FF on the final database with sign-off's parasitics, in each of
+the four modes (the leaf and AXI ports read alike in all four, +14.7 and
++15.1 ps; the scan inputs and ``bist_mode`` are timed in the scan modes
+only). With ``PORT_GROUPS="leaf_* nosuch_*"`` the script printed FAIL for
+the unmatched group and exited 1. Route_9's rows are its sign-off's worst
+port paths, not this script's.
+
+6 Open
+======
+
+* clk skew 134.2 ps at SS against about 50 ps: the tree is route_9's, and
+  the latest register is again ``u_state_unit/u_adder.operand_propagate``,
+  below the global route's repeaters of ``u_adder.operand_clk``. Listed in
+  ``doc/release.rst``.
+* The scan inputs: the port step left every scan head at 31.0 ps or more
+  on the global route's estimate, and extraction reads +12.8 ps at FF on
+  ``scan_in[16]``, a loss of at least 18.2 ps, more than the 15.7 ps that
+  route_9's comparison showed on its worst scan_shift endpoints. The port
+  target of the hold-margin work (no port path at FF with less margin than
+  the loss between estimate and extraction) is met on the leaf, digest and
+  AXI ports (+14.7 ps against 13.4 ps in func) and missed on the scan
+  inputs (+12.8 against 15.7 ps in scan_shift). Why the scan
+  heads lose more is not traced; the correlation tables of route_9
+  (``scripts/clock_hold_tables.py``) were not rerun on this database.
+* The worst hold at FF is +5.1 ps on ``u_control_regs/const_wdata[28]`` to
+  ``u_round_sequencer/bank_wdata[28]``, a ``ctrl_clk`` to clk path, with
+  ``ctrl_clk`` 1.5 ps ahead of clk at FF. It was not read further.

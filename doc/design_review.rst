@@ -441,7 +441,10 @@ extracted parasitics: sign-off itself (``runs/release_1.2_signoff.txt``),
 ``scripts/check_clocks.tcl`` in all four modes at SS, TT and FF, the scan
 flush of ``make check-final``, and the hold breakdowns of
 ``runs/route_9_clock_hold_tables.txt``. The following table gives what they
-read and the state of each finding.
+read and the state of each finding. Run route_10 (release 1.3), with the
+same tree, reads +5.1 ps of hold at FF in the scan modes and +12.8 ps on
+the scan inputs (``scripts/port_hold_slack.tcl``, run route_10, section 5);
+its skew is 134.2 ps at SS.
 
 +------+--------------------------------------------------------------------+----------------------------------------------+
 | ID   | Route_9, final database                                            | State                                        |
@@ -452,7 +455,7 @@ read and the state of each finding.
 |      | (route_7: 4,906); under one gate: 618. check_clocks skew/clk/      | lock-up latch was added. Section 9.2 now     |
 |      | func/ss 132.0 ps, skew/clk/scan_shift/ff 77.2 ps. The scan flush   | states the skew at FF and between the leaves |
 |      | shifted every chain on the final netlist and passed.               | of one gate. The skew itself stays open      |
-|      |                                                                    | (``doc/release.rst``, section 1.4), and so   |
+|      |                                                                    | (``doc/release.rst``, section 2.4), and so   |
 |      |                                                                    | does the scan input's +0.7 ps.               |
 +------+--------------------------------------------------------------------+----------------------------------------------+
 | C2   | ``ctrl_clk`` mean less clk's: -18.3 / -8.8 / -4.0 ps at SS / TT /  | Closed: within 20 ps at every corner. The    |

@@ -2,10 +2,118 @@
 poseidon_engine releases
 ########################
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Commit and verdict
+----------------------
+
+Release 1.3 of ``poseidon_engine`` is commit 2f410f4 of this repository,
+with this note added in later commits. It is the design that run route_10
+signed off (``runs/route_10.rst``): one ``make signoff THREADS=14
+SIGNOFF_ARGS=--record`` on a clean clone of commit 2caf68b with an empty
+home folder and the locked files beside the clone, every stage built from
+synthesis, from 14:29 to 17:05 UTC on 2026-12-29. It ended **SIGNOFF PASS**
+(28 checks passing, none failing or pending), every project check and
+hand-off check passed, and the run exited with status 0. The commits from
+2caf68b to 2f410f4 change no input of a flow stage: they bring in the
+records and documents of release 1.2, route_10's record and figures
+(``runs/signoff.csv``), and ``scripts/port_hold_slack.tcl``.
+
+The release sign-off, ``signoff run signoff/poseidon_engine.toml --release
+-j 14``, ran in route_10's clone, brought from 2caf68b to 2f410f4 by ``git
+checkout``, with an empty home folder and the locked files beside the clone.
+``make final`` there first found every stage's inputs unchanged since
+route_10's databases. The sign-off ran from 17:16 to 17:36 UTC on
+2026-12-29 and ended **SIGNOFF PASS** with nothing open: 29 checks passed,
+record among them (19 figures within 2% of ``runs/signoff.csv``), and
+frozen, antenna, rebuilt, levels and faults had nothing to judge
+(``runs/release_1.3_signoff.txt``). ``make check-final`` in the same clone,
+on the same database and the release sign-off's parasitics, passed: cell
+counts, the scan flush against the committed ``doc/scan_chains.txt``, and
+the clock check in all four modes at SS, TT and FF. ``make ci`` was not
+run on 2f410f4; it ran on 033a445 (README), and the commits between change
+only the tree and global-route stages, which it does not run, a report
+script and the records.
+
+1.2 Changes since release 1.2
+-----------------------------
+
+* Hold repair with the kit's hold buffers (``flow/hold_cells.tcl``, called
+  from ``flow/clock_repair.tcl`` and ``flow/route.tcl``): the resizer's
+  setup repair runs with the flow's list of cells, and its hold repair then
+  may use ``HB1xp67`` to ``HB4xp67``. It chose ``HB4xp67`` (about 35 ps at
+  FF for 0.102 um2) where route_9 used chains of ``BUFx2`` (about 14 ps) on
+  the SRAM pins, whose macro view asks for up to 50 ps of input hold.
+* The scan inputs join the port hold step (``flow/port_hold.tcl``) with a
+  margin of 31 ps, the flow's 15 ps and the 15.7 ps that route_9's worst
+  scan-shift endpoints lost from the global route's estimate to the
+  extraction, and no setup floor.
+* ``scripts/port_hold_slack.tcl``: the worst hold from each input-port
+  group in a one-corner session.
+
+The RTL, the testbench, the constraints, the floorplan, the pins, the
+scan chains and the clock tree are release 1.2's.
+
+1.3 Figures against release 1.2
+--------------------------------
+
+From sign-off's figures on the final databases unless the row names
+another source (``runs/route_10.rst``, section 5, has the whole table with
+release 1.1's column):
+
+=========================================  ===========================  ===========================
+Item                                       release 1.2 (route_9)        release 1.3 (route_10)
+=========================================  ===========================  ===========================
+Setup at SS, func                          +7.0 ps                      +11.6 ps
+Hold at FF, func / scan modes              +5.2 / +0.7 ps               +5.1 / +5.1 ps
+Scan inputs' hold at FF, scan_shift        +0.7 ps                      +12.8 ps (``port_hold_slack.tcl``)
+Hold buffers, resizer's and port step's    4,026 + 528 = 4,554          1,855 + 987 = 2,842
+Standard cells (``check_counts.py``)       77,920                       76,193
+Standard-cell area                         10,965.0 um2                 10,885.7 um2
+Power at TT over the bench workload        73.55 mW                     73.55 mW
+clk skew at SS (``check_clocks.tcl``)      132.0 ps                     134.2 ps
+SRAM clock pins at SS                      69.3 ps                      68.0 ps
+ctrl_clk mean less clk, SS / TT / FF       -18.3 / -8.8 / -4.0 ps       -16.3 / -6.5 / -1.5 ps
+Worst clock-network pin, TT / SS           51.7 / 61.1 ps               53.8 / 63.4 ps
+Wire                                       711,460 um                   711,207 um
+=========================================  ===========================  ===========================
+
+1.4 Open
+--------
+
+The hold-buffer target (fewer than 3,000) is met: 2,842. One target of
+the specification is still missed, and stands here rather than in
+``signoff/pending``, whose rows the lock admits only when their reason
+starts with 'tool:' (section 2.4):
+
+=====================  ==============================================================
+Target                 Figure, attempts and limit
+=====================  ==============================================================
+clk skew about 50 ps   134.2 ps on route_10's final database, 132.0 on route_9's,
+at SS (specification   with the same tree. On the global route's estimate: trial T7
+section 9.2)           74.8 ps (``runs/cts_8.rst`` section 11; 51.3 at the tree
+                       stage), route_8 94.8, trial T9 99.0, route_9 140.4, route_10
+                       141.8. Limited by uneven builder branches below the gates,
+                       far-leaf levels, and the repeaters that the global route's
+                       slew needs after the balance.
+=====================  ==============================================================
+
+* The scan inputs lost at least 18.2 ps from the global route's estimate
+  (31.0 ps or more) to extraction (+12.8 ps at FF on ``scan_in[16]``); the
+  leaf, digest and AXI inputs hold +14.7 ps or more at FF. Why the scan
+  heads lose more than route_9's worst scan-shift endpoints (15.7 ps) is not
+  traced.
+* The worst hold at FF in every mode is +5.1 ps, on the ``ctrl_clk`` to clk
+  path ``u_control_regs/const_wdata[28]`` to
+  ``u_round_sequencer/bank_wdata[28]``; not read further.
+* The hold and skew breakdowns and the estimate-to-extraction correlation
+  (``scripts/clock_hold_tables.py``) were not rerun on route_10's database.
+
+2 Release 1.2
+=============
+
+2.1 Commit and verdict
 ----------------------
 
 Release 1.2 of ``poseidon_engine`` is commit 88527e6 of this repository,
@@ -19,7 +127,7 @@ hand-off check passed, and the run exited with status 0 at 04:16 UTC on
 2026-12-29. The commits after bba39e8 change no input of a flow stage: they
 change the records, the documents, the pin table generated from route_9's
 final database and, for a time, ``signoff/pending``, whose two rows of the
-project's own the locked pending list does not admit (section 1.4). Commit
+project's own the locked pending list does not admit (section 2.4). Commit
 dc36e1a, which first recorded this release, held them and fails the lock
 check; 88527e6 empties the file again, as at bba39e8.
 
@@ -36,7 +144,7 @@ sign-off's parasitics, passed: cell counts, the scan flush against the
 committed ``doc/scan_chains.txt``, and the clock check in all four modes at
 SS, TT and FF.
 
-1.2 Changes since release 1.1
+2.2 Changes since release 1.1
 -----------------------------
 
 * Pins (``flow/pins.tcl``): the leaf and digest pins spread along their
@@ -57,7 +165,7 @@ SS, TT and FF.
 * Clock-network slew repaired on the global route's estimate
   (``flow/clock_slew_grt.tcl``).
 
-1.3 Figures against release 1.1
+2.3 Figures against release 1.1
 -------------------------------
 
 =========================================  ===========================  ===========================
@@ -80,7 +188,7 @@ IR drop                                    1.39% VSS, 1.20% VDD         1.45% (w
 Routing, DRC, LVS                          Clean                        Clean
 =========================================  ===========================  ===========================
 
-1.4 Open
+2.4 Open
 --------
 
 Two targets of the specification are missed. They are not rows of
@@ -121,10 +229,10 @@ hold buffers           from the port step). Route_8 4,162 and trial T2 4,245 at 
   read on route_9's final database after the release and are closed; the
   skew and the scan input's hold at FF remain as above.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Commit and verdict
+3.1 Commit and verdict
 ----------------------
 
 Release 1.1 of ``poseidon_engine`` is commit a545a73 of this repository,
@@ -144,7 +252,7 @@ It ran from 04:44 to 05:29 UTC on 2026-12-28 and ended **SIGNOFF PASS** with
 nothing open: 29 checks passed, record among them, and frozen, antenna,
 rebuilt, levels and faults had nothing to judge. Its
 summary is in ``runs/release_1.1_signoff.txt``, and its checks are given
-in section 2.5. ``make check-final`` in the same clone, on the same
+in section 3.5. ``make check-final`` in the same clone, on the same
 database and the release sign-off's parasitics, passed: cell counts, the
 scan flush against the committed ``doc/scan_chains.txt``, and the clock
 check in all four modes at SS, TT and FF.
@@ -175,7 +283,7 @@ Cells                     82,843 standard cells, 57.2% utilization, 16.0% SLVT
 Routing, DRC, LVS         Clean
 ========================  ============================================================
 
-2.2 Changes since release 1.0
+3.2 Changes since release 1.0
 -----------------------------
 
 Release 1.0 (commit 52223e2) came from run route_4, whose sign-off failed
@@ -238,7 +346,7 @@ changes that closed them, and the others since, are as follows.
   It now runs plain pdr with z3 for the trace: four runs passed in 69 to
   96 s, and it fails on the edited copy of the RTL.
 
-2.3 Listed weaknesses
+3.3 Listed weaknesses
 ---------------------
 
 The release is signed off, with the following weaknesses, all from route_7.
@@ -268,7 +376,7 @@ The release is signed off, with the following weaknesses, all from route_7.
   draws them, and 55,382 markers lie in 17 rules that stock blocks break
   too, which sign-off does not judge.
 
-2.4 The ECO stage
+3.4 The ECO stage
 -----------------
 
 ``make eco`` (``flow/eco.tcl``) is a repair round on the routed database
@@ -280,11 +388,11 @@ on route_3's (497 cells added). Its detailed route on route_3's database
 reported 1,289,377 violations a third into its first pass and was stopped
 (``runs/route_3.rst``, section 8), and the cause has not been found. The
 stage is therefore not part of ``make signoff``, and the final stage takes
-the routed database. The threshold-voltage ECO of section 2.2, which
+the routed database. The threshold-voltage ECO of section 3.2, which
 changes no wire, is the only repair on the routed database in this
 release.
 
-2.5 Release sign-off
+3.5 Release sign-off
 --------------------
 
 The checks of the release sign-off are given in the following table,
@@ -329,7 +437,7 @@ faults       n/a     0 of 0        0
 record       pass    19 of 19      0
 ===========  ======  ============  =======
 
-2.6 Tests and CI
+3.6 Tests and CI
 ----------------
 
 The test command is ``make ci`` (``.ci/run``). Trials of ``.ci/run`` on
@@ -350,7 +458,7 @@ commit 6701bbb released ``scan_enable`` for its measurement, and then
 passed in all four modes (``runs/route_6.rst``, section 6). In route_7
 every project check passed within its ``make signoff``.
 
-2.7 Tools
+3.7 Tools
 ---------
 
 The release was built and checked with the tools in the following table.
@@ -369,10 +477,10 @@ KLayout, with its Python module        0.30.8
 Python                                 3.11.7, with ``model/requirements.txt``
 =====================================  ==========================================
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Commit and verdict
+4.1 Commit and verdict
 ----------------------
 
 Release 1.0 of ``poseidon_engine`` is commit 52223e2 of this repository,
@@ -397,7 +505,7 @@ the frozen BIST controller. The release goes out from the route_4 final
 database, which has no router, deck or LVS error, meets hold in every mode
 and corner, and meets every electrical and IR limit.
 
-3.2 Open items
+4.2 Open items
 --------------
 
 The rows of ``signoff/pending`` at the release, each with its figure from
@@ -427,7 +535,7 @@ bench_bist_reset_exit      The run fails on the frozen RTL. A core reset that en
 The ECO stage's rerouting (``runs/route_3.rst``, section 8) is also still
 broken, so no repair on the routed database was possible.
 
-3.3 Sign-off of the release
+4.3 Sign-off of the release
 ---------------------------
 
 The checks of the route_4 sign-off are given in the following table
@@ -475,7 +583,7 @@ faults       n/a     0 of 0        0
 record       n/a     0 of 0        0      
 ===========  ======  ============  =======
 
-3.4 Tools
+4.4 Tools
 ---------
 
 The release was built and checked with the tools in the following table.

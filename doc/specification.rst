@@ -556,6 +556,16 @@ registers, ``u_state_unit/u_adder.operand_propagate``, sit below two of the
 repeaters that global routing adds for the clock-pin slew after the tree is
 balanced (run route_9, section 2).
 
+Run route_10, release 1.3, keeps this tree and changes only the hold
+repair's cells. On its final database, read the same way (run route_10,
+section 5): clk skew 134.2 ps at SS, 99.4 ps at TT, 79.1 ps at FF;
+insertion delay 543.1, 394.8 and 308.8 ps; port registers -17.8 ps (leaf)
+and -14.6 ps (digest) at SS; ``ctrl_clk`` -16.3, -6.5 and -1.5 ps from clk;
+SRAM clock pins 68.0 ps at SS; clock-pin slew at most 53.8 ps at TT and
+63.4 ps at SS (3 pins over 60 ps there, none over 75 ps); register clock
+pins at most 33.8 ps at TT (sign-off). The skew is again the one budget
+missed.
+
 The skew budget comes from the port window. Sign-off holds every register
 on a port path within 5% of the period of the mean arrival at every corner,
 46.85 ps at 937 ps. The mean lies between the earliest and the latest

@@ -81,12 +81,14 @@ Global route: clock repeaters               10                      8
 Global route: overflow                      0                       0
 ==========================================  ======================  ======================
 
-On the global route, by ``scripts/check_counts.py``: 76,241 standard cells,
+The table's figures are this run's logs, which equal the earlier start's.
+On this run's global route, by ``scripts/check_counts.py``: 76,241 standard cells,
 1,855 hold buffers named by the resizer (1,683 ``HB4xp67`` and, at the end
 of the stage, 172 ``BUFx4`` SLVT) and 987 ``BUFx2`` from the port step, 2,842 in all (route_9: 4,554 on its final
 database), 56.1% utilization, 17.6% SLVT.
 
-The clock check on the global route's estimate (func) passes: clk skew
+The clock check on the global route's estimate (func), run on the earlier
+start's global-route database (section 1) and not on this run's, passes: clk skew
 141.8 ps at SS, 106.6 ps at TT, 86.0 ps at FF (route_9: 140.4 ps at SS);
 SRAM pins within 72.2 ps at SS; ``ctrl_clk`` mean -10.1, -0.7 and +3.2 ps
 from clk's at SS, TT and FF; leaf port registers within 21.1 ps of the

@@ -63,6 +63,9 @@ route_8 (stopped in drt)      6253ec2     grt        +30.0   n/r     +9.1      0
 route_9 (record below)        6253ec2     grt        +30.0   n/r     +10.7     0      n/a      n/r          n/r
 route_9                       6253ec2     drt        n/r     n/r     n/r       0      0        n/r          n/r
 route_9                       6253ec2     final      +7.0    0       +0.7      0      0        77,920       10,965
+route_10 (record below)       6253ec2     grt        +31.7   n/r     +9.2      0      n/a      76,241       n/r
+route_10                      6253ec2     drt        n/r     n/r     n/r       0      0        n/r          n/r
+route_10                      6253ec2     final      +11.6   0       +5.1      0      0        76,193       10,886
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -165,3 +168,12 @@ there, before the port buffers moved), clock-tree and global-route stages.
 Its final row is from its sign-off of record (hold at FF in func). route_7
 is one ``make signoff`` on a clean clone of commit 57f6ccf; the RTL column
 gives the RTL commit.
+
+The route_10 rows are one ``make signoff THREADS=14`` on a clean clone of
+commit 2caf68b (``runs/route_10.rst``). Its global-route row is the flow's
+own report: the resizer's setup repair ended at +31.7 ps against its 30 ps
+margin, and the hold figure is the input endpoints' worst after the port
+step; the cell count there is ``scripts/check_counts.py`` on the run's
+global-route database.
+Its final row is from its sign-off of record (hold at FF, the same in all
+four modes).

@@ -9,33 +9,38 @@ digest with its tree index out of the east edge. Constants sit in fifteen
 256x32 SRAMs loaded over AXI4-Lite, a March C- controller tests all 20 SRAMs,
 and every flop but the reset synchronizers is on one of 24 scan chains.
 
-<img src="runs/route_9.png" width="480" alt="Final routed database of run route_9, cells coloured by unit">
+<img src="runs/route_10.png" width="480" alt="Final routed database of run route_10, cells coloured by unit">
 
-Final database of run route_9 (217.0 x 166.3 um die): lanes 1 and 2
+Final database of run route_10 (217.0 x 166.3 um die): lanes 1 and 2
 orange and olive at the west, state unit blue in the middle, lane 0 red and
 the egress purple at the east, sequencer cyan, ingress green, control
 brown, BIST pink, SRAM wrappers and repair grey, macros hatched.
 
 ## Status
 
-The design is signed off, and release 1.2 is run route_9's design. Run
-route_9 (`runs/route_9.rst`) is one `make signoff THREADS=12
-SIGNOFF_ARGS=--record` of commit bba39e8 with an empty home folder, on a
-clone built from a clean clone of dd6ac5c whose stage inputs up to placement
-are unchanged since; its tree stage ran on 6a339d7, whose tree inputs
-bba39e8 leaves unchanged, and the run of record started from global
-routing. It ended **SIGNOFF PASS** (28 checks passing, none failing or
+The design is signed off, and release 1.3 is run route_10's design. Run
+route_10 (`runs/route_10.rst`) is one `make signoff THREADS=14
+SIGNOFF_ARGS=--record` on a clean clone of commit 2caf68b with an empty
+home folder, every stage built from synthesis (14:29 to 17:05 UTC on
+2026-12-29). It ended **SIGNOFF PASS** (28 checks passing, none failing or
 pending, in all four modes at SS, TT and FF), every project check and
-hand-off check passed, and the run exited with status 0. Route_9's figures
-against route_7's are in `runs/route_9.rst`, section 5, and in
-`doc/release.rst`. The table below still gives route_7's (release 1.1)
-except where a row names route_9. The commits after bba39e8 change no input
-of a flow stage.
+hand-off check passed, and the run exited with status 0. Its change against
+route_9 is the hold repair with the kit's hold buffers and the scan inputs
+in the port hold step (`flow/hold_cells.tcl`, `flow/port_hold.tcl`): 2,842
+hold buffers against route_9's 4,554. The table below gives route_10's
+figures except where a row names another run. The commits after 2caf68b
+change no input of a flow stage.
 
-Release 1.2 is commit 88527e6. Its `--release` sign-off on route_9's
-database, in a clean clone whose `make final` found every stage's inputs
-unchanged, ended SIGNOFF PASS with nothing open (29 checks, record among
-them; `runs/release_1.2_signoff.txt`), and `make check-final` passed there.
+Release 1.3 is commit 2f410f4, route_10's flow with its record. Its
+`--release` sign-off on route_10's database ended SIGNOFF PASS with nothing
+open (29 checks, record among them; `runs/release_1.3_signoff.txt`), and
+`make check-final` passed there (`doc/release.rst`, section 1.1).
+
+Release 1.2 is commit 88527e6: route_9's design (`runs/route_9.rst`), the
+clock tree rebuilt, the pins spread and the chains grouped by clock gate.
+Its `--release` sign-off on route_9's database ended SIGNOFF PASS with
+nothing open (29 checks, record among them;
+`runs/release_1.2_signoff.txt`), and `make check-final` passed there.
 
 Release 1.1 is commit a545a73: route_7's design, with the scan description
 and the integration notes brought to its netlist. Its `--release` sign-off
@@ -45,24 +50,24 @@ on route_7's database ended SIGNOFF PASS with nothing open
 
 ## Targets and results
 
-| Target | Specification | Result in route_9 | Source |
+| Target | Specification | Result in route_10 | Source |
 |---|---|---|---|
-| Clock, func and bist | 0.937 ns at SS, hold at FF | setup +7.0 ps at SS, +102.5 at TT, +148.7 at FF; hold +21.0 ps at SS, +12.5 at TT, +5.2 at FF | sign-off (slack) |
-| Scan modes | hold at every corner | hold +21.0 ps at SS, +12.5 at TT, +0.7 at FF | sign-off (slack) |
+| Clock, func and bist | 0.937 ns at SS, hold at FF | setup +11.6 ps at SS, +102.7 at TT, +150.1 at FF; hold +18.7 ps at SS, +10.7 at TT, +5.1 at FF | sign-off (slack) |
+| Scan modes | hold at every corner | hold +18.7 ps at SS, +10.7 at TT, +5.1 at FF; scan inputs +12.8 ps at FF (`port_hold_slack.tcl`) | sign-off (slack) |
 | Compression | at most 45,000 cycles | 38,376 cycles | sign-off (bench) |
 | Product time | at most 150 cycles | 131 cycles | sign-off (bench) |
 | Memory BIST | under 30,000 cycles | 10,252 cycles | sign-off (bench) |
 | Outline | die at most 36,096 um2, aspect 1.0 to 1.5 | 217.026 x 166.32 um, 36,096 um2, aspect 1.30 | sign-off (goals) |
-| Placed cells | about 50,000 planned, corrected to about 81,000 | 77,920 standard cells: 57,825 logic cells, 10,744 flops, 86 clock gates, 4,026 hold buffers from the resizer (the port hold step added 528 more, by its logs), 3,633 repair buffers, 1,606 clock-tree cells, besides 6,090 taps | `check_counts.py` |
-| Utilization | 52% at the start | 56.3% in the final database | `check_counts.py` |
-| Routing | M1 to M7, M8 and M9 power | 0 violations, 711,460 um on M2 to M7, 891,011 vias | sign-off (routing) |
-| DRC and LVS | no class of error beyond a stock block's | route_9: drc and lvs pass; route_7: drc 0 violations of 258 rules, lvs 0 shorts, 0 of 83,604 nets open | sign-off (drc, lvs) |
-| Electrical | slew, capacitance and fanout limits | route_9: all pins within limits; route_7: worst slew 0.294 ns at SS against 0.32 | sign-off (electrical) |
+| Placed cells | about 50,000 planned, corrected to about 81,000 | 76,193 standard cells: 58,283 logic cells, 10,744 flops, 86 clock gates, 1,855 hold buffers from the resizer (the port hold step added 987 more, by its logs: 2,842 in all, route_9 4,554), 3,621 repair buffers, 1,604 clock-tree cells, besides 6,090 taps | `check_counts.py` |
+| Utilization | 52% at the start | 56.0% in the final database | `check_counts.py` |
+| Routing | M1 to M7, M8 and M9 power | 0 violations, 711,207 um on M2 to M7, 879,726 vias | sign-off (routing) |
+| DRC and LVS | no class of error beyond a stock block's | route_10: drc and lvs pass; route_7: drc 0 violations of 258 rules, lvs 0 shorts, 0 of 83,604 nets open | sign-off (drc, lvs) |
+| Electrical | slew, capacitance and fanout limits | route_10: all pins within limits; route_7: worst slew 0.294 ns at SS against 0.32 | sign-off (electrical) |
 | Static IR drop | within 3% per rail | 1.45% on the worst rail, with the bump sources | sign-off (ir) |
 | Power | | 73.55 mW at TT over the bench workload (59.0 mW of it the macros') | sign-off (power) |
-| SLVT share | at most 35% | 17.3% | `check_counts.py` |
+| SLVT share | at most 35% | 17.7% | `check_counts.py` |
 | Scan | at most 24 chains of 500 | 24 chains (22 of 463 flops, 452 and 102); flush passes against `doc/scan_chains.txt` | `check_scan_flush.py` |
-| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | sign-off: register clock pins at most 35.5 ps at TT; own check (func, every mode alike): port registers within 16.8 ps of their mean at SS, 12.5 at TT, 10.8 at FF (window 46.85 ps), worst clock-network pin 51.7 ps at TT and 61.1 ps at SS (SDC limit 75 ps), clk skew 132.0 ps at SS (route_7: 181.1), SRAM clock pins within 69.3 ps, `ctrl_clk` within 18.3 ps of clk | sign-off (clocks), `check_clocks.tcl` |
+| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | sign-off: register clock pins at most 33.8 ps at TT; own check (func, every mode alike): port registers within 17.8 ps of their mean at SS, 13.7 at TT, 12.1 at FF (window 46.85 ps), worst clock-network pin 53.8 ps at TT and 63.4 ps at SS (SDC limit 75 ps), clk skew 134.2 ps at SS (route_9: 132.0, route_7: 181.1), SRAM clock pins within 68.0 ps, `ctrl_clk` within 16.3 ps of clk | sign-off (clocks), `check_clocks.tcl` |
 | Middle band | no cut above about 80% of its capacity | route_7: 70.6% of the M4 and M6 tracks at placement, 78% of the horizontal capacity at global routing | `band_cut.tcl`, `congestion_map.py` |
 | Equivalence to the RTL | | every compare point proved | sign-off (rtl, equiv) |
 | Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | sign-off (mutants) |
@@ -76,10 +81,11 @@ that the testbench run `bist_reset_exit` showed), the testbench (11 runs,
 all passing), the constraints of the four modes, the flow from RTL to GDS,
 the hand-off views and their checks (`doc/handoff.rst`), the integration
 notes (`doc/integration.rst`), the BIST and scan descriptions, and the
-sign-off above. `signoff/pending` is empty. Release 1.2's missed clock
-skew and hold-buffer targets are listed with their best figures and
-attempts in `doc/release.rst`, section 1.4: the pending list is locked with
-the testbench and admits no row of the project's own.
+sign-off above. `signoff/pending` is empty. The hold-buffer target (fewer
+than 3,000) is met by route_10 (2,842). The clock skew target (about 50 ps
+at SS) is missed (134.2 ps) and listed with its best figure and attempts in
+`doc/release.rst`, section 1.4: the pending list is locked with the
+testbench and admits no row of the project's own.
 
 Listed weaknesses of route_7 (release 1.1); route_9 changes them as the
 list after it says:
@@ -204,7 +210,8 @@ Work towards release 1.2 on this branch, after release 1.1:
 - Open after release 1.2:
   - skew over 50 ps (132.0 ps at SS in route_9);
   - fewer than 3,000 hold buffers (both listed in `doc/release.rst`,
-    section 1.4, with the best figures and the attempts);
+    section 2.4, with the best figures and the attempts; route_10 meets
+    the hold-buffer target, below);
   - route_9's hold and skew breakdowns and hold correlation are in
     `runs/route_9_clock_hold_tables.txt` (estimate optimistic by up to
     13.4 ps at FF in func, 15.7 in scan_shift). Its chain transitions at
@@ -227,6 +234,23 @@ Work towards release 1.2 on this branch, after release 1.1:
 - `doc/pins.rst`, `doc/pins.csv` and the integration notes' pin section now
   come from route_9's final database: the leaf input registers stand a
   median of 8.4 um from their pins, 90% within 10.1 um, at most 12.8 um.
+  Route_10's placement, pins and tree are route_9's; the pin table was not
+  regenerated from route_10's database.
+- Release 1.3, run route_10 (`runs/route_10.rst`): the resizer's hold repair
+  may use the kit's hold buffers `HB1xp67` to `HB4xp67`
+  (`flow/hold_cells.tcl`), and the scan inputs join the port hold step
+  with a margin of 31 ps.
+  - 2,842 hold buffers (1,683 `HB4xp67` and 172 sized to `BUFx4` from the
+    resizer, 987 `BUFx2` from the port step) against route_9's 4,554;
+    76,193 standard cells (77,920), 10,885.7 um2 (10,965.0).
+  - Hold at FF +5.1 ps in every mode (route_9: +0.7 in the scan modes);
+    the input ports hold +14.7 ps or more at FF, the scan inputs +12.8 ps
+    (`scripts/port_hold_slack.tcl`).
+  - The tree is route_9's: clk skew 134.2 ps at SS, still open.
+  - Open: the scan inputs lost at least 18.2 ps from the estimate to
+    extraction, more than the 15.7 ps of route_9's comparison, and the
+    cause is not traced; the worst hold at FF (+5.1 ps) is a `ctrl_clk` to
+    clk path; the hold and skew tables were not rerun on route_10.
 
 Not run or not checked: test pattern generation, fault coverage and
 capture simulation at block level (`doc/scan.rst`); power during the
@@ -240,8 +264,8 @@ are not part of `make ci`.
 
 `make place` (or `synth`, `floorplan`, `cts`, `route`, `final`) builds into
 `build/`. Each stage reruns when the content of its inputs changes, not
-their dates. Runs repeat exactly at a fixed thread count (`THREADS=12` for
-the run of record).
+their dates. Runs repeat exactly at a fixed thread count (`THREADS=14` for
+the run of record, route_10).
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 pytest suite, the four-state reset check, the eight proofs behind the
@@ -249,18 +273,22 @@ surviving mutants' reasons (`tests/formal/run.sh`), `signoff run
 signoff/poseidon_engine.toml --only lock,design,bench,mutants,coverage`,
 and, beside them, the flow through placement with `make early`, `make
 check` (floorplan and scan targets) and `make band-cut` (every vertical cut
-of the middle band within 80% of its M4 and M6 tracks). A trial of
-`.ci/run` on a clean clone of commit 1d2ce4a, with an empty home folder,
-passed in 49 minutes; the commits after it change only the clock-tree and global-route stages
-and the records, which `make ci` does not run.
+of the middle band within 80% of its M4 and M6 tracks). `make ci` on a
+clean clone of commit 033a445, with an empty home folder and the packages
+of `model/requirements.txt` installed, passed in 28 minutes (at low
+priority beside route_10's placement); the commits after it change only
+the clock-tree and global-route stages, a report script and the records,
+which `make ci` does not run.
 
 `make signoff` builds from a clean checkout to GDS, runs the whole
 sign-off with the hand-off views and their checks beside it, and then the
 project's checks on the final database (`make check-reset` and `make
 check-final`: cell counts, scan flush against `doc/scan_chains.txt`, and
 the clock check in all four modes at SS, TT and FF). It fails if any part
-fails. Route_7 took 4 h 5 min on 12 threads, 134 minutes of it in detailed
-routing, with the stage times in `runs/route_7.rst`, section 7.
+fails. Route_10 took 2 h 36 min on 14 threads with no other run on the
+machine, 72 minutes of it in detailed routing (`runs/route_10.rst`); route_7
+took 4 h 5 min on 12 threads beside other runs, 134 minutes in detailed
+routing.
 
 The project's own checks, for what the sign-off command does not measure,
 are `scripts/check_scan_flush.py`, `scripts/check_reset_x.py`,

@@ -99,11 +99,11 @@ section 9.2)           74.8 ps (``runs/cts_8.rst`` section 11; 51.3 at the tree
                        slew needs after the balance.
 =====================  ==============================================================
 
-* The scan inputs lost at least 18.2 ps from the global route's estimate
-  (31.0 ps or more) to extraction (+12.8 ps at FF on ``scan_in[16]``); the
-  leaf, digest and AXI inputs hold +14.7 ps or more at FF. Why the scan
-  heads lose more than route_9's worst scan-shift endpoints (15.7 ps) is not
-  traced.
+* The scan inputs lost up to 21.0 ps (median 10.4 ps over the 24) from the
+  global route's one-corner estimate to extraction at FF, ``scan_in[16]``
+  from +33.8 to +12.8 ps (``runs/route_10.rst``, section 6); the leaf,
+  digest and AXI inputs hold +14.7 ps or more at FF. Why the scan heads lose
+  more than route_9's worst scan-shift endpoints (15.7 ps) is not traced.
 * The worst hold at FF in every mode is +5.1 ps, on the ``ctrl_clk`` to clk
   path ``u_control_regs/const_wdata[28]`` to
   ``u_round_sequencer/bank_wdata[28]``; not read further.

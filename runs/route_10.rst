@@ -201,7 +201,8 @@ port paths, not this script's.
   ``doc/release.rst``.
 * The scan inputs: the port step left every scan head at 31.0 ps or more
   on the global route's estimate, and extraction reads +12.8 ps at FF on
-  ``scan_in[16]``, a loss of at least 18.2 ps, more than the 15.7 ps that
+  ``scan_in[16]``, a loss of 21.0 ps from the one-corner estimate (+33.8 ps,
+  table below), more than the 15.7 ps that
   route_9's comparison showed on its worst scan_shift endpoints. The port
   target of the hold-margin work (no port path at FF with less margin than
   the loss between estimate and extraction) is met on the leaf, digest and
@@ -209,6 +210,48 @@ port paths, not this script's.
   inputs (+12.8 against 15.7 ps in scan_shift). Why the scan
   heads lose more is not traced; the correlation tables of route_9
   (``scripts/clock_hold_tables.py``) were not rerun on this database.
+* The scan inputs' loss, port by port. ``scripts/port_hold_slack.tcl``
+  with ``PORT_GROUPS`` set to the 24 ports one by one, at FF in scan_shift,
+  once on the global-route database with the global route's estimate
+  (``SESSION_PARASITICS=global_routing``) and once on the final database
+  with sign-off's parasitics, each in a session of one corner (ps):
+
+   ============  ========  ==========  ======  ==============================================
+   Port          Estimate  Extraction  Loss    Chain head
+   ============  ========  ==========  ======  ==============================================
+   scan_in[16]      +33.8       +12.8    21.0  ``u_digest_egress/g_entry[0].value[154]$_DFF_P_``
+   scan_in[21]      +82.2       +62.2    20.0  ``u_queue_data_0/rdata[35]$_DFF_P_``
+   scan_in[17]      +38.8       +20.6    18.2  ``u_digest_egress/stage_value[247]$_DFF_P_``
+   scan_in[7]       +85.6       +68.6    17.0  ``u_leaf_ingress/queue_data_wdata[90]$_DFF_P_``
+   scan_in[15]      +45.6       +28.6    17.0  ``u_lane_0/operation[1]$_SDFFE_PP0P_``
+   scan_in[1]       +38.3       +22.6    15.7  ``u_queue_data_3/wdata_q[59]$_DFF_P_``
+   scan_in[10]      +33.0       +18.3    14.7  ``u_state_unit/g_state[2].accumulator_q[183]$_DFF_P_``
+   scan_in[22]      +76.9       +65.0    11.9  ``u_queue_data_0/wdata_q[55]$_DFF_P_``
+   scan_in[20]      +40.1       +28.3    11.8  ``u_lane_1/select_two_q[11]$_DFFE_PP_``
+   scan_in[19]      +57.8       +46.6    11.2  ``u_lane_1/b_words[195]$_DFFE_PP_``
+   scan_in[3]       +45.0       +34.3    10.7  ``u_lane_2/product_carry_q[11]$_DFF_P_``
+   scan_in[0]       +71.3       +60.7    10.6  ``u_bank_1_3/rdata[3]$_DFF_P_``
+   scan_in[14]      +32.8       +22.6    10.2  ``u_lane_0/a_words[172]$_DFFE_PP_``
+   scan_in[2]       +34.3       +24.6     9.7  ``u_state_unit/g_constant[2].g_digit[4].digit_q[9]$_DFF_P_``
+   scan_in[13]      +42.0       +33.8     8.2  ``u_state_unit/u_adder.sum_q[18]$_DFF_P_``
+   scan_in[18]      +43.6       +35.4     8.2  ``u_lane_1/b_words[165]$_DFFE_PP_``
+   scan_in[5]       +58.0       +51.9     6.1  ``u_round_sequencer/bank_wdata[18]$_DFFE_PP_``
+   scan_in[11]      +32.5       +26.8     5.7  ``u_state_unit/g_state[0].state_q[233]$_DFF_P_``
+   scan_in[4]       +37.8       +32.2     5.6  ``u_lane_2/result[33]$_DFFE_PP_``
+   scan_in[6]       +52.2       +47.0     5.2  ``u_round_sequencer/operand_b_select[6]$_SDFFE_PP0P_``
+   scan_in[12]      +51.5       +46.4     5.1  ``u_state_unit/u_adder.operand_generate[150]$_DFF_P_``
+   scan_in[8]       +37.4       +32.9     4.5  ``u_state_unit/g_constant[1].g_digit[6].digit_q[6]$_DFF_P_``
+   scan_in[9]       +34.0       +30.0     4.0  ``u_state_unit/g_state[1].state_q[2]$_DFF_P_``
+   scan_in[23]      +44.6       +45.2    -0.6  ``u_control_regs/const_wdata[30]$_DFFE_PP_``
+   ============  ========  ==========  ======  ==============================================
+
+  The loss has a median of 10.4 ps and reaches 21.0 ps, on
+  ``scan_in[16]``; the distance from pin to head was not measured. The leaf inputs move the other
+  way: ``leaf_valid`` to ``queue_write`` reads +7.0 ps on the one-corner
+  estimate and +14.7 ps extracted. The flow's port step, with both corners
+  loaded, read +14.8 ps on that path. Whether the scan heads' loss is in the
+  estimate of their long input wires or in the clock arrival at the heads
+  is not traced.
 * The worst hold at FF is +5.1 ps on ``u_control_regs/const_wdata[28]`` to
   ``u_round_sequencer/bank_wdata[28]``, a ``ctrl_clk`` to clk path, with
   ``ctrl_clk`` 1.5 ps ahead of clk at FF. It was not read further.

@@ -247,9 +247,10 @@ Work towards release 1.2 on this branch, after release 1.1:
     the input ports hold +14.7 ps or more at FF, the scan inputs +12.8 ps
     (`scripts/port_hold_slack.tcl`).
   - The tree is route_9's: clk skew 134.2 ps at SS, still open.
-  - Open: the scan inputs lost at least 18.2 ps from the estimate to
-    extraction, more than the 15.7 ps of route_9's comparison, and the
-    cause is not traced; the worst hold at FF (+5.1 ps) is a `ctrl_clk` to
+  - Open: the scan inputs lost up to 21.0 ps (median 10.4 ps) from the
+    global route's one-corner estimate to extraction at FF, more than the
+    15.7 ps of route_9's comparison, and the cause is not traced
+    (`runs/route_10.rst`, section 6); the worst hold at FF (+5.1 ps) is a `ctrl_clk` to
     clk path; the hold and skew tables were not rerun on route_10.
 
 Not run or not checked: test pattern generation, fault coverage and

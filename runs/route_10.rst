@@ -249,9 +249,27 @@ port paths, not this script's.
   ``scan_in[16]``; the distance from pin to head was not measured. The leaf inputs move the other
   way: ``leaf_valid`` to ``queue_write`` reads +7.0 ps on the one-corner
   estimate and +14.7 ps extracted. The flow's port step, with both corners
-  loaded, read +14.8 ps on that path. Whether the scan heads' loss is in the
-  estimate of their long input wires or in the clock arrival at the heads
-  is not traced.
+  loaded, read +14.8 ps on that path. The same script prints each worst
+  path's data arrival and required time (arrival less slack), from estimate
+  to extraction:
+
+  ===============  ======================  ======================  ===========
+  Port             Arrival (ps)            Required (ps)           Slack
+  ===============  ======================  ======================  ===========
+  ``scan_in[16]``  416.5 to 375.8, -40.7   382.7 to 362.9, -19.8   -21.0
+  ``scan_in[9]``   414.3 to 390.2, -24.1   380.3 to 360.2, -20.1   -4.0
+  ``leaf_valid``   365.7 to 355.1, -10.6   358.7 to 340.3, -18.4   +7.7
+  ===============  ======================  ======================  ===========
+
+  The required time, which follows the capture clock, falls by about 20 ps
+  on all three; the input delays count from a reference register nearest
+  the mean arrival (``ctrl_clk``'s for the scan ports, clk's for the leaf
+  ports; specification, section 9.3), which moves the arrival with the
+  clock. The
+  difference is on the data side: ``scan_in[16]``'s path from its pin to
+  the digest egress is about 20 ps faster extracted than estimated, and
+  ``leaf_valid``'s about 8 ps slower. Which nets carry the difference was
+  not read.
 * The worst hold at FF is +5.1 ps on ``u_control_regs/const_wdata[28]`` to
   ``u_round_sequencer/bank_wdata[28]``, a ``ctrl_clk`` to clk path, with
   ``ctrl_clk`` 1.5 ps ahead of clk at FF. It was not read further.

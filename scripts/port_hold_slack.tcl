@@ -45,8 +45,18 @@ foreach group $groups {
   # The ASAP7 libraries' time unit is 1 ps, which the slack carries.
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
+  # Data arrival and required time (the capture clock's arrival with the
+  # library hold), so that a change of slack can be split between them
+  set points [get_property $path points]
+  set arrival [get_property [lindex $points end] arrival]
+  if {![string is double -strict $arrival]} {
+    puts [format "FAIL %-28s %s" port_hold/$session_mode/$session_corner/$group "arrival '$arrival' not parsed"]
+    set failed 1
+    continue
+  }
+  set required [expr {$arrival - $slack}]
   puts [format "INFO %-28s %s" port_hold/$session_mode/$session_corner/$group \
-    "[llength $ports] ports, worst hold [format %.1f $slack] ps, $start to $end"]
+    "[llength $ports] ports, worst hold [format %.1f $slack] ps, $start to $end, arrival [format %.1f $arrival] ps, required [format %.1f $required] ps"]
 }
 if {$failed} { puts "port_hold_slack: FAIL"; exit 1 }
 puts "port_hold_slack: PASS (every group read)"

@@ -234,8 +234,10 @@ Work towards release 1.2 on this branch, after release 1.1:
 - `doc/pins.rst`, `doc/pins.csv` and the integration notes' pin section now
   come from route_9's final database: the leaf input registers stand a
   median of 8.4 um from their pins, 90% within 10.1 um, at most 12.8 um.
-  Route_10's placement, pins and tree are route_9's; the pin table was not
-  regenerated from route_10's database.
+  On route_10's final database `scripts/pin_table.tcl` writes the same
+  `doc/pins.rst` and `doc/pins.csv`, and `scripts/port_distance.tcl` reads
+  the same distances (leaf inputs: median 8.4 um, 90% within 10.1 um, worst
+  12.8 um).
 - Release 1.3, run route_10 (`runs/route_10.rst`): the resizer's hold repair
   may use the kit's hold buffers `HB1xp67` to `HB4xp67`
   (`flow/hold_cells.tcl`), and the scan inputs join the port hold step

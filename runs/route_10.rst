@@ -192,7 +192,42 @@ only). With ``PORT_GROUPS="leaf_* nosuch_*"`` the script printed FAIL for
 the unmatched group and exited 1. Route_9's rows are its sign-off's worst
 port paths, not this script's.
 
-6 Open
+6 Hold and skew tables
+======================
+
+``runs/route_10_clock_hold_tables.txt`` holds route_10's hold-buffer,
+skew and correlation tables, made as route_9's were: 21 sessions of one
+corner and one thread each, from 17:55 to 18:01 UTC, six at a time, on the
+final database with sign-off's parasitics (``scripts/hold_breakdown.tcl``
+at FF in the four modes and at SS in func; ``scripts/skew_breakdown.tcl``
+at SS, TT and FF; ``scripts/hold_correlation.tcl`` at FF in the four modes
+and at SS in func), on the tree stage's database with the placement
+estimate (``skew_breakdown.tcl``) and on the global route's database with
+its estimate (``hold_correlation.tcl``), then
+``python3 scripts/clock_hold_tables.py``. Against route_9's tables:
+
+=========================================  ===========================  ===========================
+Item (final database, FF in func)          route_9                      route_10
+=========================================  ===========================  ===========================
+Resizer's hold buffers on SRAM pins        2,145 (911 endpoints)        898 (946 endpoints)
+on input ports                             1,010 (336 endpoints)        236 (235 endpoints)
+on chain hops under one gate               618                          505
+on chain hops between gate groups          9                            9
+on functional paths                        187                          192
+Worst 100 hold endpoints: loss from the    median 2.5, at most 13.4     median 2.0, at most 17.8
+global route's estimate, func (ps)
+the same, scan_shift (ps)                  median 1.5, at most 15.7     median 2.1, at most 20.9
+=========================================  ===========================  ===========================
+
+Of the 25 worst hold endpoints at FF in func, 11 are the ``ctrl_clk`` to clk
+paths from ``u_control_regs/const_wdata`` to
+``u_round_sequencer/bank_wdata``, with losses of 8.3 to 16.6 ps from the
+estimate (Table 3.2). ``ctrl_clk``'s mean moved from 3.2 ps after clk's at
+FF on the global route's estimate (section 3) to 1.5 ps before it extracted,
+which would explain about 4.7 ps of that loss on paths that ``ctrl_clk``
+launches and clk captures; the rest was not traced.
+
+7 Open
 ======
 
 * clk skew 134.2 ps at SS against about 50 ps: the tree is route_9's, and
@@ -205,11 +240,11 @@ port paths, not this script's.
   table below), more than the 15.7 ps that
   route_9's comparison showed on its worst scan_shift endpoints. The port
   target of the hold-margin work (no port path at FF with less margin than
-  the loss between estimate and extraction) is met on the leaf, digest and
-  AXI ports (+14.7 ps against 13.4 ps in func) and missed on the scan
-  inputs (+12.8 against 15.7 ps in scan_shift). Why the scan
-  heads lose more is not traced; the correlation tables of route_9
-  (``scripts/clock_hold_tables.py``) were not rerun on this database.
+  the loss between estimate and extraction) is missed by route_10's own
+  comparison (section 6: at most 17.8 ps in func, 20.9 in scan_shift): the
+  leaf ports hold +14.7 ps, the AXI ports +15.1, the scan inputs +12.8.
+  Against route_9's comparison (13.4 and 15.7 ps) the leaf, digest and AXI
+  ports pass and the scan inputs do not.
 * The scan inputs' loss, port by port. ``scripts/port_hold_slack.tcl``
   with ``PORT_GROUPS`` set to the 24 ports one by one, at FF in scan_shift,
   once on the global-route database with the global route's estimate
@@ -271,5 +306,5 @@ port paths, not this script's.
   ``leaf_valid``'s about 8 ps slower. Which nets carry the difference was
   not read.
 * The worst hold at FF is +5.1 ps on ``u_control_regs/const_wdata[28]`` to
-  ``u_round_sequencer/bank_wdata[28]``, a ``ctrl_clk`` to clk path, with
-  ``ctrl_clk`` 1.5 ps ahead of clk at FF. It was not read further.
+  ``u_round_sequencer/bank_wdata[28]``, a ``ctrl_clk`` to clk path whose
+  hold the estimate overstated by 16.2 ps (section 6).

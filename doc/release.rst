@@ -99,16 +99,20 @@ section 9.2)           74.8 ps (``runs/cts_8.rst`` section 11; 51.3 at the tree
                        slew needs after the balance.
 =====================  ==============================================================
 
-* The scan inputs lost up to 21.0 ps (median 10.4 ps over the 24) from the
-  global route's one-corner estimate to extraction at FF, ``scan_in[16]``
-  from +33.8 to +12.8 ps (``runs/route_10.rst``, section 6); the leaf,
-  digest and AXI inputs hold +14.7 ps or more at FF. Why the scan heads lose
-  more than route_9's worst scan-shift endpoints (15.7 ps) is not traced.
+* Hold margin on the input ports against the estimate's loss: on the
+  worst 100 hold endpoints at FF, the global route's estimate was
+  optimistic by at most 17.8 ps in func and 20.9 in scan_shift
+  (``runs/route_10_clock_hold_tables.txt``, table 3.1), and the input ports
+  hold +14.7 ps (leaf), +15.1 (AXI) and +12.8 (scan) at FF, so no input
+  group keeps that much margin. The scan inputs lost up to 21.0 ps (median
+  10.4 ps over the 24) from the one-corner estimate to extraction,
+  ``scan_in[16]`` from +33.8 to +12.8 ps, on the data side
+  (``runs/route_10.rst``, section 7).
 * The worst hold at FF in every mode is +5.1 ps, on the ``ctrl_clk`` to clk
   path ``u_control_regs/const_wdata[28]`` to
-  ``u_round_sequencer/bank_wdata[28]``; not read further.
-* The hold and skew breakdowns and the estimate-to-extraction correlation
-  (``scripts/clock_hold_tables.py``) were not rerun on route_10's database.
+  ``u_round_sequencer/bank_wdata[28]``, which lost 16.2 ps from the
+  estimate; about 4.7 ps of such losses follow ``ctrl_clk``'s offset, the
+  rest is not traced.
 
 2 Release 1.2
 =============

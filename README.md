@@ -249,11 +249,17 @@ Work towards release 1.2 on this branch, after release 1.1:
     the input ports hold +14.7 ps or more at FF, the scan inputs +12.8 ps
     (`scripts/port_hold_slack.tcl`).
   - The tree is route_9's: clk skew 134.2 ps at SS, still open.
-  - Open: the scan inputs lost up to 21.0 ps (median 10.4 ps) from the
-    global route's one-corner estimate to extraction at FF, more than the
-    15.7 ps of route_9's comparison, and the cause is not traced
-    (`runs/route_10.rst`, section 6); the worst hold at FF (+5.1 ps) is a `ctrl_clk` to
-    clk path; the hold and skew tables were not rerun on route_10.
+  - Hold and skew tables of route_10 (`runs/route_10_clock_hold_tables.txt`):
+    898 of the resizer's buffers on SRAM pins (route_9: 2,145) and 236 on
+    input ports (1,010); on the worst 100 hold endpoints at FF the global
+    route's estimate was optimistic by at most 17.8 ps in func and 20.9 in
+    scan_shift, most on `ctrl_clk` to clk paths.
+  - Open: the port-margin target (no input port at FF with less hold than
+    that loss) is missed: leaf ports +14.7 ps, AXI +15.1, scan inputs
+    +12.8. The scan inputs lost up to 21.0 ps (median 10.4) from the
+    one-corner estimate to extraction, on their data side; the worst hold
+    at FF (+5.1 ps) is a `ctrl_clk` to clk path that lost 16.2 ps. Neither
+    cause is traced to nets (`runs/route_10.rst`, sections 6 and 7).
 
 Not run or not checked: test pattern generation, fault coverage and
 capture simulation at block level (`doc/scan.rst`); power during the

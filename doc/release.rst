@@ -31,10 +31,9 @@ frozen, antenna, rebuilt, levels and faults had nothing to judge
 (``runs/release_1.3_signoff.txt``). ``make check-final`` in the same clone,
 on the same database and the release sign-off's parasitics, passed: cell
 counts, the scan flush against the committed ``doc/scan_chains.txt``, and
-the clock check in all four modes at SS, TT and FF. ``make ci`` was not
-run on 2f410f4; it ran on 033a445 (README), and the commits between change
-only the tree and global-route stages, which it does not run, a report
-script and the records.
+the clock check in all four modes at SS, TT and FF. ``make ci`` passed on
+a clean clone of a80dd0e, which adds only this note and records to
+2f410f4, with an empty home folder, in 30 minutes.
 
 1.2 Changes since release 1.2
 -----------------------------

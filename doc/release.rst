@@ -105,8 +105,10 @@ section 9.2)           74.8 ps (``runs/cts_8.rst`` section 11; 51.3 at the tree
   hold +14.7 ps (leaf), +15.1 (AXI) and +12.8 (scan) at FF, so no input
   group keeps that much margin. The scan inputs lost up to 21.0 ps (median
   10.4 ps over the 24) from the one-corner estimate to extraction,
-  ``scan_in[16]`` from +33.8 to +12.8 ps, on the data side
-  (``runs/route_10.rst``, section 7).
+  ``scan_in[16]`` from +33.8 to +12.8 ps, 18.6 ps of it on one long net from
+  the input's buffer to the port step's buffer at its chain head, whose
+  wire delay the global route's estimate puts at 42.5 ps and extraction at
+  28.9 (``runs/route_10.rst``, section 7).
 * The worst hold at FF in every mode is +5.1 ps, on the ``ctrl_clk`` to clk
   path ``u_control_regs/const_wdata[28]`` to
   ``u_round_sequencer/bank_wdata[28]``, which lost 16.2 ps from the

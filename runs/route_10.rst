@@ -303,7 +303,31 @@ launches and clk captures; the rest was not traced.
   clock. The
   difference is on the data side: ``scan_in[16]``'s path from its pin to
   the digest egress is about 20 ps faster extracted than estimated, and
-  ``leaf_valid``'s about 8 ps slower. Which nets carry the difference was
+  ``leaf_valid``'s about 8 ps slower. ``scripts/path_report.tcl``
+  (``PATH_FROM='scan_in[16]'``, the same two sessions; with a port that does
+  not exist it printed FAIL and exited 1) shows where on ``scan_in[16]``:
+
+  ==========================================  ========  ==========
+  Stage of the hold path (ps)                 Estimate  Extraction
+  ==========================================  ========  ==========
+  ``ctrl_clk`` reference, clock network       307.4     285.8
+  port to ``scan_in_buffer_16``               8.1       8.5
+  ``scan_in_buffer_16`` (``BUFx2``)           24.4      23.5
+  wire to the port step's ``BUFx2`` at the    42.5      28.9
+  digest egress (slew at its input)           (145.3)   (101.8)
+  that ``BUFx2`` to the head's SI             34.0      29.0
+  capture clock at the head                   346.4     327.2
+  library hold                                8.3       7.7
+  slack                                       +33.8     +12.8
+  ==========================================  ========  ==========
+
+  The two clocks move by 21.6 and 19.2 ps and cost 2.4 ps; the rest, 18.6
+  ps, is one long net from the scan input's buffer across the die to the
+  buffer that the port step placed at the head, which the global route's
+  estimate puts at 42.5 ps and 145 ps of slew and extraction at 28.9 and
+  102, and the hold buffer whose delay follows that slew (5.0 ps). The port
+  step measured its margin on the estimate, so a head reached by a long,
+  unbuffered net keeps less of it. The nets of the other scan inputs were
   not read.
 * The worst hold at FF is +5.1 ps on ``u_control_regs/const_wdata[28]`` to
   ``u_round_sequencer/bank_wdata[28]``, a ``ctrl_clk`` to clk path whose

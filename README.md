@@ -257,9 +257,12 @@ Work towards release 1.2 on this branch, after release 1.1:
   - Open: the port-margin target (no input port at FF with less hold than
     that loss) is missed: leaf ports +14.7 ps, AXI +15.1, scan inputs
     +12.8. The scan inputs lost up to 21.0 ps (median 10.4) from the
-    one-corner estimate to extraction, on their data side; the worst hold
+    one-corner estimate to extraction, on their data side (on
+    `scan_in[16]`, 18.6 ps on one long net to the port step's buffer at
+    the chain head, `scripts/path_report.tcl`); the worst hold
     at FF (+5.1 ps) is a `ctrl_clk` to clk path that lost 16.2 ps. Neither
-    cause is traced to nets (`runs/route_10.rst`, sections 6 and 7).
+    other scan inputs' nets nor the `ctrl_clk` path were read
+    (`runs/route_10.rst`, sections 6 and 7).
 
 Not run or not checked: test pattern generation, fault coverage and
 capture simulation at block level (`doc/scan.rst`); power during the

@@ -24,7 +24,9 @@ STAMPS        = $(WORK)/stamps
 OPENROAD      = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 RTL           = $(wildcard $(RTL_DIR)/*.sv)
-SDC           = $(wildcard constraints/*.sdc)
+# The flow reads flow.sdc, which sources these two; the mode files are
+# read by sign-off and the hand-off views only.
+FLOW_SDC      = constraints/flow.sdc constraints/clocks.sdc constraints/interfaces.sdc
 
 .PHONY: all synth floorplan place cts route route-continue final drop bumps check band-cut regions paths counts early eco step clean ci signoff FORCE check-reset check-counts check-clocks check-scan check-final
 
@@ -38,7 +40,7 @@ all: final
 # changes or its database is missing. File dates are not used, because a
 # fresh checkout dates every file anew while build/ keeps its databases.
 # A stage reads the flow settings up to the section of the stage after it.
-SYNTH_INPUTS     = $(sort $(RTL)) $(sort $(SDC)) flow/synth_units.tcl
+SYNTH_INPUTS     = $(sort $(RTL)) $(FLOW_SDC) flow/synth_units.tcl
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/setup.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl flow/detail_place.tcl
 CTS_INPUTS       = $(STAMPS)/place flow/clock.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/clock_ports.tcl flow/port_hold.tcl flow/hold_cells.tcl

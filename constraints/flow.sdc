@@ -14,14 +14,13 @@ source constraints/interfaces.sdc
 # ----------------------------------------------------------------------------
 # Mode pins
 # ----------------------------------------------------------------------------
-# bist_mode, scan_mode and scan_enable are static while either clock runs
-# at speed. Their south budget against ctrl_clk cannot be met at the clk
-# registers they reach in one clk period, so the implementation leaves
-# their setup out; the test modes time them at the scan period. bist_mode
-# reaches only its own ctrl_clk register, which the scan modes time for
-# hold (route_3 missed it by 10 ps), so its hold stays in. scan_mode and
-# scan_enable are held constant in every mode that sign-off times.
-set_false_path -setup -from [get_ports bist_mode]
+# scan_mode and scan_enable are static while either clock runs at speed
+# (integration notes, section 8.1). Their south budget against ctrl_clk
+# cannot be met at the clk registers they reach in one clk period, so the
+# implementation leaves them out; the test modes time them at the scan
+# period, and every mode that sign-off times holds them constant. bist_mode
+# may rise at any time in func and keeps its south budget, setup and hold,
+# to its one ctrl_clk pin register.
 set_false_path -from [get_ports {scan_mode scan_enable}]
 
 # ----------------------------------------------------------------------------

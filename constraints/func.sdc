@@ -9,8 +9,9 @@ source constraints/clocks.sdc
 # ----------------------------------------------------------------------------
 # Mode pins
 # ----------------------------------------------------------------------------
-# BIST idle in functional mode
-set_case_analysis 0 [get_ports bist_mode]
+# bist_mode is low in this mode but may rise at any time (integration notes,
+# section 8.2), so nothing holds it: the port keeps its south budget to its
+# ctrl_clk pin register, and that register's fan-out is timed at speed.
 # Scan logic idle: synchronizers in use, scan_out held low
 set_case_analysis 0 [get_ports scan_mode]
 # Scan flops and clock gates in functional capture

@@ -75,7 +75,8 @@ ignore writes.
 +---------------+-------+------------+---------------------------------------------------------------+
 | BIST_FAIL_MAP | 19:0  | MAP        | Bit n set when macro n failed at any compare                  |
 +---------------+-------+------------+---------------------------------------------------------------+
-| BIST_CYCLES   | 15:0  | CYCLES     | ``clk`` cycles from the start of the march to DONE            |
+| BIST_CYCLES   | 15:0  | CYCLES     | ``clk`` cycles since the start of the current or last march,  |
+|               |       |            | counted while it runs and kept when it ends or stops          |
 +---------------+-------+------------+---------------------------------------------------------------+
 
 A march has passed when BIST_STATUS reads DONE = 1 and FAIL = 0
@@ -129,14 +130,16 @@ macro instance is ``u_macro`` inside its wrapper.
 ===============
 
 The steps of a test from the functional mode are given in the following
-table, with the time each takes. An AXI4-Lite access to a register takes 4
-``ctrl_clk`` cycles from the edge that first sees the valid to the edge of the
-response handshake when the master holds BREADY or RREADY high, because the
-slave raises its ready one cycle after it sees the valid, decides in the cycle
-after the address handshake and gives the response at the next edge. A write
-to the constant window took 6 ``ctrl_clk`` cycles with the engine stopped, in
-an RTL simulation of this sequence on the frozen RTL. The march lengths are
-those of the testbench's ``bist`` run in the sign-off of run route_7.
+table, with the time each takes. An AXI4-Lite access to a register takes 3
+``ctrl_clk`` edges from the edge that first samples the valid to the edge of
+the response handshake when the master holds BREADY or RREADY high, because
+the slave raises its ready at the first edge, takes the address at the next,
+decides in the cycle after and raises the response valid at the edge before
+the handshake. Accesses offered back to back start 4 cycles apart. A write to
+the constant window took 6 ``ctrl_clk`` cycles from the edge that launched its
+valid, 5 edges counted as above, with the engine stopped, in an RTL simulation
+of this sequence on the frozen RTL. The march lengths are those of the
+testbench's ``bist`` run in the sign-off of run route_7.
 
 +------+-----------------------------------------------------------+-------------------------------------+
 | Step | Action                                                    | Time                                |
@@ -150,7 +153,7 @@ those of the testbench's ``bist`` run in the sign-off of run route_7.
 |      | edge that samples the pin, and RUN is cleared at the same | pin                                 |
 |      | edge.                                                     |                                     |
 +------+-----------------------------------------------------------+-------------------------------------+
-| 3    | Optional: read BIST_STATUS, which shows RUNNING           | 4 ``ctrl_clk`` cycles               |
+| 3    | Optional: read BIST_STATUS, which shows RUNNING           | 3 ``ctrl_clk`` edges                |
 |      | (0x00000004).                                             |                                     |
 +------+-----------------------------------------------------------+-------------------------------------+
 | 4    | Wait for ``bist_done`` high, or read BIST_STATUS until    | 10,252 ``clk`` cycles from the      |
@@ -158,10 +161,11 @@ those of the testbench's ``bist`` run in the sign-off of run route_7.
 |      |                                                           | ``bist_mode`` to the one that       |
 |      |                                                           | samples ``bist_done`` (9.6 us)      |
 +------+-----------------------------------------------------------+-------------------------------------+
-| 5    | Read BIST_STATUS, BIST_FAIL_MAP and BIST_CYCLES.          | 12 ``ctrl_clk`` cycles. BIST_CYCLES |
-|      | ``bist_fail`` gives pass or fail without a read.          | reads 10,246 on a passing march     |
+| 5    | Read BIST_STATUS, BIST_FAIL_MAP and BIST_CYCLES.          | 11 ``ctrl_clk`` edges, back to      |
+|      | ``bist_fail`` gives pass or fail without a read.          | back. BIST_CYCLES reads 10,246 on a |
+|      |                                                           | passing march                       |
 +------+-----------------------------------------------------------+-------------------------------------+
-| 6    | Optional, to repeat the march: write BIST_CTRL = 1 with   | 4 ``ctrl_clk`` cycles for the write |
+| 6    | Optional, to repeat the march: write BIST_CTRL = 1 with   | 3 ``ctrl_clk`` edges for the write  |
 |      | ``bist_mode`` still high. The march starts one ``clk``    | and the march of step 4             |
 |      | cycle after the write is decided, before its response,    |                                     |
 |      | and clears the results.                                   |                                     |
@@ -171,7 +175,7 @@ those of the testbench's ``bist`` run in the sign-off of run route_7.
 |      | readable.                                                 | samples the pin                     |
 +------+-----------------------------------------------------------+-------------------------------------+
 | 8    | Load the constant image again, the 3,088 used words of    | 18,528 ``ctrl_clk`` cycles (34.7    |
-|      | the window (specification, section 8), each with WSTRB =  | us) at 6 cycles a write             |
+|      | the window (specification, section 8), each with WSTRB =  | us), one write every 6 cycles       |
 |      | 0xF, then write CTRL = 1.                                 |                                     |
 +------+-----------------------------------------------------------+-------------------------------------+
 
@@ -199,9 +203,10 @@ edge:
 
 The AXI4-Lite slave keeps working. The ID, CTRL, STATUS and core registers
 answer OKAY, and every access to the constant window answers SLVERR with no
-effect. A window access that had already been passed to the core when
-``bist_mode`` rose answers SLVERR without hanging, and the word it addressed
-is overwritten by the march in any case.
+effect. A window access that had already been passed to the core when the
+``ctrl_clk`` edge samples ``bist_mode`` high answers SLVERR without hanging. An
+access answered at that edge or earlier answers as usual. The march
+overwrites the word in either case.
 
 A core reset from ``rst_n`` during the march resets the controller and stops
 the march. If ``rst_n`` is released while ``bist_mode`` is still high, the

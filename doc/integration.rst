@@ -385,11 +385,13 @@ The legal sequences are given in the following table.
 |                    | the die's clock controller, then raise ``scan_mode``, and ``scan_enable``    |
 |                    | for shift, with the clocks stopped as given in section 8.3.                  |
 +--------------------+------------------------------------------------------------------------------+
-| scan to func       | With ``scan_mode`` still high, drive both resets low and give at least one   |
-|                    | scan clock edge. Lower ``scan_enable`` and ``scan_mode`` with the clocks     |
-|                    | stopped, switch the clocks back to their functional rates, hold the resets   |
-|                    | for their minimum lengths and release them. Load the constant image again    |
-|                    | before RUN is set.                                                           |
+| scan to func       | With ``scan_mode`` still high and the clocks stopped, lower ``scan_enable``. |
+|                    | Drive both resets low and give at least three scan clock edges. Then lower   |
+|                    | ``scan_mode`` with the clocks stopped, switch the clocks back to their       |
+|                    | functional rates, hold the resets for their minimum lengths and release      |
+|                    | them. Load the constant image again before RUN is set. The reset             |
+|                    | synchronizer flops keep their last value when ``scan_mode`` falls, and a     |
+|                    | reset acts on the scan flops only at a capture edge.                         |
 +--------------------+------------------------------------------------------------------------------+
 
 The clocks must not run at the functional rates while ``scan_mode`` is high,

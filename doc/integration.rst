@@ -359,8 +359,9 @@ scan_shift    free           1              1                10 ns, in phase
 scan_capture  free           1              0                10 ns, in phase
 ============  =============  =============  ===============  ========================
 
-Each mode is signed off with its pins held constant, so a mode pin may change
-only as given in section 8.2.
+Each mode is signed off with its pins held constant, except ``bist_mode`` in
+func, which may rise at any time and is timed to its ``ctrl_clk`` pin register
+at the south budget. A mode pin may change only as given in section 8.2.
 
 8.2 Sequences
 -------------

@@ -781,8 +781,10 @@ scan_shift    free       1          1            10 ns, 10 ns      Chain shift
 scan_capture  free       1          0            10 ns, 10 ns      Stuck-at capture
 ============  =========  =========  ===========  ================  ============================================
 
-The mode pins are held constant by case analysis in each mode, and func and
-bist both close at 1.067 GHz.
+``scan_mode`` and ``scan_enable`` are held constant by case analysis in each
+mode. ``bist_mode`` keeps its south budget to its ``ctrl_clk`` pin register in
+func and bist: func holds nothing on it, because it may rise at any time, and
+bist holds the pin register at 1 on its output. func and bist both close at 1.067 GHz.
 
 12 Floorplan
 ============

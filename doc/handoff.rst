@@ -45,16 +45,21 @@ corner, from the resolved func constraints without their port drivers, so
 the arcs hold no driving-cell delay. The die must take into account the
 following limits of these models.
 
-* They describe the func mode only. ``bist_mode``, ``scan_mode`` and
-  ``scan_enable`` are held at 0 and carry no arc, and ``scan_in`` has none.
+* They describe the func mode only. ``scan_mode`` and ``scan_enable`` are
+  held at 0 and carry no arc, and ``scan_in`` has none. ``bist_mode``,
+  which may rise at any time in func, carries a setup and a hold arc to
+  ``ctrl_clk`` from its 940 ps south budget; with the block's clock
+  insertion inside them they read, at SS, TT and FF, setup -320.1,
+  -252.1 and -206.3 ps and hold 360.2, 278.8 and 229.4 ps for a rising
+  input (run route_11).
 * They hold no OCV derate, because ``write_timing_model`` leaves the
   constraints' derates out. A trial at SS with the derates kept on the
   block side put the model 20 to 55 ps on the optimistic side. The die's
   own derates reach the clock-to-output arcs but not the setup and hold
   arcs of the inputs.
 * Each output has one clock-to-output table, the late one, which the timer
-  also reads for hold. Output hold is optimistic by up to 38.6 ps at SS,
-  25.3 ps at TT and 17.4 ps at FF (``s_axi_wready``, run route_7).
+  also reads for hold. Output hold is optimistic by up to 40.4 ps at SS,
+  29.3 ps at TT and 21.8 ps at FF (``s_axi_wready``, run route_11).
 * The reset pins' bound of one period that ignores the clock latency
   cannot be written as an arc. ``rst_n`` and ``ctrl_rst_n`` carry a plain
   setup arc, and the bound stands in the block's SDC only.
@@ -63,22 +68,23 @@ following limits of these models.
 3 Checks
 ========
 
-``make check-handoff`` ran on the final database of run route_7, beside the
-sign-off in the same ``make signoff``, with the results in the following
-table.
+``make check-handoff`` ran on the final database of run route_11, beside
+the sign-off in the same ``make signoff``, with the results in the
+following table.
 
 ==========================================  ==============================================================
-Check                                       Result in run route_7
+Check                                       Result in run route_11
 ==========================================  ==============================================================
 GDS                                         ``cmp`` with ``6_final.gds``: equal
 LEF (``check_handoff_lef.tcl``)             Pass: 721 of 721 ports compared, the block's extent and the
                                             obstructions
-Netlists (``check_handoff_netlist.tcl``)    Pass: 82,863 instances in the plain netlist and 193,978 with
-                                            387,956 supply connections in the physical one
-Liberty, SS                                 Pass: 1,003 slacks, worst difference 1.76 ps, within 9.37 ps
-                                            (1% of the core period)
-Liberty, TT                                 Pass: worst difference 1.69 ps
-Liberty, FF                                 Pass: worst difference 1.66 ps
+Netlists (``check_handoff_netlist.tcl``)    Pass: 76,213 instances in the plain netlist and 190,137 with
+                                            380,274 supply connections in the physical one
+Liberty, SS                                 Pass: 1,005 slacks, worst difference 0.97 ps, within 9.37 ps
+                                            (1% of the core period); ``bist_mode``'s setup and hold
+                                            agree to 0.00 ps
+Liberty, TT                                 Pass: worst difference 0.94 ps
+Liberty, FF                                 Pass: worst difference 0.96 ps
 Netlist equivalence (sign-off equiv)        Pass: 6 of 6 items, with ``scan_mode`` = 0 and
                                             ``scan_enable`` = 0
 ==========================================  ==============================================================

@@ -66,6 +66,9 @@ route_9                       6253ec2     final      +7.0    0       +0.7      0
 route_10 (record below)       6253ec2     grt        +31.7   n/r     +9.2      0      n/a      76,241       n/r
 route_10                      6253ec2     drt        n/r     n/r     n/r       0      0        n/r          n/r
 route_10                      6253ec2     final      +11.6   0       +5.1      0      0        76,193       10,886
+route_11 (record below)       6253ec2     grt        +31.7   n/r     +9.2      0      n/a      n/r          n/r
+route_11                      6253ec2     drt        n/r     n/r     n/r       0      0        n/r          n/r
+route_11                      6253ec2     final      +11.6   0       +4.7      0      0        76,193       10,886
 ============================  ==========  =========  ======  ======  ========  =====  =======  ===========  =======
 
 The first cut was built from a working copy of the RTL taken before commit
@@ -110,6 +113,13 @@ write-data registers.
 * ``cts_8.rst``: the clock trunk rebuilt after the builder, balanced by
   tap stages, with a non-default rule above the leaves and ``ctrl_clk``
   balanced by a chain of ``BUFx24``, judged at the tree stage.
+* ``route_8.rst``, ``route_9.rst``: ``make signoff`` with the rebuilt
+  clock tree; route_8 stopped in detailed routing, and route_9 is release
+  1.2's sign-off.
+* ``route_10.rst``: hold repair with the kit's hold buffers and the scan
+  inputs in the port hold step; release 1.3's sign-off.
+* ``route_11.rst``: ``bist_mode`` timed at its 940 ps south budget in func
+  and bist, the timing report before and after, and the sign-off of record.
 
 The clock-tree row of place_52 is from a fresh timing session at SS (setup)
 and FF (hold) on estimated parasitics; the flow's own report at the end of
@@ -177,3 +187,9 @@ step; the cell count there is ``scripts/check_counts.py`` on the run's
 global-route database.
 Its final row is from its sign-off of record (hold at FF, the same in all
 four modes).
+
+The route_11 rows are one ``make signoff THREADS=14`` on a clean clone of
+commit a398394, with the sign-off of record run again at 75095a1, whose
+changes no flow stage reads (``runs/route_11.rst``). Its global-route row
+is the flow's own report, which equals route_10's; its final row is from
+the sign-off of record (hold at FF, the same in all four modes).

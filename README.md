@@ -9,29 +9,35 @@ digest with its tree index out of the east edge. Constants sit in fifteen
 256x32 SRAMs loaded over AXI4-Lite, a March C- controller tests all 20 SRAMs,
 and every flop but the reset synchronizers is on one of 24 scan chains.
 
-<img src="runs/route_10.png" width="480" alt="Final routed database of run route_10, cells coloured by unit">
+<img src="runs/route_11.png" width="480" alt="Final routed database of run route_11, cells coloured by unit">
 
-Final database of run route_10 (217.0 x 166.3 um die): lanes 1 and 2
+Final database of run route_11 (217.0 x 166.3 um die): lanes 1 and 2
 orange and olive at the west, state unit blue in the middle, lane 0 red and
 the egress purple at the east, sequencer cyan, ingress green, control
 brown, BIST pink, SRAM wrappers and repair grey, macros hatched.
 
 ## Status
 
-The design is signed off, and release 1.3 is run route_10's design. Run
-route_10 (`runs/route_10.rst`) is one `make signoff THREADS=14
-SIGNOFF_ARGS=--record` on a clean clone of commit 2caf68b with an empty
-home folder, every stage built from synthesis (14:29 to 17:05 UTC on
-2026-12-29). It ended **SIGNOFF PASS** (28 checks passing, none failing or
-pending, in all four modes at SS, TT and FF), every project check and
-hand-off check passed, and the run exited with status 0. Its change against
-route_9 is the hold repair with the kit's hold buffers and the scan inputs
-in the port hold step (`flow/hold_cells.tcl`, `flow/port_hold.tcl`): 2,842
-hold buffers against route_9's 4,554. The table below gives route_10's
-figures except where a row names another run. The commits after 2caf68b
-change no input of a flow stage.
+The design is signed off by run route_11 (`runs/route_11.rst`), one `make
+signoff THREADS=14 SIGNOFF_ARGS=--record` on a clean clone of commit
+a398394 with an empty home folder, every stage built from synthesis (03:45
+to 06:09 UTC on 2026-12-30), whose sign-off of record ran in the same clone
+at commit 75095a1 (06:22 to 06:43 UTC; every flow stage found its inputs
+unchanged). It ended **SIGNOFF PASS** (28 checks passing, none failing or
+pending, in all four modes at SS, TT and FF), and every project check and
+hand-off check passed. Its change against route_10 is in the constraints
+only: `bist_mode` is timed against its 940 ps south budget in func and bist
+(+626.0 ps setup at SS, +23.6 ps hold at FF, to its `ctrl_clk` pin
+register), where up to commit 804fed9 case analysis on the port and a setup
+false path left it untimed at speed; the func hand-off models carry its
+setup and hold arcs. The first sign-off of route_11, at a398394, held the
+core hold register too and failed the project's clock check in bist (7,616
+flops without a clock); 75095a1 holds only the pin register
+(`runs/route_11.rst`, section 4). The table below gives route_11's figures
+except where a row names another run. The commits after 75095a1 change no
+input of a flow stage.
 
-Release 1.3 is commit 2f410f4, route_10's flow with its record. Its
+Release 1.3 is commit 2f410f4, route_10's design and flow with its record. Its
 `--release` sign-off on route_10's database ended SIGNOFF PASS with nothing
 open (29 checks, record among them; `runs/release_1.3_signoff.txt`), and
 `make check-final` passed there (`doc/release.rst`, section 1.1).
@@ -50,24 +56,25 @@ on route_7's database ended SIGNOFF PASS with nothing open
 
 ## Targets and results
 
-| Target | Specification | Result in route_10 | Source |
+| Target | Specification | Result in route_11 | Source |
 |---|---|---|---|
-| Clock, func and bist | 0.937 ns at SS, hold at FF | setup +11.6 ps at SS, +102.7 at TT, +150.1 at FF; hold +18.7 ps at SS, +10.7 at TT, +5.1 at FF | sign-off (slack) |
-| Scan modes | hold at every corner | hold +18.7 ps at SS, +10.7 at TT, +5.1 at FF; scan inputs +12.8 ps at FF (`port_hold_slack.tcl`) | sign-off (slack) |
+| Clock, func and bist | 0.937 ns at SS, hold at FF | setup +11.6 ps at SS, +103.2 at TT, +149.9 at FF; hold +18.7 ps at SS, +9.5 at TT, +4.7 at FF | sign-off (slack) |
+| South-edge budget of `bist_mode`, func and bist | 940 ps against `ctrl_clk` | setup +626.0 ps at SS, +714.5 at TT, +764.6 at FF; hold +83.2 ps at SS, +44.2 at TT, +23.6 at FF (route_10: not timed) | sign-off (slack), `sta.tsv` rows |
+| Scan modes | hold at every corner | hold +18.7 ps at SS, +9.5 at TT, +4.7 at FF; scan inputs +14.1 ps at FF (`port_hold_slack.tcl`) | sign-off (slack) |
 | Compression | at most 45,000 cycles | 38,376 cycles | sign-off (bench) |
 | Product time | at most 150 cycles | 131 cycles | sign-off (bench) |
 | Memory BIST | under 30,000 cycles | 10,252 cycles | sign-off (bench) |
 | Outline | die at most 36,096 um2, aspect 1.0 to 1.5 | 217.026 x 166.32 um, 36,096 um2, aspect 1.30 | sign-off (goals) |
 | Placed cells | about 50,000 planned, corrected to about 81,000 | 76,193 standard cells: 58,283 logic cells, 10,744 flops, 86 clock gates, 1,855 hold buffers from the resizer (the port hold step added 987 more, by its logs: 2,842 in all, route_9 4,554), 3,621 repair buffers, 1,604 clock-tree cells, besides 6,090 taps | `check_counts.py` |
 | Utilization | 52% at the start | 56.0% in the final database | `check_counts.py` |
-| Routing | M1 to M7, M8 and M9 power | 0 violations, 711,207 um on M2 to M7, 879,726 vias | sign-off (routing) |
-| DRC and LVS | no class of error beyond a stock block's | route_10: drc and lvs pass; route_7: drc 0 violations of 258 rules, lvs 0 shorts, 0 of 83,604 nets open | sign-off (drc, lvs) |
-| Electrical | slew, capacitance and fanout limits | route_10: all pins within limits; route_7: worst slew 0.294 ns at SS against 0.32 | sign-off (electrical) |
+| Routing | M1 to M7, M8 and M9 power | 0 violations, 711,129 um on M2 to M7, 879,694 vias | sign-off (routing) |
+| DRC and LVS | no class of error beyond a stock block's | route_11: drc and lvs pass; route_7: drc 0 violations of 258 rules, lvs 0 shorts, 0 of 83,604 nets open | sign-off (drc, lvs) |
+| Electrical | slew, capacitance and fanout limits | route_11: all pins within limits; route_7: worst slew 0.294 ns at SS against 0.32 | sign-off (electrical) |
 | Static IR drop | within 3% per rail | 1.45% on the worst rail, with the bump sources | sign-off (ir) |
 | Power | | 73.55 mW at TT over the bench workload (59.0 mW of it the macros') | sign-off (power) |
 | SLVT share | at most 35% | 17.7% | `check_counts.py` |
 | Scan | at most 24 chains of 500 | 24 chains (22 of 463 flops, 452 and 102); flush passes against `doc/scan_chains.txt` | `check_scan_flush.py` |
-| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | sign-off: register clock pins at most 33.8 ps at TT; own check (func, every mode alike): port registers within 17.8 ps of their mean at SS, 13.7 at TT, 12.1 at FF (window 46.85 ps), worst clock-network pin 53.8 ps at TT and 63.4 ps at SS (SDC limit 75 ps), clk skew 134.2 ps at SS (route_9: 132.0, route_7: 181.1), SRAM clock pins within 68.0 ps, `ctrl_clk` within 16.3 ps of clk | sign-off (clocks), `check_clocks.tcl` |
+| Clock trees | port registers within 5% of the mean arrival, clock pins within 60 ps at TT | sign-off: register clock pins at most 34.5 ps at TT; own check (func, every mode alike): port registers within 18.0 ps of their mean at SS, 13.9 at TT, 12.3 at FF (window 46.9 ps), worst clock-network pin 53.6 ps at TT and 63.0 ps at SS (SDC limit 75 ps), clk skew 134.1 ps at SS (route_10: 134.2, route_7: 181.1), SRAM clock pins within 68.2 ps, `ctrl_clk` within 16.4 ps of clk | sign-off (clocks), `check_clocks.tcl` |
 | Middle band | no cut above about 80% of its capacity | route_7: 70.6% of the M4 and M6 tracks at placement, 78% of the horizontal capacity at global routing | `band_cut.tcl`, `congestion_map.py` |
 | Equivalence to the RTL | | every compare point proved | sign-off (rtl, equiv) |
 | Mutants | 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | sign-off (mutants) |
@@ -82,8 +89,8 @@ all passing), the constraints of the four modes, the flow from RTL to GDS,
 the hand-off views and their checks (`doc/handoff.rst`), the integration
 notes (`doc/integration.rst`), the BIST and scan descriptions, and the
 sign-off above. `signoff/pending` is empty. The hold-buffer target (fewer
-than 3,000) is met by route_10 (2,842). The clock skew target (about 50 ps
-at SS) is missed (134.2 ps) and listed with its best figure and attempts in
+than 3,000) is met by route_10 and route_11 (2,842). The clock skew target
+(about 50 ps at SS) is missed (134.1 ps in route_11) and listed with its best figure and attempts in
 `doc/release.rst`, section 1.4: the pending list is locked with the
 testbench and admits no row of the project's own.
 
@@ -263,6 +270,26 @@ Work towards release 1.2 on this branch, after release 1.1:
     at FF (+5.1 ps) is a `ctrl_clk` to clk path that lost 16.2 ps. Neither
     other scan inputs' nets nor the `ctrl_clk` path were read
     (`runs/route_10.rst`, sections 6 and 7).
+- Run route_11 (`runs/route_11.rst`): `bist_mode` timed against its 940 ps
+  south budget in func and bist.
+  - `constraints/func.sdc` holds nothing on the pin (it may rise at any
+    time in func), `constraints/bist.sdc` holds the output of its `ctrl_clk`
+    pin register instead of the port, and `constraints/flow.sdc` no longer
+    cuts its setup. The flow's synthesis stamp hashes only the SDC files
+    the flow reads.
+  - Before, on route_11's final database with commit 804fed9's
+    constraints, the sign-off's timing report held no path from
+    `bist_mode` in func or bist at any corner; after, setup +626.0 ps at
+    SS and hold +23.6 ps at FF in both modes.
+  - The func hand-off models carry the pin's setup and hold arcs
+    (`doc/handoff.rst`, section 2).
+  - The layout is route_10's up to detailed routing, whose passes differed
+    from route_10's (cause not traced); hold at FF +4.7 ps on the same
+    `ctrl_clk` to clk path, scan inputs +14.1 ps, clk skew 134.1 ps.
+  - The core hold register is not held constant in bist: held, it stopped
+    the clock of 7,616 flops and failed the clock check in the run's first
+    sign-off. Its paths are timed in bist as in func, which is pessimistic
+    only.
 
 Not run or not checked: test pattern generation, fault coverage and
 capture simulation at block level (`doc/scan.rst`); power during the
@@ -277,7 +304,7 @@ are not part of `make ci`.
 `make place` (or `synth`, `floorplan`, `cts`, `route`, `final`) builds into
 `build/`. Each stage reruns when the content of its inputs changes, not
 their dates. Runs repeat exactly at a fixed thread count (`THREADS=14` for
-the run of record, route_10).
+the run of record, route_11).
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 pytest suite, the four-state reset check, the eight proofs behind the
@@ -296,8 +323,9 @@ sign-off with the hand-off views and their checks beside it, and then the
 project's checks on the final database (`make check-reset` and `make
 check-final`: cell counts, scan flush against `doc/scan_chains.txt`, and
 the clock check in all four modes at SS, TT and FF). It fails if any part
-fails. Route_10 took 2 h 36 min on 14 threads with no other run on the
-machine, 72 minutes of it in detailed routing (`runs/route_10.rst`); route_7
+fails. Route_11 took 2 h 24 min on 14 threads with no other run on the
+machine, 65 minutes of it in detailed routing (`runs/route_11.rst`); route_10
+took 2 h 36 min, 72 minutes in detailed routing; route_7
 took 4 h 5 min on 12 threads beside other runs, 134 minutes in detailed
 routing.
 

@@ -140,6 +140,9 @@ figures (``route_10.rst``, section 3): 1,659 hold endpoints at the tree
 stage and the port step from -42.4 to +2.0 ps with 219 buffers; 621 at
 global routing, the port step from -41.1 to +9.2 ps with 768 buffers, 137
 endpoints stopped by its setup floor, 0 overflow.
+The layout picture ``runs/route_11.png`` (instance boxes by unit, from
+``scripts/picture_dump.tcl`` and ``scripts/picture_render.py`` on the final
+database) is byte for byte route_10's: no cell moved.
 
 Detailed routing ran from 04:34 to 05:39 UTC with 14 threads, 1 h 2 min 47 s
 in the router (peak 32.4 GB), with no other run on the machine:

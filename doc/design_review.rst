@@ -455,7 +455,7 @@ its skew is 134.2 ps at SS.
 |      | (route_7: 4,906); under one gate: 618. check_clocks skew/clk/      | lock-up latch was added. Section 9.2 now     |
 |      | func/ss 132.0 ps, skew/clk/scan_shift/ff 77.2 ps. The scan flush   | states the skew at FF and between the leaves |
 |      | shifted every chain on the final netlist and passed.               | of one gate. The skew itself stays open      |
-|      |                                                                    | (``doc/release.rst``, section 2.4), and so   |
+|      |                                                                    | (``doc/release.rst``, section 3.4), and so   |
 |      |                                                                    | does the scan input's +0.7 ps.               |
 +------+--------------------------------------------------------------------+----------------------------------------------+
 | C2   | ``ctrl_clk`` mean less clk's: -18.3 / -8.8 / -4.0 ps at SS / TT /  | Closed: within 20 ps at every corner. The    |

@@ -2,10 +2,120 @@
 poseidon_engine releases
 ########################
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Commit and verdict
+----------------------
+
+Release 1.4 of ``poseidon_engine`` is commit d60e7a3 of this repository,
+with this note added in later commits. It is the design that run route_11
+signed off (``runs/route_11.rst``): one ``make signoff THREADS=14
+SIGNOFF_ARGS=--record`` on a clean clone of commit a398394 with an empty
+home folder, every stage built from synthesis, from 03:45 to 06:09 UTC on
+2026-12-30, whose sign-off of record ran again in the same clone at commit
+75095a1 with the locked files beside it (06:22 to 06:43 UTC). That
+sign-off ended **SIGNOFF PASS** (28 checks passing, none failing or
+pending), and every project check and hand-off check passed. The commits
+from a398394 to d60e7a3 change no input of a flow stage: they change the
+bist constraints, which the flow does not read, the documents, and
+route_11's record and figures (``runs/signoff.csv``).
+
+The release sign-off, ``signoff run signoff/poseidon_engine.toml --release
+-j 14``, ran in route_11's clone, brought to d60e7a3 by ``git pull``, with
+an empty home folder and the locked files beside the clone. ``make final``
+there first found every stage's inputs unchanged since route_11's
+databases. The sign-off ran from 15:22 to 15:42 UTC on 2026-12-30 and
+ended **SIGNOFF PASS** with nothing open: 29 checks passed, record among
+them (19 of 19 items), and frozen, antenna, rebuilt, levels and faults had
+nothing to judge (``runs/release_1.4_signoff.txt``). ``make check-final``
+in the same clone, on the same database and the release sign-off's
+parasitics, passed: cell counts, the scan flush against the committed
+``doc/scan_chains.txt``, and the clock check in all four modes at SS, TT
+and FF.
+
+1.2 Changes since release 1.3
+-----------------------------
+
+* ``bist_mode`` is timed against its 940 ps south budget in func and bist.
+  ``constraints/func.sdc`` holds nothing on it, since it may rise at any
+  time in func; ``constraints/bist.sdc`` holds the output of its
+  ``ctrl_clk`` pin register at 1 instead of the port; and
+  ``constraints/flow.sdc`` no longer cuts its setup. Release 1.3 held the
+  port constant in both modes and timed the pin in the scan modes only.
+* The func hand-off Liberty models carry ``bist_mode``'s setup and hold
+  arcs to ``ctrl_clk`` (``doc/handoff.rst``, section 2).
+* The flow's synthesis stamp hashes only the SDC files that the flow reads,
+  so a change to a mode file alone no longer reruns the layout.
+* Documents: the scan-to-func sequence of the integration notes (section
+  8.2) lowers ``scan_enable`` first and gives three scan clock edges with
+  the resets low; the interface specification and the BIST description
+  state the register access count, the write that holds off a read, the
+  queue's two pops, STATUS.BUSY while a digest waits for egress space,
+  BIST_CYCLES during and after a march, and the edge at which a window
+  access is refused for BIST.
+
+The RTL, the testbench, the floorplan, the pins, the scan chains, the clock
+tree and the flow's scripts are release 1.3's.
+
+1.3 Figures against release 1.3
+-------------------------------
+
+From sign-off's figures on the final databases unless the row names
+another source (``runs/route_11.rst``, section 6, has the whole table):
+
+=========================================  ===========================  ===========================
+Item                                       release 1.3 (route_10)       release 1.4 (route_11)
+=========================================  ===========================  ===========================
+Setup at SS, func                          +11.6 ps                     +11.6 ps
+Hold at FF, every mode                     +5.1 ps                      +4.7 ps
+``bist_mode`` at 940 ps, func and bist     not timed                    setup +626.0 ps at SS,
+                                                                        hold +23.6 ps at FF
+Scan inputs' hold at FF, scan_shift        +12.8 ps                     +14.1 ps
+(``port_hold_slack.tcl``)
+Hold buffers, resizer's and port step's    1,855 + 987 = 2,842          1,855 + 987 = 2,842
+Standard cells (``check_counts.py``)       76,193                       76,193
+Power at TT over the bench workload        73.55 mW                     73.55 mW
+clk skew at SS (``check_clocks.tcl``)      134.2 ps                     134.1 ps
+Exceptions / timed endpoints               16 / 91,374                  15 / 91,373
+Wire                                       711,207 um                   711,129 um
+=========================================  ===========================  ===========================
+
+1.4 Open
+--------
+
+One target of the specification is still missed, and stands here rather
+than in ``signoff/pending``, whose rows the lock admits only when their
+reason starts with 'tool:' (section 3.4):
+
+=====================  ==============================================================
+Target                 Figure, attempts and limit
+=====================  ==============================================================
+clk skew about 50 ps   134.1 ps on route_11's final database, 134.2 on route_10's and
+at SS (specification   132.0 on route_9's, with the same tree. On the global route's
+section 9.2)           estimate: trial T7 74.8 ps (``runs/cts_8.rst`` section 11;
+                       51.3 at the tree stage), route_8 94.8, trial T9 99.0, route_9
+                       140.4, route_10 141.8. Limited by uneven builder branches
+                       below the gates, far-leaf levels, and the repeaters that the
+                       global route's slew needs after the balance.
+=====================  ==============================================================
+
+* Hold margin on the input ports against the estimate's loss (route_10's
+  comparison: up to 17.8 ps in func and 20.9 in scan_shift): the input
+  ports hold +14.7 ps (leaf), +15.0 (AXI) and +14.1 (scan) at FF on
+  route_11's final database, so no input group keeps that much margin
+  (section 2.4).
+* The worst hold at FF in every mode is +4.7 ps, on the ``ctrl_clk`` to clk
+  path ``u_control_regs/const_wdata[28]`` to
+  ``u_round_sequencer/bank_wdata[28]`` (section 2.4).
+* In bist the core hold register is not held constant; the core's paths
+  are timed there as in func, which is pessimistic only
+  (``runs/route_11.rst``, section 4).
+
+2 Release 1.3
+=============
+
+2.1 Commit and verdict
 ----------------------
 
 Release 1.3 of ``poseidon_engine`` is commit 2f410f4 of this repository,
@@ -35,7 +145,7 @@ the clock check in all four modes at SS, TT and FF. ``make ci`` passed on
 a clean clone of a80dd0e, which adds only this note and records to
 2f410f4, with an empty home folder, in 30 minutes.
 
-1.2 Changes since release 1.2
+2.2 Changes since release 1.2
 -----------------------------
 
 * Hold repair with the kit's hold buffers (``flow/hold_cells.tcl``, called
@@ -54,8 +164,8 @@ a clean clone of a80dd0e, which adds only this note and records to
 The RTL, the testbench, the constraints, the floorplan, the pins, the
 scan chains and the clock tree are release 1.2's.
 
-1.3 Figures against release 1.2
---------------------------------
+2.3 Figures against release 1.2
+-------------------------------
 
 From sign-off's figures on the final databases unless the row names
 another source (``runs/route_10.rst``, section 5, has the whole table with
@@ -78,13 +188,13 @@ Worst clock-network pin, TT / SS           51.7 / 61.1 ps               53.8 / 6
 Wire                                       711,460 um                   711,207 um
 =========================================  ===========================  ===========================
 
-1.4 Open
+2.4 Open
 --------
 
 The hold-buffer target (fewer than 3,000) is met: 2,842. One target of
 the specification is still missed, and stands here rather than in
 ``signoff/pending``, whose rows the lock admits only when their reason
-starts with 'tool:' (section 2.4):
+starts with 'tool:' (section 3.4):
 
 =====================  ==============================================================
 Target                 Figure, attempts and limit
@@ -115,10 +225,10 @@ section 9.2)           74.8 ps (``runs/cts_8.rst`` section 11; 51.3 at the tree
   estimate; about 4.7 ps of such losses follow ``ctrl_clk``'s offset, the
   rest is not traced.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Commit and verdict
+3.1 Commit and verdict
 ----------------------
 
 Release 1.2 of ``poseidon_engine`` is commit 88527e6 of this repository,
@@ -132,7 +242,7 @@ hand-off check passed, and the run exited with status 0 at 04:16 UTC on
 2026-12-29. The commits after bba39e8 change no input of a flow stage: they
 change the records, the documents, the pin table generated from route_9's
 final database and, for a time, ``signoff/pending``, whose two rows of the
-project's own the locked pending list does not admit (section 2.4). Commit
+project's own the locked pending list does not admit (section 3.4). Commit
 dc36e1a, which first recorded this release, held them and fails the lock
 check; 88527e6 empties the file again, as at bba39e8.
 
@@ -149,7 +259,7 @@ sign-off's parasitics, passed: cell counts, the scan flush against the
 committed ``doc/scan_chains.txt``, and the clock check in all four modes at
 SS, TT and FF.
 
-2.2 Changes since release 1.1
+3.2 Changes since release 1.1
 -----------------------------
 
 * Pins (``flow/pins.tcl``): the leaf and digest pins spread along their
@@ -170,7 +280,7 @@ SS, TT and FF.
 * Clock-network slew repaired on the global route's estimate
   (``flow/clock_slew_grt.tcl``).
 
-2.3 Figures against release 1.1
+3.3 Figures against release 1.1
 -------------------------------
 
 =========================================  ===========================  ===========================
@@ -193,7 +303,7 @@ IR drop                                    1.39% VSS, 1.20% VDD         1.45% (w
 Routing, DRC, LVS                          Clean                        Clean
 =========================================  ===========================  ===========================
 
-2.4 Open
+3.4 Open
 --------
 
 Two targets of the specification are missed. They are not rows of
@@ -234,10 +344,10 @@ hold buffers           from the port step). Route_8 4,162 and trial T2 4,245 at 
   read on route_9's final database after the release and are closed; the
   skew and the scan input's hold at FF remain as above.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Commit and verdict
+4.1 Commit and verdict
 ----------------------
 
 Release 1.1 of ``poseidon_engine`` is commit a545a73 of this repository,
@@ -257,7 +367,7 @@ It ran from 04:44 to 05:29 UTC on 2026-12-28 and ended **SIGNOFF PASS** with
 nothing open: 29 checks passed, record among them, and frozen, antenna,
 rebuilt, levels and faults had nothing to judge. Its
 summary is in ``runs/release_1.1_signoff.txt``, and its checks are given
-in section 3.5. ``make check-final`` in the same clone, on the same
+in section 4.5. ``make check-final`` in the same clone, on the same
 database and the release sign-off's parasitics, passed: cell counts, the
 scan flush against the committed ``doc/scan_chains.txt``, and the clock
 check in all four modes at SS, TT and FF.
@@ -288,7 +398,7 @@ Cells                     82,843 standard cells, 57.2% utilization, 16.0% SLVT
 Routing, DRC, LVS         Clean
 ========================  ============================================================
 
-3.2 Changes since release 1.0
+4.2 Changes since release 1.0
 -----------------------------
 
 Release 1.0 (commit 52223e2) came from run route_4, whose sign-off failed
@@ -351,7 +461,7 @@ changes that closed them, and the others since, are as follows.
   It now runs plain pdr with z3 for the trace: four runs passed in 69 to
   96 s, and it fails on the edited copy of the RTL.
 
-3.3 Listed weaknesses
+4.3 Listed weaknesses
 ---------------------
 
 The release is signed off, with the following weaknesses, all from route_7.
@@ -381,7 +491,7 @@ The release is signed off, with the following weaknesses, all from route_7.
   draws them, and 55,382 markers lie in 17 rules that stock blocks break
   too, which sign-off does not judge.
 
-3.4 The ECO stage
+4.4 The ECO stage
 -----------------
 
 ``make eco`` (``flow/eco.tcl``) is a repair round on the routed database
@@ -393,11 +503,11 @@ on route_3's (497 cells added). Its detailed route on route_3's database
 reported 1,289,377 violations a third into its first pass and was stopped
 (``runs/route_3.rst``, section 8), and the cause has not been found. The
 stage is therefore not part of ``make signoff``, and the final stage takes
-the routed database. The threshold-voltage ECO of section 3.2, which
+the routed database. The threshold-voltage ECO of section 4.2, which
 changes no wire, is the only repair on the routed database in this
 release.
 
-3.5 Release sign-off
+4.5 Release sign-off
 --------------------
 
 The checks of the release sign-off are given in the following table,
@@ -442,7 +552,7 @@ faults       n/a     0 of 0        0
 record       pass    19 of 19      0
 ===========  ======  ============  =======
 
-3.6 Tests and CI
+4.6 Tests and CI
 ----------------
 
 The test command is ``make ci`` (``.ci/run``). Trials of ``.ci/run`` on
@@ -463,7 +573,7 @@ commit 6701bbb released ``scan_enable`` for its measurement, and then
 passed in all four modes (``runs/route_6.rst``, section 6). In route_7
 every project check passed within its ``make signoff``.
 
-3.7 Tools
+4.7 Tools
 ---------
 
 The release was built and checked with the tools in the following table.
@@ -482,10 +592,10 @@ KLayout, with its Python module        0.30.8
 Python                                 3.11.7, with ``model/requirements.txt``
 =====================================  ==========================================
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Commit and verdict
+5.1 Commit and verdict
 ----------------------
 
 Release 1.0 of ``poseidon_engine`` is commit 52223e2 of this repository,
@@ -510,7 +620,7 @@ the frozen BIST controller. The release goes out from the route_4 final
 database, which has no router, deck or LVS error, meets hold in every mode
 and corner, and meets every electrical and IR limit.
 
-4.2 Open items
+5.2 Open items
 --------------
 
 The rows of ``signoff/pending`` at the release, each with its figure from
@@ -540,7 +650,7 @@ bench_bist_reset_exit      The run fails on the frozen RTL. A core reset that en
 The ECO stage's rerouting (``runs/route_3.rst``, section 8) is also still
 broken, so no repair on the routed database was possible.
 
-4.3 Sign-off of the release
+5.3 Sign-off of the release
 ---------------------------
 
 The checks of the route_4 sign-off are given in the following table
@@ -588,7 +698,7 @@ faults       n/a     0 of 0        0
 record       n/a     0 of 0        0      
 ===========  ======  ============  =======
 
-4.4 Tools
+5.4 Tools
 ---------
 
 The release was built and checked with the tools in the following table.

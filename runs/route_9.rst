@@ -217,9 +217,9 @@ better in func and bist (+5.2 ps).
   ``u_state_unit/u_adder.operand_propagate``, below two global-route
   repeaters of ``u_adder.operand_clk`` (section 2). Trial T9 (section 3)
   reads 99.0 ps on its global route. Listed in ``doc/release.rst``,
-  section 2.4 (the locked pending list admits no row of the project's own).
+  section 3.4 (the locked pending list admits no row of the project's own).
 * 4,554 hold buffers against fewer than 3,000. Listed in
-  ``doc/release.rst``, section 2.4.
+  ``doc/release.rst``, section 3.4.
 * The input ports' hold: the resizer and the port step left +10.7 ps on
   the global route's estimate; sign-off reads +5.2 ps at FF in func.
   ``route_9_clock_hold_tables.txt`` holds the hold and skew breakdowns and

@@ -18,8 +18,9 @@ brown, BIST pink, SRAM wrappers and repair grey, macros hatched.
 
 ## Status
 
-The design is signed off by run route_11 (`runs/route_11.rst`), one `make
-signoff THREADS=14 SIGNOFF_ARGS=--record` on a clean clone of commit
+The design is signed off, and release 1.4 is run route_11's design. Run
+route_11 (`runs/route_11.rst`) is one `make signoff THREADS=14
+SIGNOFF_ARGS=--record` on a clean clone of commit
 a398394 with an empty home folder, every stage built from synthesis (03:45
 to 06:09 UTC on 2026-12-30), whose sign-off of record ran in the same clone
 at commit 75095a1 (06:22 to 06:43 UTC; every flow stage found its inputs
@@ -37,10 +38,15 @@ flops without a clock); 75095a1 holds only the pin register
 except where a row names another run. The commits after 75095a1 change no
 input of a flow stage.
 
+Release 1.4 is commit d60e7a3, route_11's design with its record. Its
+`--release` sign-off on route_11's database ended SIGNOFF PASS with nothing
+open (29 checks, record among them; `runs/release_1.4_signoff.txt`), and
+`make check-final` passed there (`doc/release.rst`, section 1.1).
+
 Release 1.3 is commit 2f410f4, route_10's design and flow with its record. Its
 `--release` sign-off on route_10's database ended SIGNOFF PASS with nothing
 open (29 checks, record among them; `runs/release_1.3_signoff.txt`), and
-`make check-final` passed there (`doc/release.rst`, section 1.1).
+`make check-final` passed there (`doc/release.rst`, section 2.1).
 
 Release 1.2 is commit 88527e6: route_9's design (`runs/route_9.rst`), the
 clock tree rebuilt, the pins spread and the chains grouped by clock gate.
@@ -217,7 +223,7 @@ Work towards release 1.2 on this branch, after release 1.1:
 - Open after release 1.2:
   - skew over 50 ps (132.0 ps at SS in route_9);
   - fewer than 3,000 hold buffers (both listed in `doc/release.rst`,
-    section 2.4, with the best figures and the attempts; route_10 meets
+    section 3.4, with the best figures and the attempts; route_10 meets
     the hold-buffer target, below);
   - route_9's hold and skew breakdowns and hold correlation are in
     `runs/route_9_clock_hold_tables.txt` (estimate optimistic by up to

@@ -48,8 +48,9 @@ following limits of these models.
 * They describe the func mode only. ``scan_mode`` and ``scan_enable`` are
   held at 0 and carry no arc, and ``scan_in`` has none. ``bist_mode``,
   which may rise at any time in func, carries a setup and a hold arc to
-  ``ctrl_clk`` from its 940 ps south budget; with the block's clock
-  insertion inside them they read, at SS, TT and FF, setup -320.1,
+  ``ctrl_clk``, the die's requirement on the pin (the block is signed off
+  with it at its 940 ps south budget); with the block's clock insertion
+  inside them they read, at SS, TT and FF, setup -320.1,
   -252.1 and -206.3 ps and hold 360.2, 278.8 and 229.4 ps for a rising
   input (run route_11).
 * They hold no OCV derate, because ``write_timing_model`` leaves the

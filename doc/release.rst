@@ -32,7 +32,9 @@ nothing to judge (``runs/release_1.4_signoff.txt``). ``make check-final``
 in the same clone, on the same database and the release sign-off's
 parasitics, passed: cell counts, the scan flush against the committed
 ``doc/scan_chains.txt``, and the clock check in all four modes at SS, TT
-and FF.
+and FF. ``.ci/run``, which ends in ``make ci``, passed on a clean clone of
+ac8b97e, which changes only documents and records after d60e7a3, with an empty home folder,
+in 24 minutes.
 
 1.2 Changes since release 1.3
 -----------------------------

@@ -318,11 +318,11 @@ surviving mutants' reasons (`tests/formal/run.sh`), `signoff run
 signoff/poseidon_engine.toml --only lock,design,bench,mutants,coverage`,
 and, beside them, the flow through placement with `make early`, `make
 check` (floorplan and scan targets) and `make band-cut` (every vertical cut
-of the middle band within 80% of its M4 and M6 tracks). `make ci` on a
-clean clone of commit a80dd0e (release 1.3 with its note), with an empty
-home folder and the packages of `model/requirements.txt` installed, passed
-in 30 minutes (17:42 to 18:13 UTC on 2026-12-29); the commits after it
-change only report scripts and the records, which `make ci` does not run.
+of the middle band within 80% of its M4 and M6 tracks). `.ci/run`, which ends in
+`make ci`, on a clean clone of commit ac8b97e (release 1.4 with its note),
+with an empty home folder, passed in 24 minutes (15:53 to 16:18 UTC on
+2026-12-30); the commits after it change only documents, which `make ci`
+does not read.
 
 `make signoff` builds from a clean checkout to GDS, runs the whole
 sign-off with the hand-off views and their checks beside it, and then the
